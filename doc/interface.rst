@@ -1,0 +1,503 @@
+Levee-RNK interface
+===================
+
+Levee-RNK is one scoring slice of the search ranking accelerator. It takes a stream of
+parity-paired node records, a stream of leaf values and a stream of document feature bins,
+and returns one 32-bit score per document for each batch. Everything seen at the ports and
+registers is given here, so that the block can be verified without its RTL. The size
+parameter ``DOCS`` (D) is even, from 8 to 16, and the block is built with D = 16.
+
+Ports
+-----
+
+Every input is sampled on the rising edge of its clock. Every output that the table marks as
+registered comes straight from a flip-flop, gated only by its domain's reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 1.41 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low, asserted asynchronously
+   * - ``mdl_data``, ``mdl_valid``
+     - in
+     - 128, 1
+     - ``clk``
+     - south
+     - model stream
+   * - ``mdl_ready``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - registered
+   * - ``lv_data``, ``lv_valid``
+     - in
+     - 64, 1
+     - ``clk``
+     - south
+     - leaf-value stream
+   * - ``lv_ready``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - registered
+   * - ``feat_data``, ``feat_valid``
+     - in
+     - 128, 1
+     - ``clk``
+     - south
+     - feature stream
+   * - ``feat_ready``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - registered
+   * - ``score_data``, ``score_valid``
+     - out
+     - 64, 1
+     - ``clk``
+     - south
+     - registered
+   * - ``score_ready``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - score stream
+   * - ``rr_clk``
+     - in
+     - 1
+     -
+     - west
+     - register-ring clock, 250 MHz
+   * - ``rr_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - ring reset, active low
+   * - ``rr_in_valid``, ``rr_in_sof``, ``rr_in_data``
+     - in
+     - 1, 1, 32
+     - ``rr_clk``
+     - west
+     - ring words from the previous stop
+   * - ``rr_out_valid``, ``rr_out_sof``, ``rr_out_data``
+     - out
+     - 1, 1, 32
+     - ``rr_clk``
+     - east
+     - registered, ring words to the next stop
+   * - ``tck``, ``tms``, ``tdi``
+     - in
+     - 1
+     - ``tck``
+     - north
+     - IEEE 1149.1 test port, 100 MHz
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - north
+     - TAP reset, active low
+   * - ``tdo``
+     - out
+     - 1
+     - ``tck``
+     - north
+     - changes on the falling edge of ``tck``
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - north
+     - 1 for scan shift and capture, 0 otherwise
+   * - ``scan_en``
+     - in
+     - 1
+     - ``tck``
+     - north
+     - 1 to shift the chains
+   * - ``scan_in``
+     - in
+     - 16
+     - ``tck``
+     - north
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``tck``
+     - north
+     - chain outputs, 0 while ``test_mode`` is 0
+
+The south edge carries, from west to east, the model stream, the leaf-value stream, ``clk``
+and ``rst_n``, the feature stream and the score stream.
+
+Streams
+-------
+
+All four south streams use valid and ready. A beat moves on a rising edge of ``clk`` at which
+both are 1. A sender may raise valid at any time and must hold the beat until it moves. The
+block's readies and ``score_valid`` come from registers, so they can fall or rise at any edge
+without regard to valid. ``score_data`` holds its beat until it moves.
+
+The three input readies are 0 while the configuration bit ``CTRL.run`` is 0, while the core is
+in reset and while a memory test owns the memories. ``CTRL.run`` is 0 after a core reset and
+after every memory test, so a ring write is needed before the first beat is taken.
+
+Model beat
+~~~~~~~~~~
+
+A model beat holds two node records, slot 0 and slot 1. Bits that the table does not name
+must be 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[31:0]``
+     - slot 0 ``mask``
+   * - ``[38:32]``
+     - slot 0 ``tree``, 0 to 127 within the block
+   * - ``[47:40]``
+     - slot 0 ``threshold``
+   * - ``[55:48]``
+     - slot 0 ``feature``
+   * - ``[56]``
+     - ``block_last``: last beat of a block
+   * - ``[57]``
+     - ``batch_last``: last beat of the model for this batch, with ``block_last`` also 1
+   * - ``[63]``
+     - slot 0 ``valid``
+   * - ``[95:64]``
+     - slot 1 ``mask``
+   * - ``[102:96]``
+     - slot 1 ``tree``
+   * - ``[111:104]``
+     - slot 1 ``threshold``
+   * - ``[119:112]``
+     - slot 1 ``feature``
+   * - ``[127]``
+     - slot 1 ``valid``
+
+A block holds the nodes of up to 128 trees, and the model for a batch is a sequence of blocks
+that ends with a ``batch_last`` beat. Every batch takes the whole model again. A beat may carry
+no valid record, for example a ``block_last`` beat of a block whose last trees have no nodes.
+A record whose ``valid`` bit is 0 has no effect.
+
+Within a block the records may come in any order. The model compiler sends each block's nodes
+split by tree parity, each half sorted by feature, with one even-tree and one odd-tree record
+per beat, because that is the order the block takes at one beat a cycle. A beat whose two
+valid records are of the same parity is also correct. It costs one extra cycle, and the
+counter ``SPLIT_COUNT`` counts it.
+
+A node fails for document d when the document's bin for the node's feature is greater than
+the node's threshold. A failing node clears, in document d's bitvector for its tree, every bit
+at which the mask is 0. Leaf j of a tree is bit 31 - j. Each bitvector starts a block at all
+ones, so a tree that no node of the block cleared exits at leaf 0. The exit leaf is the number
+of leading zeros of the bitvector, and an all-zero bitvector exits at leaf 31.
+
+Leaf-value beat
+~~~~~~~~~~~~~~~
+
+A leaf beat holds four 16-bit two's-complement values, value k in ``lv_data[16k+15:16k]``. A
+block takes exactly 1,024 beats: beat b carries tree b / 8, leaves 4 (b mod 8) to
+4 (b mod 8) + 3. Leaf blocks are sent in the same order as model blocks, one leaf block for
+each model block, for every batch. A tree that the block does not use is sent with zero
+values. A short last block of a model is sent whole, padded with zero-valued trees.
+
+Feature beat
+~~~~~~~~~~~~
+
+A feature beat is one feature row: byte d (``feat_data[8d+7:8d]``) is the bin of document d.
+A batch takes exactly 256 beats, rows 0 to 255 in order. Bytes D to 15 are ignored when D is
+below 16. Feature rows carry no marks, so the sender and the block count beats from the
+first beat after reset, after a memory test, or after ``CTRL.run`` was set.
+
+Score beat
+~~~~~~~~~~
+
+A batch gives D/2 score beats in document order. Beat i holds the score of document 2i in
+``score_data[31:0]`` and that of document 2i + 1 in ``score_data[63:32]``. A score is the sum
+over every tree of the model of the sign-extended value of its exit leaf, modulo 2^32.
+
+Ordering and throughput
+-----------------------
+
+- The first model beat of a batch is taken only once that batch's 256 feature rows are in and
+  the feature buffers have swapped. This also holds for the first batch after a reset or a
+  memory test, so a batch is never scored against rows that were not written.
+- Feature rows for the next batch are taken while the current batch is scored. ``feat_ready``
+  is 0 once the back buffer holds a whole batch that has not been swapped in.
+- Leaf values are double-buffered by block. ``lv_ready`` is 0 while the half that the next
+  leaf beat would write still holds values of a block that has not been summed.
+- The first beat of a block is held back while that block's bitvector half is still held by
+  the extraction of the block two before it. A ``block_last`` beat is never refused.
+- After a beat with two valid records of the same parity, ``mdl_ready`` is 0 for one cycle.
+- Each node's write to the bitvector banks lands at most 6 cycles after its beat moved, and
+  the sums of a block start a fixed number of cycles after its last record. The testbench
+  asserts both.
+- Score beats for a batch are sent in order once every block of the batch has been summed.
+  The score buffer holds one batch, and the next batch's sums wait while it is full.
+- With features preloaded and no back-pressure, a batch against a 1,000-tree model of 31-node
+  trees takes about 15,800 cycles from its first model beat to its last score beat.
+
+Requests that meet on one resource:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two records of one beat for trees of the same parity
+     - slot 0 is written first, slot 1 one cycle later, both within 6 cycles of the beat
+   * - Two records for one tree in one beat
+     - both apply; the order of two clears is free, since both only clear bits
+   * - A memory read and a write of one store in one cycle
+     - never happens; the readies above prevent it
+   * - A bitvector read of a row and a write of the same row
+     - never happens; a block's sums start after its last write has landed
+   * - A feature or leaf load against the sums of a block
+     - the load waits (ready 0) until the half it needs is free
+   * - A memory test started during scoring
+     - the datapath is held in reset at once, the batch in flight is lost, ``STATUS.lost``
+       is set and ``CTRL.run`` is cleared
+   * - ``CTRL.run`` cleared during a batch
+     - the readies fall at the next edge; beats already taken are scored and their scores
+       are sent; setting ``run`` again resumes with the next beat of each stream
+   * - A ring write to a counter in the cycle that it counts
+     - the write wins
+
+Register ring
+-------------
+
+The ring is a chain of stops, one for each slice, on ``rr_clk``. A frame is two words, the
+first with ``sof`` set. A stop passes every word on with one cycle of delay, takes the requests
+addressed to it off the ring, and later sends a reply frame of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word 0 bits
+     - Field
+   * - ``[31:27]``
+     - ``hop``: stops still to pass before the target
+   * - ``[26]``
+     - ``reply``: 1 in a reply
+   * - ``[25]``
+     - ``write``: 1 for a write
+   * - ``[24]``
+     - ``error``: 1 in a reply whose access failed
+   * - ``[23:8]``
+     - 0
+   * - ``[7:0]``
+     - register address
+
+Word 1 holds the write data of a request, and the read data of a reply (the written data for
+a write, 0 on an error).
+
+- A request whose ``hop`` is 0 is for this stop. It is taken off the ring, and the two cycles
+  that it held go out with ``rr_out_valid`` at 0. A request with a larger ``hop`` is passed on
+  with ``hop`` one lower. A reply is passed on unchanged.
+- Once the access is done in the core, the stop sends the reply, with ``hop`` 0, ``reply`` 1,
+  and ``write`` and the address from the request. It starts the reply only in a cycle in which
+  no frame is passing through it.
+- The ring master keeps at most one request in flight on the whole ring, and waits for its
+  reply before it sends the next. A stop drops a request that comes while its previous access
+  is still in progress, and a frame that reaches it while it sends a reply.
+- ``error`` is set for an address outside the map, and for an access that a core reset cut
+  short or that arrived while the core was in reset.
+- A word that is not a frame's first and follows no ``sof`` is ignored. After a ring reset a
+  stop ignores words until the next ``sof``.
+
+Registers
+~~~~~~~~~
+
+The registers live in the core domain, at word addresses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4C52_0110
+     - ``[31:16]`` 0x4C52, ``[15:8]`` version 1, ``[7:0]`` D
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0
+     - ``[0] run``: the input readies may rise
+   * - 0x02
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - ``[0] busy`` (RO): a batch is in flight; ``[1] lost`` (W1C): a memory test cut a batch;
+       ``[2] bist`` (RO): a memory test owns the memories
+   * - 0x03
+     - ``SPLIT_COUNT``
+     - RW
+     - 0
+     - beats with two valid records of the same parity, wrapping at 2^32
+   * - 0x04
+     - ``BATCH_COUNT``
+     - RW
+     - 0
+     - batches whose last score beat has moved, wrapping at 2^32
+   * - 0x05
+     - ``SCRATCH``
+     - RW
+     - 0
+     - no effect
+
+Unused bits read 0 and ignore writes. A batch is in flight from its first model beat to its
+last score beat.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset selects
+``IDCODE``, and Capture-IR loads 0b0001. Every code that the table does not name selects
+``BYPASS``. ``tdo`` changes on the falling edge of ``tck``, and is 0 outside Shift-IR and
+Shift-DR. Data registers shift least significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Length
+     - Capture
+     - Update
+   * - 0x1
+     - ``IDCODE``
+     - 32
+     - 0x14C5_2001
+     -
+   * - 0x8
+     - ``MBIST_CTRL``
+     - 8
+     - ``[4:0]`` select, ``[6]`` running
+     - ``[4:0]`` select, ``[5]`` start
+   * - 0x9
+     - ``MBIST_STATUS``
+     - 48
+     - ``[23:0]`` done, ``[47:24]`` fail, one bit per macro
+     -
+   * - 0xA
+     - ``SCAN_CTRL``
+     - 3
+     - current value
+     - ``[0]`` core capture enable, ``[1]`` ring capture enable, ``[2]`` memory bypass;
+       reset 0b111
+   * - 0xF
+     - ``BYPASS``
+     - 1
+     - 0
+     -
+
+The IDCODE manufacturer field (bits 11 to 1) is 0 until chip integration assigns one.
+
+Memory test
+~~~~~~~~~~~
+
+The 24 macros are numbered as follows. With D below 16 the bank macros above D/2 - 1 are
+absent and read as done and not failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Macro
+   * - 0 to 3
+     - feature stores, copy E buffer 0, copy E buffer 1, copy O buffer 0, copy O buffer 1
+   * - 4 to 7
+     - leaf-value stores, E buffer 0, E buffer 1, O buffer 0, O buffer 1
+   * - 8 to 15
+     - bitvector bank E, macros 0 to 7
+   * - 16 to 23
+     - bitvector bank O, macros 0 to 7
+
+An Update-DR of ``MBIST_CTRL`` with ``start`` at 1 starts a test of the selected macro
+(select 0 to 23) or of all 24 (select 24 to 31). The test clears the done and fail bits of
+the macros it runs, holds the datapath in reset with every ready at 0, and runs a March C-
+test on each macro at the core clock, with a masked-write test on the bank macros. Each
+macro's done bit rises when its test ends and its fail bit reads 1 if a read differed. The
+bits are read through ``MBIST_STATUS`` once done is 1. A start while a test runs is ignored.
+
+A test of all 24 macros, with its TAP accesses, takes about 5,000 core cycles.
+
+A test sequence for the whole block:
+
+1. Hold ``trst_n`` low, or clock five ``tck`` cycles with ``tms`` at 1.
+2. Load IR with 0x8, and shift ``MBIST_CTRL`` = 0x38 (select 24, start).
+3. Wait 4,000 core cycles, load IR with 0x9, and shift 48 bits out of ``MBIST_STATUS``.
+4. Done must read 0xFF_FFFF and fail 0.
+5. Write ``CTRL.run`` through the ring before the next batch.
+
+Scan
+~~~~
+
+With ``test_mode`` at 1 the core and ring registers are clocked from ``tck``, every reset
+follows its pin, and each macro's read data is replaced by a mix of its inputs, so that scan
+capture observes the write data, mask, address and enable paths. ``scan_en`` at 1 shifts the
+16 chains from ``scan_in`` to ``scan_out``. The chain list of the layout gives each chain's
+length and order. In capture, a domain whose capture enable in ``SCAN_CTRL`` is 0 keeps its
+registers.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does alone
+   * - ``rst_n``
+     - The datapath, the registers and the memory test go to their reset state. The input
+       readies and ``score_valid`` fall as soon as ``rst_n`` falls, so no beat moves after it
+       is asserted. Beats and scores in flight are lost. A ring access in flight, or one that
+       arrives during the reset, gets a reply with ``error`` set. A running memory test is
+       aborted with its done bits at 0. The ring stop and the TAP are not reset, and nothing
+       starts when the reset ends.
+   * - ``rr_rst_n``
+     - The ring stop goes to its reset state. It takes no frame and holds ``rr_out_valid`` at
+       0 from the moment ``rr_rst_n`` falls, and after the reset it ignores words until the
+       next ``sof``. An access already handed to the core is finished there and its reply is
+       lost. The core registers are not changed by it.
+   * - ``trst_n``
+     - The TAP goes to Test-Logic-Reset at once, with or without ``tck``, with ``IDCODE``
+       selected and ``MBIST_CTRL`` and ``SCAN_CTRL`` at their reset values. A running memory
+       test is aborted with its done bits at 0. The datapath and the ring are not changed.
+
+The ring master keeps the whole ring idle while any stop is in reset, and takes any frame
+that a reset cut short as lost. After any reset the first access may come in the first cycle
+of its clock after the reset ends: the first TAP state change on the first ``tck`` edge, the
+first ring word on the first ``rr_clk`` edge, and the first ring access to the core registers
+once its reply path is free. After ``rst_n`` or a memory test, the senders restart every
+stream at a batch boundary, with feature row 0 and the first beat of leaf block 0.
