@@ -252,11 +252,12 @@ Ordering and throughput
 - Leaf values are double-buffered by block. ``lv_ready`` is 0 while the half that the next
   leaf beat would write still holds values of a block that has not been summed.
 - The first beat of a block is held back while that block's bitvector half is still held by
-  the extraction of the block two before it. A ``block_last`` beat is never refused.
+  the extraction of the block two before it. A ``block_last`` beat is never refused, unless
+  it is also the first beat of its block (a one-beat block).
 - After a beat with two valid records of the same parity, ``mdl_ready`` is 0 for one cycle.
 - Each node's write to the bitvector banks lands at most 6 cycles after its beat moved, and
-  the sums of a block start a fixed number of cycles after its last record. The testbench
-  asserts both.
+  the sums of a block start a fixed number of cycles after its last record. Assertions in the
+  RTL check both in every simulation, since neither is visible at the ports.
 - Score beats for a batch are sent in order once every block of the batch has been summed.
   The score buffer holds one batch, and the next batch's sums wait while it is full.
 - With features preloaded and no back-pressure, a batch against a 1,000-tree model of 31-node
@@ -402,8 +403,8 @@ Shift-DR. Data registers shift least significant bit first.
    * - 0x8
      - ``MBIST_CTRL``
      - 8
-     - ``[4:0]`` select, ``[6]`` running
-     - ``[4:0]`` select, ``[5]`` start
+     - ``[4:0]`` select, ``[6]`` running, other bits 0
+     - ``[4:0]`` select (reset 0), ``[5]`` start
    * - 0x9
      - ``MBIST_STATUS``
      - 48

@@ -1,0 +1,153 @@
+Levee-RNK design review
+=======================
+
+The plan was read against the specification by working concrete cases through it: area and
+pin counts against the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. Each finding below has its failing case, the fix
+that the plan and the design took, and the test or run that covers it. A second reading of the
+plan added R14 to R18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Leaf values for block 2 load into half 0 while block 0's extraction still reads it, a
+       read and a write of a single-port store in one cycle. Feature rows for batch n+2 can
+       overwrite the buffer that batch n reads, and a batch can start before its rows are in.
+     - ``lv_ready`` is low while its half is owed to an unextracted block, ``feat_ready`` low
+       while the back buffer holds an unswapped batch, the swap waits for the last feature
+       read, and a batch's first beat waits for the swap.
+     - bench runs ``random`` and ``degenerate`` (continuous and slow streams); RTL assertion
+       that no store sees a read and a write in one cycle
+   * - R2
+     - serious
+     - A registered ``mdl_ready`` that accepts ``block_last`` only when extraction is idle
+       stalls the first 270 beats of every block (about 17,600 cycles a batch) or breaks the
+       fixed latency. A one-beat block after a full one let two blocks claim extraction.
+     - Ingest decides one beat ahead and holds only first beats and one bubble after a
+       same-parity beat. Extraction starts a fixed delay after the last record, or later
+       when the previous extraction, the leaf values or the score buffer is not ready.
+     - bench run ``workload`` (``batch_cycles``), ``degenerate`` (one-beat and short blocks)
+   * - R3
+     - serious
+     - A ``block_last`` beat with two even-tree records issues its second record a cycle
+       late. With a 6-cycle node path that write lands at 7 and meets extraction's first read
+       of the row, so a clear is lost.
+     - Node path of 4 cycles, so a split record lands at 5; extraction starts 8 cycles after
+       the last record.
+     - bench run ``degenerate`` (same-parity last beats on tree 0); RTL assertions on write
+       age and on bank read against write of one row
+   * - R4
+     - serious
+     - Toggle handshakes across a one-domain reset: a ring reset after one write flips the
+       toggle back and the core repeats the write; a TAP reset after one BIST start reads as a
+       second start; a core reset leaves the ring showing stale status.
+     - Registers in the core domain behind a request and acknowledge handshake; each reset
+       crosses as a synchronized level; no transfer starts while the far side is in reset, an
+       access in flight ends with an error, and the TAP reset aborts BIST.
+     - bench run ``resets``
+   * - R5
+     - serious
+     - With synchronous resets ``mdl_ready`` is still 1 at the first edge after ``rst_n``
+       falls, so the sender counts a beat that the cleared ingest drops; with the clock
+       stopped at power-up the readies are unknown.
+     - The handshake outputs and ``rr_out_valid`` are gated by the asynchronously asserted
+       domain reset.
+     - bench run ``resets`` (reset asserted mid-cycle); four-state simulation after reset
+   * - R6
+     - serious
+     - A TAP reset through a synchronizer does nothing while ``tck`` is parked, and holds
+       Test-Logic-Reset over the first two edges after ``trst_n`` rises, so an IDCODE read in
+       the first cycle fails.
+     - TAP controller, IR and ``tdo`` flop reset asynchronously from ``trst_n``, outside the
+       chains, with ``trst_n`` bounded by a maximum delay.
+     - bench run ``tap`` (IDCODE from the first edge after ``trst_n``)
+   * - R7
+     - serious
+     - One macro row is 200.6 um of a 221 um outline, which leaves 20 um for 8 or 9 pin
+       channels of at least 14 um, and the hold buffers at 3,408 macro inputs would fill them.
+     - Two tiers, stores north as face-to-face pairs and the 16 bank macros as a second tier
+       of 8 pairs, channel widths derived from pins and buffers, fit reported before freeze.
+     - trial floorplan and placement in runs/, with the congestion map
+   * - R8
+     - serious
+     - The macro Liberty's 1.345 pJ per clock edge on 40 free-running pins plus the
+       specification's 52 mW is about 230 mW, 7 W/mm2, which no 50 um bump grid holds to
+       2.4%.
+     - A clock gate on every macro clock pin, power counted the way the sign-off counts it,
+       each bump given as feed points across its pad, the grid sized on a placed trial.
+     - static IR estimate on the trial placement in runs/
+   * - R9
+     - serious
+     - A planned size of 160,000 cells let synthesis hold 240,000, beyond what this machine
+       signs off.
+     - ``cells = 80000`` in the limits.
+     - sign-off size check at every synthesis
+   * - R10
+     - serious
+     - Scan ports timed on ``tck`` in ``func`` and ``mbist``, where the chain ends are on
+       ``clk`` and ``rr_clk``, fail setup by about 4.5 ns with no legal exception.
+     - Scan and test-mode budgets apply in ``shift`` and ``capture`` only; ``scan_out`` is
+       gated by ``test_mode``.
+     - early sign-off run in every mode, in CI
+   * - R11
+     - minor
+     - ``tdo`` changes on the falling edge against 4.5 ns, leaving about 0.2 ns, which a TAP
+       in the south-west spends on wire.
+     - The ``tdo`` flop and the TAP sit at the north pins.
+     - output slack on ``tdo`` at sign-off
+   * - R12
+     - minor
+     - A clock-gated bank that resets synchronously misses its reset while its gate is shut.
+     - Every clock gate's enable includes its domain's reset.
+     - four-state simulation after each reset
+   * - R13
+     - minor
+     - The clock plan counted 24 macro clock pins; there are 40.
+     - Clock tree and power plans count 40.
+     - clock tree report in runs/
+   * - R14
+     - serious
+     - A memory test at power-up leaves the TAP's start toggle at 1 and ``tck`` stops. A
+       ``rst_n`` pulse clears the core's copy, and after release the core sees a new start.
+       A short core reset that ``rr_clk`` misses likewise repeats the last ring write.
+     - Each reset sets a flop in the far domains at once; the receiver ignores requests until
+       that flop clears after re-alignment, and tracks the sender's toggle while either side
+       is in reset.
+     - bench run ``resets`` (``rst_n`` pulse with ``tck`` stopped after a memory test, short
+       ``rst_n`` pulse during ring traffic)
+   * - R15
+     - serious
+     - A memory test in mid-batch resets the row count while the sender holds its next row,
+       so every later batch is scored against shifted features and leaf values.
+     - ``CTRL.run`` clears at a memory test and at core reset and holds every input ready low
+       until a ring write sets it; senders restart each stream at a batch boundary.
+     - bench run ``mbist`` (test started mid-batch, then a full batch checked)
+   * - R16
+     - serious
+     - After reset the first batch was not held for its features, so it was scored against
+       unwritten rows and each later batch against the previous batch's documents.
+     - Reset leaves ingest in the state that follows a ``batch_last`` beat, so the first beat
+       waits for the first swap.
+     - bench run ``random`` (model and feature streams start together after reset)
+   * - R17
+     - serious
+     - Neither scan nor the memory test observes the functional mask, address and enable paths
+       into the macros; 1,360 of 3,408 macro inputs are unobserved.
+     - The test-mode bypass mixes the write mask, addresses and enables, taken after the BIST
+       mux, into the read data, so scan capture observes them.
+     - scan capture simulation on the final netlist (not yet run)
+   * - R18
+     - minor
+     - A ring reset of one stop drops frames meant for other slices, since the ring has no
+       ready and no error return.
+     - The ring master keeps the whole ring idle while any stop is in reset and takes frames
+       cut by a reset as lost; after reset a stop ignores words until the next ``sof``.
+     - bench run ``resets`` (words after a ring reset ignored until ``sof``)

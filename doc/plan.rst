@@ -1,0 +1,209 @@
+Levee-RNK implementation plan
+=============================
+
+Levee-RNK is one of the 32 scoring slices of the search ranking accelerator. A slice scores a
+batch of D documents against a gradient-boosted ensemble of trees with up to 32 leaves, using
+the feature-major bitvector traversal of QuickScorer, as the paper on QuickScorer for SoC-based
+FPGAs describes it (section 3, "Background: the QuickScorer algorithm", and Algorithm 1). It is built as one flat ASAP7 block at 1.41 GHz with 24 SRAM
+macros, full scan, memory BIST and an IEEE 1149.1 TAP. The ports, formats, registers and
+resets are in the interface document. These notes give the requirements as we build them, the
+floorplan and the clocking, and derive the main sizes and margins.
+
+Requirements
+------------
+
+- Function: model ingest of two feature-sorted node records a cycle, double-buffered feature
+  stores with a copy per record stream (4 x 256x128), compare lanes, bitvector banks of even
+  and odd trees with two documents a word (16 x 1R1W 128x64 with bit write mask), extraction
+  with double-buffered leaf-value stores (4 x 256x128), and score output. Features and
+  thresholds are 8-bit bins, up to 256 features, 16-bit leaf values, 32-bit scores, 128 trees a
+  block.
+- Size parameter ``DOCS`` (D), even, 8 to 16, planned 16. We build D = 16.
+- A batch against a 1,000-tree model completes in under 17,000 cycles.
+- Core clock 1.41 GHz at SS, 0.63 V, 100 C, with 5% OCV; hold also at FF. Register-ring clock
+  250 MHz and test clock 100 MHz, asynchronous to the core and to each other. Setup uncertainty
+  3% of each period, hold uncertainty 8 ps.
+- Modes: ``func``, ``shift`` and ``capture`` on the test clock, ``mbist`` on the core clock with
+  the TAP on the test clock.
+- South edge in the frozen order of the slice buffer: model stream 128-bit, leaf-value load
+  64-bit, document features 128-bit, scores 64-bit, all valid/ready, 285 ps in and out. Register
+  ring in on the west edge and out on the east, 2.0 ns each way. TAP, scan and test mode on the
+  north edge, 4.5 ns.
+- Outline 1.5:1 with the long side south, 63% starting utilization, fixed at RTL freeze.
+  Signals on M1 to M7, power on M8 and M9 from bumps at 50 um pitch.
+- Full scan with clock gating, 16 chains ordered by placement and within 1% of each other,
+  lockup latches at domain and distant-branch crossings. March-class memory BIST of all 24
+  macros with the write mask, started and read per macro through the TAP.
+- Targets: setup and hold met in all four modes, SLVT at most 25% of cells, static IR drop at
+  most 3% per rail at 1.25 times the peak-workload power, scan wiring at most 8% of routed
+  wirelength, and MBIST passing in simulation of the final netlist, TAP access included, within
+  40,000 core cycles.
+
+Units and pipeline
+------------------
+
+Model ingest registers each beat at the pins and sorts its two records by tree parity into
+lane E and lane O, so that a record fans out to one feature-store copy and 8 bitvector macros.
+It keeps a touched flag per tree and bank half, so the first node of a tree writes the whole
+word and later nodes write only the bits they clear through the write mask. ``mdl_ready`` is a
+register that ingest decides one beat ahead from the beat on the pins.
+
+.. list-table:: Node path
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 0
+     - beat captured in the ingest register
+   * - 1
+     - parity sort and touched flag, feature address registered
+   * - 2
+     - feature-store copy of the lane samples the address
+   * - 3
+     - feature row captured in row registers beside the bitvector banks
+   * - 4
+     - compare, write data and mask, BIST mux, bitvector write lands
+
+A node's write lands 4 cycles after its beat (``NODE_LATENCY``). The second record of a
+same-parity beat lands at 5, inside the specification's 6. Extraction starts a block 8 cycles
+(``EXTRACT_DELAY``, at least ``NODE_LATENCY`` + 2) after its last record issues, so its first
+bank read never meets a write of the same row.
+
+Extraction reads one tree pair every 4 cycles: one bank read gives 32 bitvectors, a
+leading-zero count beside the bank read pins gives each exit leaf, four rows of each leaf-value
+store give 8 values a row, and each document selects its value and adds the even and odd values
+to its accumulator. A block takes 256 cycles.
+
+Throughput
+~~~~~~~~~~
+
+A 1,000-tree model of 31-node trees has 31,000 records, 15,500 beats when every beat pairs an
+even-tree record with an odd-tree one. Seven full blocks take 1,984 beats each and the last
+block of 104 trees 1,612. The last block's extraction adds the 8-cycle delay, 256 cycles of
+reads and a few cycles of pipeline, and the score output adds D/2 = 8 beats:
+
+.. math::
+
+   15{,}500 + 8 + 256 + 6 + 8 \approx 15{,}780 \text{ cycles}
+
+against the limit of 17,000, a margin of 7%. A block's 1,024 leaf beats and 256 extraction
+cycles both fit inside the 1,984 cycles of the next block, so loads never stall a full model.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Size (um)
+   * - Feature stores
+     - fakeram_256x128
+     - 4
+     - 16.72 x 84.0
+   * - Leaf-value stores
+     - fakeram_256x128
+     - 4
+     - 16.72 x 84.0
+   * - Bitvector banks
+     - fakeregfile_128x64
+     - 16
+     - 8.36 x 33.6
+
+Macro area is 11,236 + 4,494 = 15,730 um2. There are 40 macro clock pins, one on each store and
+a read and a write clock on each bank. The Liberty views are typical only, so timing derates
+them by 10% and every figure that rests on them is an estimate. Each macro sits behind a
+wrapper with its BIST mux, a clock gate on each clock pin that opens only on an access, and in
+test mode a bypass that mixes write data, masks, addresses and enables into the read data.
+
+Timing budgets
+--------------
+
+.. list-table:: Core clock, 709.2 ps
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Setup uncertainty, 3%
+     - 21.3
+   * - Macro clock to output, 218 ps with 10% derate
+     - 240
+   * - Macro setup, 50 ps with 10% derate
+     - 55
+   * - Feature read stage: left for wire from the stores to the row registers after 240 ps
+       out, 25 ps flop setup and uncertainty
+     - 420
+   * - Compare stage: flop out 50, compare 80, two gates 40, BIST mux 25, fanout 60, macro
+       setup 55, uncertainty 21
+     - 331 used
+   * - Input ports: 285 ps outside, so the pin-to-register path has
+     - 400
+   * - Output ports: register to pin after 285 ps outside
+     - 400
+
+``tdo`` changes on the falling edge of ``tck`` against 4.5 ns outside and 0.3 ns uncertainty,
+which leaves 10 - 5 - 4.5 - 0.3 = 0.2 ns inside the block, so the ``tdo`` flop sits at the
+north pins. The ring ports have 2.0 ns of a 4.0 ns period outside and the TAP and scan ports
+4.5 ns of 10 ns, so neither binds.
+
+Hold at the macro inputs needs about 60 ps at FF (50 ps of macro hold with the 10% derate and
+8 ps of uncertainty). Planned against the macro clock arrival, that is room for about five hold
+buffers an input on 3,408 macro inputs, which the channel widths allow for.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the south centre and is balanced over the register banks and the 40 macro
+clock pins. ``rr_clk`` serves the ring stop and ``tck`` the TAP in every mode. In ``shift`` and
+``capture``, ``test_mode`` selects ``tck`` on the core and ring trees through one clock mux per
+domain, and the capture enables of ``SCAN_CTRL`` gate the ``tck`` branch ahead of each mux. The
+SDC needs no generated clock: case analysis on ``test_mode`` passes one clock through each mux,
+and each clock meets its own period under its own name.
+
+Clock gates are ICGx1 cells with the test enable on ``scan_en``, on the macro clock pins and on
+register banks that hold their value for long stretches. Every gate's enable includes its
+domain's reset, so a gated bank still takes its reset value.
+
+Each domain has a reset synchronizer with asynchronous assertion, and in test mode the
+synchronized reset follows its pin. Scan flops in ASAP7 have no asynchronous reset, so every
+other flop resets synchronously. The TAP controller, its instruction register and the ``tdo``
+flop reset asynchronously from ``trst_n`` and stay out of the chains.
+
+Configuration and status registers live in the core domain. The ring stop moves each access
+across with a request and acknowledge handshake, and the TAP's memory-test start crosses the
+same way. Each reset is recorded in the far domains by a flop that the reset sets at once and
+that is cleared only after the handshake is re-aligned, and a receiver ignores requests while
+it sees that flop set, so a reset that the far clock never samples still starts nothing.
+
+Floorplan
+---------
+
+The macros fill about half the core, so they go in two tiers with their pin edges facing
+shared channels. The macro pins lie on one vertical edge on M4, so each pair of macros stands
+face to face around one channel.
+
+- North tier: the eight 84 um stores as four face-to-face pairs, feature stores west and
+  leaf-value stores east, 8 x 16.72 = 134 um of macro and four channels.
+- Second tier: the 16 bitvector macros as 8 face-to-face pairs, bank E west and bank O east,
+  16 x 8.36 = 134 um of macro and eight channels.
+- The compare logic and row registers stand in the bank channels and at their mouths, the
+  leading-zero count and select logic beside the bank read pins, and ingest, loaders, score
+  output and ring stop in the south band along the frozen pin order.
+- A channel that holds cells is at least 14 um wide, because shorter rows beside a macro get no
+  taps. Macros are flush with the core edge where they meet it.
+
+The trial outline follows from the measured netlist at 63% utilization, in a 1.5:1 rectangle.
+The flow computes it, and the figures of each trial are in runs/.
+
+Power
+-----
+
+The grid uses M1 and M2 rails, straps on M5 to M7, and M8 and M9 meshes fed from bumps on a
+50 um grid, VDD and VSS alternating. The sign-off counts the macro Liberty's 1.345 pJ for each
+macro clock edge and adds 2.0 mW for each bank macro and 2.5 mW for each store (52 mW). With
+the macro clock gates, bank write clocks run about every cycle and read clocks and the back
+buffers rarely, for about 130 to 160 mW in the sustained-scoring run. The IR limit is 2.4% at
+the workload's power, the same as 3% at 1.25 times that power, because static drop is linear
+in current.
