@@ -328,8 +328,8 @@ a write, 0 on an error).
   is still in progress, and a frame that reaches it while it sends a reply.
 - ``error`` is set for an address outside the map, and for an access that a core reset cut
   short or that arrived while the core was in reset.
-- A word that is not a frame's first and follows no ``sof`` is ignored. After a ring reset a
-  stop ignores words until the next ``sof``.
+- A word that is not a frame's first and follows no ``sof`` is neither taken nor passed on.
+  After a ring reset a stop ignores words until the next ``sof``.
 
 Registers
 ~~~~~~~~~
@@ -377,7 +377,7 @@ The registers live in the core domain, at word addresses.
      - no effect
 
 Unused bits read 0 and ignore writes. A batch is in flight from its first model beat to its
-last score beat.
+last score beat. ``STATUS.busy`` reads 0 while a memory test holds the datapath.
 
 Test access port
 ----------------
@@ -450,6 +450,7 @@ the macros it runs, holds the datapath in reset with every ready at 0, and runs 
 test on each macro at the core clock, with a masked-write test on the bank macros. Each
 macro's done bit rises when its test ends and its fail bit reads 1 if a read differed. The
 bits are read through ``MBIST_STATUS`` once done is 1. A start while a test runs is ignored.
+Test-Logic-Reset reached through ``tms`` does not abort a running test, and ``trst_n`` does.
 
 A test of all 24 macros, with its TAP accesses, takes about 5,000 core cycles.
 
@@ -468,8 +469,9 @@ With ``test_mode`` at 1 the core and ring registers are clocked from ``tck``, ev
 follows its pin, and each macro's read data is replaced by a mix of its inputs, so that scan
 capture observes the write data, mask, address and enable paths. ``scan_en`` at 1 shifts the
 16 chains from ``scan_in`` to ``scan_out``. The chain list of the layout gives each chain's
-length and order. In capture, a domain whose capture enable in ``SCAN_CTRL`` is 0 keeps its
-registers.
+length and order. In capture, a domain whose capture enable in ``SCAN_CTRL`` is 1 takes its
+functional next state on each rising edge of ``tck``, so the ring stop passes words on ``tck``
+as it does on ``rr_clk``. A domain whose capture enable is 0 keeps its registers.
 
 Resets
 ------
@@ -488,8 +490,8 @@ Resets
        starts when the reset ends.
    * - ``rr_rst_n``
      - The ring stop goes to its reset state. It takes no frame and holds ``rr_out_valid`` at
-       0 from the moment ``rr_rst_n`` falls, and after the reset it ignores words until the
-       next ``sof``. An access already handed to the core is finished there and its reply is
+       0 from the moment ``rr_rst_n`` falls. It leaves reset on the second rising edge of
+       ``rr_clk`` after ``rr_rst_n`` rises, and then ignores words until the next ``sof``. An access already handed to the core is finished there and its reply is
        lost. The core registers are not changed by it.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset at once, with or without ``tck``, with ``IDCODE``
@@ -499,6 +501,8 @@ Resets
 The ring master keeps the whole ring idle while any stop is in reset, and takes any frame
 that a reset cut short as lost. After any reset the first access may come in the first cycle
 of its clock after the reset ends: the first TAP state change on the first ``tck`` edge, the
-first ring word on the first ``rr_clk`` edge, and the first ring access to the core registers
-once its reply path is free. After ``rst_n`` or a memory test, the senders restart every
+first ring word on the third ``rr_clk`` edge after ``rr_rst_n`` rises, and the first ring
+access to the core registers on the first ``rr_clk`` edge after ``rst_n`` rises. A ring
+access that reaches the core while it is in reset, or in its first 3 core cycles after the
+release, gets an error reply. After ``rst_n`` or a memory test, the senders restart every
 stream at a batch boundary, with feature row 0 and the first beat of leaf block 0.
