@@ -1,0 +1,175 @@
+SHELL := /bin/bash
+include tools/flow.mk
+
+# DESIGN
+BUILD := build/levee_rnk
+DESIGN_JSON := design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+SDC_FILES := $(FUNC_SDC) $(wildcard constraints/*.tcl)
+PICTURE := runs/levee_rnk_place.png
+ROUTE_PICTURE := runs/levee_rnk_route.png
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+export FLOW_HOME
+export STAGE_DIR := $(BUILD)
+export STAGE_SDC := $(FUNC_SDC)
+export RTL_FILES
+
+.PHONY: flow synth floorplan scan place report cts route final gds picture checks check-floorplan check-layout clean FORCE
+flow: report $(BUILD)/route.odb
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/scan_swap.odb
+scan: $(BUILD)/scan_stitch.odb
+place: $(BUILD)/place.odb
+report: $(BUILD)/reports/place_timing.rpt
+cts: $(BUILD)/test_hold.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+picture: $(PICTURE) $(ROUTE_PICTURE)
+
+# CONTENT STAMPS
+# A stage is redone when the content of one of its inputs, or its command line,
+# has changed. The stamp is rewritten only then, so make's time order follows it.
+$(BUILD)/%.inputs: FORCE
+	@mkdir -p $(BUILD)/logs
+	@{ sha256sum $(filter-out FORCE,$^) || echo missing; echo '$(RUN_$*)'; echo '$(TOOL_VERSIONS)'; } > $@.new
+	@if grep -qx missing $@.new; then rm -f $@.new; echo "$*: an input is missing"; exit 1; fi
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# Runs one stage into its log and keeps its wall time.
+define run_stage
+	@echo "[$(1)] $(RUN_$(1))"
+	@start=$$(date +%s); \
+	if $(RUN_$(1)) > $(BUILD)/logs/$(1).log 2>&1; then \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" > $(BUILD)/logs/$(1).time; \
+	else \
+	  tail -20 $(BUILD)/logs/$(1).log; echo "[$(1)] failed, see $(BUILD)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+# STAGES
+RUN_synth = $(SYNTH_RUN)
+$(BUILD)/synth.inputs: tools/synth.tcl flow/settings.tcl $(RTL_FILES) $(SDC_FILES) $(wildcard tools/hooks/synth_*.tcl)
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	$(call run_stage,synth)
+
+RUN_floorplan = $(PNR_RUN) flow/floorplan.tcl
+$(BUILD)/floorplan.inputs: flow/floorplan.tcl flow/settings.tcl $(BUILD)/synth.v $(SDC_FILES) $(wildcard tools/hooks/floorplan_*.tcl)
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
+	$(call run_stage,floorplan)
+
+RUN_tapcells = $(PNR_RUN) flow/tapcells.tcl
+$(BUILD)/tapcells.inputs: flow/tapcells.tcl flow/settings.tcl $(BUILD)/floorplan.odb $(wildcard tools/hooks/tapcells_*.tcl)
+$(BUILD)/tapcells.odb: $(BUILD)/tapcells.inputs
+	$(call run_stage,tapcells)
+
+RUN_pdn = $(PNR_RUN) flow/pdn.tcl
+$(BUILD)/pdn.inputs: flow/pdn.tcl flow/settings.tcl $(BUILD)/tapcells.odb $(wildcard tools/hooks/pdn_*.tcl)
+$(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
+	$(call run_stage,pdn)
+
+RUN_pins = $(PNR_RUN) flow/pins.tcl
+$(BUILD)/pins.inputs: flow/pins.tcl flow/settings.tcl $(BUILD)/pdn.odb $(wildcard tools/hooks/pins_*.tcl)
+$(BUILD)/pins.odb: $(BUILD)/pins.inputs
+	$(call run_stage,pins)
+
+RUN_scan_swap = $(PNR_RUN) flow/scan_swap.tcl
+$(BUILD)/scan_swap.inputs: flow/scan_swap.tcl flow/settings.tcl $(BUILD)/pins.odb $(wildcard tools/hooks/scan_swap_*.tcl)
+$(BUILD)/scan_swap.odb: $(BUILD)/scan_swap.inputs
+	$(call run_stage,scan_swap)
+
+RUN_scan_stitch = $(PNR_RUN) flow/scan_stitch.tcl
+$(BUILD)/scan_stitch.inputs: flow/scan_stitch.tcl flow/settings.tcl $(BUILD)/scan_swap.odb $(SDC_FILES) $(wildcard tools/hooks/scan_stitch_*.tcl) tools/hooks/parasitics.tcl
+$(BUILD)/scan_stitch.odb: $(BUILD)/scan_stitch.inputs
+	$(call run_stage,scan_stitch)
+
+RUN_place = $(PNR_RUN) flow/place.tcl
+$(BUILD)/place.inputs: flow/place.tcl flow/settings.tcl $(BUILD)/scan_stitch.odb $(SDC_FILES) $(wildcard tools/hooks/place_*.tcl) tools/hooks/parasitics.tcl
+$(BUILD)/place.odb: $(BUILD)/place.inputs
+	$(call run_stage,place)
+
+RUN_report = $(PNR_RUN) flow/report_place.tcl
+$(BUILD)/report.inputs: flow/report_place.tcl flow/settings.tcl $(BUILD)/place.odb $(SDC_FILES) $(wildcard tools/hooks/report_*.tcl) tools/hooks/parasitics.tcl
+$(BUILD)/reports/place_timing.rpt: $(BUILD)/report.inputs
+	$(call run_stage,report)
+
+RUN_cts = $(PNR_RUN) flow/cts.tcl
+$(BUILD)/cts.inputs: flow/cts.tcl flow/settings.tcl $(BUILD)/place.odb $(SDC_FILES) $(wildcard tools/hooks/cts_*.tcl) tools/hooks/parasitics.tcl
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs
+	$(call run_stage,cts)
+
+RUN_test_hold = STAGE_SDC=$(SHIFT_SDC) $(PNR_RUN) flow/test_hold.tcl
+$(BUILD)/test_hold.inputs: flow/test_hold.tcl flow/settings.tcl $(BUILD)/cts.odb $(SHIFT_SDC) $(SDC_FILES) $(wildcard tools/hooks/test_hold_*.tcl) tools/hooks/parasitics.tcl
+$(BUILD)/test_hold.odb: $(BUILD)/test_hold.inputs
+	$(call run_stage,test_hold)
+
+RUN_global_route = $(PNR_RUN) flow/global_route.tcl
+$(BUILD)/global_route.inputs: flow/global_route.tcl flow/settings.tcl $(BUILD)/test_hold.odb $(SDC_FILES) $(wildcard tools/hooks/global_route_*.tcl) tools/hooks/parasitics.tcl
+$(BUILD)/global_route.odb: $(BUILD)/global_route.inputs
+	$(call run_stage,global_route)
+
+RUN_route = $(PNR_RUN) flow/route.tcl
+$(BUILD)/route.inputs: flow/route.tcl flow/settings.tcl $(BUILD)/global_route.odb $(SDC_FILES) $(wildcard tools/hooks/route_*.tcl) tools/hooks/parasitics.tcl
+$(BUILD)/route.odb: $(BUILD)/route.inputs
+	$(call run_stage,route)
+
+RUN_final = $(PNR_RUN) flow/final.tcl
+$(BUILD)/final.inputs: flow/final.tcl flow/settings.tcl $(BUILD)/route.odb $(SDC_FILES) $(wildcard tools/hooks/final_*.tcl)
+$(BUILD)/final.odb: $(BUILD)/final.inputs
+	$(call run_stage,final)
+
+# GDS
+# KLayout streams the final DEF with the kit's cell layouts. The memory macros
+# have no layout in the kit and stay empty cells.
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+GDS_CELLS := $(foreach vt,R L,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+	@echo "[gds] klayout flow/gds.py"
+	@start=$$(date +%s); \
+	if klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ \
+	  -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
+	  -rd allow_empty='fake(ram|regfile)_.*' -rd top=levee_rnk > $(BUILD)/logs/gds.log 2>&1; then \
+	  echo "gds $$(( $$(date +%s) - start )) s" > $(BUILD)/logs/gds.time; \
+	else tail -20 $(BUILD)/logs/gds.log; rm -f $@; exit 1; fi
+
+# PICTURES
+# Written from the DEF by OpenROAD's own viewer, off screen.
+$(PICTURE): $(BUILD)/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_DEF=$(BUILD)/place.def PICTURE_WIDTH=1000 openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 < /dev/null
+	@test -s $@
+
+$(ROUTE_PICTURE): $(BUILD)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_DEF=$(BUILD)/final.def PICTURE_WIDTH=700 openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture_route.log 2>&1 < /dev/null
+	@test -s $@
+
+# CHECKS
+# Each script exits with 1 when its figure misses the limit or its input
+# cannot be read. check-floorplan holds the placed design to the floorplan
+# and scan targets, checks holds the final design to the rest.
+CHECK = openroad -no_init -exit
+check-floorplan: $(BUILD)/place.odb
+	CHECK_DEF=$(BUILD)/place.def CHECK_FLOORPLAN_REPORT=$(BUILD)/floorplan.rpt CHECK_CHAINS=$(BUILD)/scan_chains.txt \
+	  $(CHECK) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_floorplan.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+	CHECK_DEF=$(BUILD)/place.def CHECK_CHAINS=$(BUILD)/scan_chains.txt \
+	  $(CHECK) scripts/check_scan.tcl 2>&1 | tee $(BUILD)/reports/check_scan_place.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+
+# The layout part of CI: the flow through detailed routing and the floorplan checks.
+check-layout: flow check-floorplan
+
+checks: $(BUILD)/final.odb
+	CHECK_DEF=$(BUILD)/final.def $(CHECK) scripts/check_cells.tcl 2>&1 | tee $(BUILD)/reports/check_cells.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+	CHECK_DEF=$(BUILD)/final.def CHECK_CHAINS=$(BUILD)/scan_chains.txt \
+	  $(CHECK) scripts/check_scan.tcl 2>&1 | tee $(BUILD)/reports/check_scan.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+	CHECK_DEF=$(BUILD)/final.def $(CHECK) scripts/check_scan_wire.tcl 2>&1 | tee $(BUILD)/reports/check_scan_wire.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+	CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef \
+	  $(CHECK) scripts/check_clocks.tcl 2>&1 | tee $(BUILD)/reports/check_clocks.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+	CHECK_DEF=$(BUILD)/final.def CHECK_POWER_CONFIG=signoff/levee_rnk.toml \
+	  $(CHECK) scripts/check_bumps.tcl 2>&1 | tee $(BUILD)/reports/check_bumps.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+
+clean:
+	rm -rf $(BUILD)

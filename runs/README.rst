@@ -1,0 +1,139 @@
+Runs
+====
+
+Each row is one run of the flow on the full Levee-RNK netlist (``DOCS`` = 16) against
+``constraints/func.sdc`` at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
+locked uncertainty. Until clock tree synthesis, clocks are ideal, so hold slack says
+little. Slacks are at placement, with the global-route estimate in brackets, and on
+extracted wires for a routed run. Area is that of all cells and macros, taps included. The RTL was still changing between the runs, so
+the synthesized cell count is given for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells (synthesis)
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - 37,374
+     - synthesis
+     - -119 (estimate)
+     -
+     -
+     -
+     -
+     - 20,047
+     - ``cells.rst``
+   * - place-0
+     - 37,374
+     - detailed placement
+     - -13.0 (-26.5)
+     - -102.5 (-548.5)
+     - +41.4
+     - 0
+     - not routed
+     - 21,314
+     - ``channel_reserve.rst``
+   * - place-1
+     - 37,374
+     - detailed placement
+     - -1.1 (-12.3)
+     - -2.1 (-122.8)
+     - +41.4
+     - 0
+     - not routed
+     - 21,335
+     - ``channel_reserve.rst``
+   * - place-2
+     - 36,270
+     - detailed placement
+     - +10.5 (+4.6)
+     - 0 (0)
+     - +22.0
+     - 0
+     - not routed
+     - 21,259
+     - ``floorplan.rst``
+
+   * - route-0
+     - 36,073
+     - detailed route
+     - not timed
+     -
+     -
+     - 0
+     - 1,431
+     -
+     - ``route.rst``
+   * - route-1
+     - 36,516
+     - GDS
+     - -449.5 (+2.2)
+     - -870.9
+     - -2.4 (+14.8)
+     - 0
+     - 0
+     - 21,411
+     - ``route.rst``
+
+place-0 had no channel reserve. place-1 and place-2 run the current flow, place-2 on the
+latest RTL with buffers on the two case-analysis ports. The limit for this stage is a worst
+slack of -35 ps, 5% of the 709.2 ps period. route-0 was the first detailed route, before the
+pin strips at the bank macros. route-1 runs the whole flow to the GDS. Its worst slacks are
+those of two clock-domain crossings that the constraints do not bound yet, and the figures in
+brackets leave them out. Its hold slack is at FF, the others at SS. The scan chains, the clock
+trees and the own checks of route-1 are in ``scan_chains.rst``, ``clock_tree.rst`` and
+``checks.rst``.
+
+Stage times
+-----------
+
+Wall times of place-2 with 8 threads (those of route-1 are in ``route.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+   * - synthesis
+     - 13
+   * - floorplan, taps, power grid, pins, scan swap
+     - 6
+   * - placement
+     - 22
+   * - reports with global route
+     - 3
+
+Worst paths
+-----------
+
+The worst paths of ``clk`` in place-2 end at the 512 accumulator flops of extraction
+(``u_core.u_extract.sums``). On global routes the worst runs from
+``u_core.u_extract.restart`` to ``u_core.u_extract.sums[467]`` with 4.6 ps to spare: the
+flop (62 ps), five buffers and inverters that spread ``restart`` over the accumulators
+(108 ps), then 18 cells of the 32-bit carry logic and the select into the flop, 640 ps in
+all against 645 ps required. The next is a bank read (``g_bank_e[1]``) into the leaf
+registers of extraction, with 12.4 ps at placement.
+
+The early sign-off run (``signoff run --early``) on the placed DEF of place-2 passed lock,
+the tap rule, ``sdc``, ``constrained`` and ``exceptions`` in every mode (SIGNOFF PARTIAL).
+
+Not checked
+-----------
+
+- The whole sign-off has not run on a routed layout, only its ``slack`` and ``electrical``
+  subsets (``route.rst``) and its ``power`` and ``ir`` checks. The static drop is 12.2% on VDD
+  against the limit of 2.4% (``ir.rst``).
+
+Files
+-----
+
+``levee_rnk_place.png`` is the placement and ``levee_rnk_route.png`` the routed block of
+the latest run, both written by ``make picture``. Reports of the current run are in ``build/levee_rnk/reports/``.
