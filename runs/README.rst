@@ -82,13 +82,24 @@ the synthesized cell count is given for each.
      - 0
      - 21,411
      - ``route.rst``
+   * - ir-1
+     - 35,723
+     - GDS
+     - +4.5
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 21,403
+     - ``ir.rst``
 
 place-0 had no channel reserve. place-1 and place-2 run the current flow, place-2 on the
 latest RTL with buffers on the two case-analysis ports. The limit for this stage is a worst
 slack of -35 ps, 5% of the 709.2 ps period. route-0 was the first detailed route, before the
 pin strips at the bank macros. route-1 runs the whole flow to the GDS. Its worst slacks are
 those of two clock-domain crossings that the constraints do not bound yet, and the figures in
-brackets leave them out. Its hold slack is at FF, the others at SS. The scan chains, the clock
+brackets leave them out. Its hold slack is at FF, the others at SS. ir-1 is the whole flow with the
+power grid and bump array of ``ir.rst``, its hold slack at FF as well. The scan chains, the clock
 trees and the own checks of route-1 are in ``scan_chains.rst``, ``clock_tree.rst`` and
 ``checks.rst``.
 
@@ -129,8 +140,7 @@ Not checked
 -----------
 
 - The whole sign-off has not run on a routed layout, only its ``slack`` and ``electrical``
-  subsets (``route.rst``) and its ``power`` and ``ir`` checks. The static drop is 12.2% on VDD
-  against the limit of 2.4% (``ir.rst``).
+  subsets (``route.rst``) and its ``power`` and ``ir`` checks (``ir.rst``).
 
 Files
 -----
