@@ -24,8 +24,8 @@ plan added R14 to R18.
      - ``lv_ready`` is low while its half is owed to an unextracted block, ``feat_ready`` low
        while the back buffer holds an unswapped batch, the swap waits for the last feature
        read, and a batch's first beat waits for the swap.
-     - bench runs ``random`` and ``degenerate`` (continuous and slow streams); RTL assertion
-       that no store sees a read and a write in one cycle
+     - bench runs ``random`` (continuous streams) and ``slow`` (one row every 50 cycles); RTL
+       assertion that no store sees a read and a write in one cycle
    * - R2
      - serious
      - A registered ``mdl_ready`` that accepts ``block_last`` only when extraction is idle
@@ -34,7 +34,8 @@ plan added R14 to R18.
      - Ingest decides one beat ahead and holds only first beats and one bubble after a
        same-parity beat. Extraction starts a fixed delay after the last record, or later
        when the previous extraction, the leaf values or the score buffer is not ready.
-     - bench run ``workload`` (``batch_cycles``), ``degenerate`` (one-beat and short blocks)
+     - bench run ``workload`` (``batch_cycles`` 15,777), ``degenerate`` (one-beat and short
+       blocks)
    * - R3
      - serious
      - A ``block_last`` beat with two even-tree records issues its second record a cycle
@@ -52,7 +53,7 @@ plan added R14 to R18.
      - Registers in the core domain behind a request and acknowledge handshake; each reset
        crosses as a synchronized level; no transfer starts while the far side is in reset, an
        access in flight ends with an error, and the TAP reset aborts BIST.
-     - bench run ``resets``
+     - bench runs ``reset_core``, ``reset_ring`` and ``reset_tap``
    * - R5
      - serious
      - With synchronous resets ``mdl_ready`` is still 1 at the first edge after ``rst_n``
@@ -60,7 +61,8 @@ plan added R14 to R18.
        stopped at power-up the readies are unknown.
      - The handshake outputs and ``rr_out_valid`` are gated by the asynchronously asserted
        domain reset.
-     - bench run ``resets`` (reset asserted mid-cycle); four-state simulation after reset
+     - bench runs ``reset_core``, ``reset_ring``, ``reset_tap`` (reset asserted mid-cycle);
+       ``make four-state`` runs them in four states with no control output unknown
    * - R6
      - serious
      - A TAP reset through a synchronizer does nothing while ``tck`` is parked, and holds
@@ -68,14 +70,15 @@ plan added R14 to R18.
        the first cycle fails.
      - TAP controller, IR and ``tdo`` flop reset asynchronously from ``trst_n``, outside the
        chains, with ``trst_n`` bounded by a maximum delay.
-     - bench run ``tap`` (IDCODE from the first edge after ``trst_n``)
+     - bench runs ``reset_tap`` and ``tap`` (IDCODE from the first edge after ``trst_n``)
    * - R7
      - serious
      - One macro row is 200.6 um of a 221 um outline, which leaves 20 um for 8 or 9 pin
        channels of at least 14 um, and the hold buffers at 3,408 macro inputs would fill them.
      - Two tiers, stores north as face-to-face pairs and the 16 bank macros as a second tier
        of 8 pairs, channel widths derived from pins and buffers, fit reported before freeze.
-     - trial floorplan and placement in runs/, with the congestion map
+     - runs/floorplan.rst and runs/channel_reserve.rst: the trial placement fits at 63%, with
+       no global-route overflow
    * - R8
      - serious
      - The macro Liberty's 1.345 pJ per clock edge on 40 free-running pins plus the
@@ -83,7 +86,8 @@ plan added R14 to R18.
        2.4%.
      - A clock gate on every macro clock pin, power counted the way the sign-off counts it,
        each bump given as feed points across its pad, the grid sized on a placed trial.
-     - static IR estimate on the trial placement in runs/
+     - runs/ir.rst: the sign-off's drop at the workload's 138 mW is 12.2% on VDD, so the
+       finding is still open
    * - R9
      - serious
      - A planned size of 160,000 cells let synthesis hold 240,000, beyond what this machine
@@ -107,12 +111,12 @@ plan added R14 to R18.
      - minor
      - A clock-gated bank that resets synchronously misses its reset while its gate is shut.
      - Every clock gate's enable includes its domain's reset.
-     - four-state simulation after each reset
+     - ``make four-state`` (reset runs in four states)
    * - R13
      - minor
      - The clock plan counted 24 macro clock pins; there are 40.
      - Clock tree and power plans count 40.
-     - clock tree report in runs/
+     - runs/clock_tree.rst
    * - R14
      - serious
      - A memory test at power-up leaves the TAP's start toggle at 1 and ``tck`` stops. A
@@ -121,22 +125,23 @@ plan added R14 to R18.
      - Each reset sets a flop in the far domains at once; the receiver ignores requests until
        that flop clears after re-alignment, and tracks the sender's toggle while either side
        is in reset.
-     - bench run ``resets`` (``rst_n`` pulse with ``tck`` stopped after a memory test, short
-       ``rst_n`` pulse during ring traffic)
+     - bench runs ``reset_core`` (``rst_n`` pulses with ``tck`` stopped after a memory test,
+       1 ns pulses during ring traffic) and ``reset_ring`` (1 ns ``rr_rst_n`` pulse), which
+       failed until the ring's record took the ring's synchronized reset
    * - R15
      - serious
      - A memory test in mid-batch resets the row count while the sender holds its next row,
        so every later batch is scored against shifted features and leaf values.
      - ``CTRL.run`` clears at a memory test and at core reset and holds every input ready low
        until a ring write sets it; senders restart each stream at a batch boundary.
-     - bench run ``mbist`` (test started mid-batch, then a full batch checked)
+     - bench run ``mbist`` (test started mid-batch, then two whole batches checked)
    * - R16
      - serious
      - After reset the first batch was not held for its features, so it was scored against
        unwritten rows and each later batch against the previous batch's documents.
      - Reset leaves ingest in the state that follows a ``batch_last`` beat, so the first beat
        waits for the first swap.
-     - bench run ``random`` (model and feature streams start together after reset)
+     - bench run ``reset_core`` (all streams offered together after reset)
    * - R17
      - serious
      - Neither scan nor the memory test observes the functional mask, address and enable paths
@@ -150,4 +155,4 @@ plan added R14 to R18.
        ready and no error return.
      - The ring master keeps the whole ring idle while any stop is in reset and takes frames
        cut by a reset as lost; after reset a stop ignores words until the next ``sof``.
-     - bench run ``resets`` (words after a ring reset ignored until ``sof``)
+     - bench run ``reset_ring`` (words after a ring reset ignored until ``sof``)
