@@ -139,8 +139,9 @@ Exceptions
 
 The crossings use synchronizers, toggles and held data, so we bound each one with
 ``set_max_delay -ignore_clock_latency`` and cut its hold check with ``set_false_path -hold``. No clock
-groups, no full false paths and no multicycle paths are used. Each bound is the period of the faster
-clock of the crossing.
+groups, no full false paths and no multicycle paths are used. A crossing into the core is bounded by
+one core cycle. A crossing into the ring stop or the TAP is bounded by half the receiving period,
+which keeps it inside one sample of the receiving clock and lets it run across the die.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +172,7 @@ clock of the crossing.
      - shift, capture
      - every reset follows its pin in test mode, changed with ``tck`` stopped
    * - ``rr_clk``
-     - request and reset synchronizers in the core
+     - request synchronizer and the ring-reset synchronizer in the core
      - 709.2
      - func, mbist
      - two-flop synchronizers
@@ -181,17 +182,17 @@ clock of the crossing.
      - func, mbist
      - held from the request toggle until the acknowledge
    * - ``clk``
-     - acknowledge and reset synchronizers in the ring stop
-     - 709.2
+     - acknowledge synchronizer in the ring stop
+     - 2000
      - func, mbist
-     - two-flop synchronizers
+     - two-flop synchronizer
    * - ``u_regs.ring_rdata``, ``ring_error``
      - ``rr_clk``
-     - 709.2
+     - 2000
      - func, mbist
-     - held from the acknowledge toggle until the next access
+     - held from the acknowledge toggle until the next access, taken two ring cycles after it
    * - ``tck``
-     - start and reset-record synchronizers in ``u_mbist``
+     - start synchronizer in ``u_mbist``
      - 709.2
      - func, mbist
      - two-flop synchronizers
@@ -201,10 +202,10 @@ clock of the crossing.
      - func, mbist
      - held from before the start toggle until the next start
    * - ``clk``
-     - acknowledge, status and reset synchronizers in the TAP
-     - 709.2
+     - acknowledge and status synchronizers in the TAP
+     - 5000
      - func, mbist
-     - bit-wise synchronizers, read once done is set
+     - bit-wise synchronizers, read once done is set, which trails its fail bit by 17 ns
 
 The 5.5 ns on the test-side resets is what the 4.5 ns outside budget leaves of a ``tck`` cycle. The
 sign-off configuration lists the same crossings under their schemes (synchronizer, qualified, reset),
@@ -216,6 +217,12 @@ Design rules that the constraints rely on
 - The test-mode bypass of every reset synchronizer and clock mux is made of kit cells (an inverter and
   an AO22). Synthesis builds a behavioural mux on a reset as a hazard-free form whose consensus term
   still carries the raw reset when ``test_mode`` is 0, and case analysis cannot block it.
-- ``scan_out`` and ``scan_in`` are gated by ``test_mode`` at the pins once the chains are stitched, so
-  that both are constant in func and mbist, where they have no budget.
+- ``scan_out`` is gated by ``test_mode`` at the pins once the chains are stitched, so that it is
+  constant in func and mbist, where it has no budget. ``scan_in`` keeps the 4.5 ns ``tck`` budget in
+  every mode (``scan_idle.tcl``); in func and mbist it reaches only scan inputs that ``scan_en`` at 0
+  never selects, so the sign-off times no path from it there.
+- The flow's timer, unlike the sign-off's, keeps those scan inputs timed with ``scan_en`` at 0. The
+  flow therefore reads ``flow/scan_lockup.sdc`` in func and mbist, which bounds the chain hops through
+  lockup latches between the core and ring trees and cuts the paths from ``scan_in``. The sign-off
+  does not read it.
 - No chain ends on the first stage of a synchronizer.
