@@ -7,7 +7,7 @@ DESIGN_JSON := design.json
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
-SDC_FILES := $(FUNC_SDC) $(wildcard constraints/*.tcl)
+SDC_FILES := $(FUNC_SDC) $(wildcard constraints/*.tcl) flow/scan_lockup.sdc
 PICTURE := runs/levee_rnk_place.png
 ROUTE_PICTURE := runs/levee_rnk_route.png
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -17,8 +17,8 @@ export STAGE_DIR := $(BUILD)
 export STAGE_SDC := $(FUNC_SDC)
 export RTL_FILES
 
-.PHONY: flow synth floorplan scan place report cts route final gds picture checks check-floorplan check-layout clean FORCE
-flow: report $(BUILD)/route.odb
+.PHONY: flow synth floorplan scan place report cts route eco final gds picture checks check-floorplan check-layout clean FORCE
+flow: report $(BUILD)/eco_func.odb
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/scan_swap.odb
 scan: $(BUILD)/scan_stitch.odb
@@ -26,6 +26,7 @@ place: $(BUILD)/place.odb
 report: $(BUILD)/reports/place_timing.rpt
 cts: $(BUILD)/test_hold.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco_func.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 picture: $(PICTURE) $(ROUTE_PICTURE)
@@ -116,8 +117,20 @@ $(BUILD)/route.inputs: flow/route.tcl flow/settings.tcl $(BUILD)/global_route.od
 $(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(call run_stage,route)
 
+# The ECO stage repairs the last shift-mode hold misses on the routed design.
+RUN_eco = STAGE_SDC=$(SHIFT_SDC) $(PNR_RUN) flow/eco.tcl
+$(BUILD)/eco.inputs: flow/eco.tcl flow/settings.tcl $(BUILD)/route.odb $(SHIFT_SDC) $(SDC_FILES) tools/hooks/eco.tcl tools/hooks/parasitics.tcl
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	$(call run_stage,eco)
+
+# Then the functional setup is repaired again, keeping the hold buffers.
+RUN_eco_func = $(PNR_RUN) flow/eco_func.tcl
+$(BUILD)/eco_func.inputs: flow/eco_func.tcl flow/settings.tcl $(BUILD)/eco.odb $(SDC_FILES) tools/hooks/eco_func.tcl tools/hooks/parasitics.tcl
+$(BUILD)/eco_func.odb: $(BUILD)/eco_func.inputs
+	$(call run_stage,eco_func)
+
 RUN_final = $(PNR_RUN) flow/final.tcl
-$(BUILD)/final.inputs: flow/final.tcl flow/settings.tcl $(BUILD)/route.odb $(SDC_FILES) $(wildcard tools/hooks/final_*.tcl)
+$(BUILD)/final.inputs: flow/final.tcl flow/settings.tcl $(BUILD)/eco_func.odb $(SDC_FILES) $(wildcard tools/hooks/final_*.tcl)
 $(BUILD)/final.odb: $(BUILD)/final.inputs
 	$(call run_stage,final)
 
