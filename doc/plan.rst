@@ -207,3 +207,34 @@ the macro clock gates, bank write clocks run about every cycle and read clocks a
 buffers rarely, for about 130 to 160 mW in the sustained-scoring run. The IR limit is 2.4% at
 the workload's power, the same as 3% at 1.25 times that power, because static drop is linear
 in current.
+
+RTL freeze
+----------
+
+We declare RTL freeze with the RTL of the commit that adds this section. The testbench then
+covered 99.4% of the RTL's lines and 97.3% of its branches, and caught 27 of 30 mutants over all
+modules and 17 of 20 in control logic. The last RTL change before the freeze came from the
+testbench: a 1 ns pulse on ``rr_rst_n`` made the core repeat the last ring write, until the
+ring's reset record took the ring's synchronized reset.
+
+At 63% starting utilization the measured netlist (4,549 um2 of cells and 15,730 um2 of macros)
+gives this outline, which ``flow/settings.tcl`` now fixes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 223.506
+     - 151.200
+     - 33,794
+   * - Core
+     - 219.186
+     - 146.880
+     - 32,194
+
+From here on an RTL change needs a reason from a report, a review or a failing test, named in
+its commit.
