@@ -47,7 +47,7 @@ The list has one row per element, with these columns:
 Result
 ------
 
-On the current netlist (4,725 scan flops):
+On the frozen netlist (4,725 scan flops):
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ On the current netlist (4,725 scan flops):
    * - Flops on the core tree, ring tree
      - 4,598 and 127
    * - Lockup latches
-     - 6, at the core and ring crossings of 3 chains
+     - 10, at the core and ring crossings of 5 chains (chains 5 to 9)
    * - Flop-to-flop distance at the first placement
      - 10,991 um, longest hop 46 um
    * - Scan wire after routing
@@ -99,7 +99,7 @@ paths from -71 ps to -17 ps and the total from -10,139 ps to -17 ps.
 Not checked
 -----------
 
-- No shift simulation has run through the chains yet. ``scripts/check_scan.tcl`` traces each
-  chain through the netlist instead, over buffers and inverters, and checks the inversion of
-  every element against the list.
-- The ``crossings`` check of the sign-off has not run on a stitched netlist.
+- ``scripts/check_scan.tcl`` traces each chain through the netlist, over buffers and inverters,
+  and checks the inversion of every element against the list. ``make scan-shift`` then shifts
+  every chain of the final netlist in simulation (``scan_shift.rst``).
+- Capture is not simulated, and the shift simulation has no cell delays.
