@@ -218,11 +218,9 @@ Design rules that the constraints rely on
   an AO22). Synthesis builds a behavioural mux on a reset as a hazard-free form whose consensus term
   still carries the raw reset when ``test_mode`` is 0, and case analysis cannot block it.
 - ``scan_out`` is gated by ``test_mode`` at the pins once the chains are stitched, so that it is
-  constant in func and mbist, where it has no budget. ``scan_in`` keeps the 4.5 ns ``tck`` budget in
-  every mode (``scan_idle.tcl``); in func and mbist it reaches only scan inputs that ``scan_en`` at 0
-  never selects, so the sign-off times no path from it there.
-- The flow's timer, unlike the sign-off's, keeps those scan inputs timed with ``scan_en`` at 0. The
-  flow therefore reads ``flow/scan_lockup.sdc`` in func and mbist, which bounds the chain hops through
-  lockup latches between the core and ring trees and cuts the paths from ``scan_in``. The sign-off
-  does not read it.
+  constant in func and mbist, where it has no budget. In func and mbist ``scan_in`` reaches only
+  scan inputs that ``scan_en`` at 0 never selects, and the tester holds it static there, so it is
+  bounded as an asynchronous input to one core cycle (``scan_idle.tcl``).
+- The chain hops through lockup latches between the core and ring trees are timed in func and
+  mbist like any crossing, and get its one-cycle bound (``crossings.tcl``).
 - No chain ends on the first stage of a synchronizer.
