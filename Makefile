@@ -7,7 +7,7 @@ DESIGN_JSON := design.json
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
-SDC_FILES := $(FUNC_SDC) $(wildcard constraints/*.tcl) flow/scan_lockup.sdc
+SDC_FILES := $(FUNC_SDC) $(wildcard constraints/*.tcl)
 PICTURE := runs/levee_rnk_place.png
 ROUTE_PICTURE := runs/levee_rnk_route.png
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -17,7 +17,8 @@ export STAGE_DIR := $(BUILD)
 export STAGE_SDC := $(FUNC_SDC)
 export RTL_FILES
 
-.PHONY: flow synth floorplan scan place report cts route eco final gds picture checks check-floorplan check-layout clean FORCE
+.PHONY: flow synth floorplan scan place report cts route eco final gds picture checks check-floorplan check-layout check-route \
+  check check-function check-equiv check-early signoff clean FORCE
 flow: report $(BUILD)/eco_func.odb
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/scan_swap.odb
@@ -174,6 +175,16 @@ check-floorplan: $(BUILD)/place.odb
 # The layout part of CI: the flow through detailed routing and the floorplan checks.
 check-layout: flow check-floorplan
 
+# The routed block in every mode of the sign-off at both corners, with its
+# macros, supply, routes and router violations. It reads the final views,
+# because the route and ECO stages repair after their own extraction and write
+# no netlist. Negative slack and router violations pass only where
+# signoff/pending lists them.
+check-route: $(BUILD)/final.odb
+	CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_DRC_REPORT=$(BUILD)/reports/route_drc.rpt \
+	  CHECK_PENDING=signoff/pending CHECK_CONFIG=$(SIGNOFF_CONFIG) \
+	  $(CHECK) scripts/check_route.tcl 2>&1 | tee $(BUILD)/reports/check_route.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+
 checks: $(BUILD)/final.odb
 	CHECK_DEF=$(BUILD)/final.def $(CHECK) scripts/check_cells.tcl 2>&1 | tee $(BUILD)/reports/check_cells.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
 	CHECK_DEF=$(BUILD)/final.def CHECK_CHAINS=$(BUILD)/scan_chains.txt \
@@ -184,5 +195,38 @@ checks: $(BUILD)/final.odb
 	CHECK_DEF=$(BUILD)/final.def CHECK_POWER_CONFIG=signoff/levee_rnk.toml \
 	  $(CHECK) scripts/check_bumps.tcl 2>&1 | tee $(BUILD)/reports/check_bumps.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
 
+# SIGN-OFF
+# signoff exits with 0 on SIGNOFF OPEN and PARTIAL, and with 1 on FAIL.
+SIGNOFF_CONFIG := signoff/levee_rnk.toml
+SIGNOFF_JOBS := 8
+SIGNOFF_OUT := build/signoff
+
+# CI
+# The parts run in this order and without -j, so that one sign-off run goes at
+# a time.
+check: model-test check-function check-layout check-route check-equiv check-early
+
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_function
+
+check-equiv: $(BUILD)/final.odb
+	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD)/final.v
+
+check-early: $(BUILD)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_early
+
+# Everything again from an empty build folder: the GDS, the own checks, the
+# reset runs in four states, the scan shift of the final netlist and the whole
+# sign-off.
+signoff:
+	rm -rf $(BUILD) $(SIM_DIR)
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory check-floorplan checks check-route four-state scan-shift
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
+
 clean:
 	rm -rf $(BUILD)
+
+include tools/sim.mk
+include tools/equiv.mk
+include tools/scan.mk

@@ -4,8 +4,9 @@ Own checks
 The targets that the sign-off does not measure are held by short scripts under ``scripts/``,
 which OpenROAD runs on the DEF. Each prints its figures and exits with 1 when a figure misses
 its limit or the input cannot be read. ``make check-floorplan`` runs the first two on the placed
-design, for CI. ``make checks`` runs the other five on the final design. The limits stand in the
-CHECKS section of ``flow/settings.tcl``.
+design, for CI. ``make checks`` runs the next five on the final design. ``make check-route`` runs
+the last one on the final design, also for CI. The limits stand in the CHECKS section of
+``flow/settings.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -39,12 +40,65 @@ CHECKS section of ``flow/settings.tcl``.
      - every bump feed point of the sign-off configuration on an M9 strap of its own net, and
        on none of the other net, in the grid as built
      - all points
+   * - ``check_route.tcl``
+     - in every mode of the sign-off configuration at SS and FF on the final extraction: no SDC
+       name that matches nothing, no unconstrained endpoint, no negative setup or hold slack;
+       macros placed inside the die, on the manufacturing grid and apart; every supply pin on a
+       supply net and each supply net in one piece; a wire on every signal net of two or more
+       pins; no marker in the router's report
+     - none, except that negative slack and router markers pass while ``signoff/pending``
+       lists their item
 
 Scan wire counts in full every net that serves scan alone (the scan enable tree, scan inputs
 fed only by the chain, the lockups, the ports and their buffers). Where a flop output feeds both
 the function and the next scan input, the scan branch is taken as the distance from the scan
 input to the nearest other pin of the net. This is an estimate of what the branch adds, not a
 measured length.
+
+Routed design
+-------------
+
+``check_route.tcl`` reads ``final.def`` and ``final.spef``. The route stage and the two ECO
+stages repair after their own extraction and write no netlist, so ``route.spef`` does not
+describe ``route.odb``. The final stage only adds fill to the last ECO database, and its
+``final.v`` is the netlist that ``make check-equiv`` proves.
+
+Each mode is timed in an OpenROAD session of its own with two threads, and the four sessions run
+side by side while the first session checks the layout. A session reads the SPEF at both corners
+and then the SDC with ``clock_tree_built`` set, as the flow and the sign-off read it. Every
+warning of the SDC read that a name was not found or a list is empty counts as a constraint that
+matches nothing. Unconstrained endpoints are those of ``check_setup -unconstrained_endpoints``.
+A mode whose session stops, times out after 40 minutes or leaves an item out fails.
+
+Negative slack is looked up in ``signoff/pending`` under the sign-off's item names, for example
+``levee_rnk:slack:setup/func/SS``, and router markers under ``levee_rnk:route:drc``. A row may
+carry ``*`` in the name and the item, and a row without an item covers the whole check.
+
+The router's report is ``reports/route_drc.rpt`` from the detailed route of the route stage.
+The reroutes inside the routed repair and the ECO stages write no report, so a marker that they
+leave is not counted. A net that they leave without wire is still caught as unrouted. The DEF is
+written in 1 nm units, the kit's manufacturing grid, so a macro cannot lie off the grid in it and
+that item only guards a database in finer units.
+
+The kit's clock gate cells make the arc from CLK to GCLK of the open gate conditional on
+``ENA`` or ``SE``. With ``scan_en`` held at 1 the timer then dropped the rising edge of ``tck``
+below ``u_cap_gate_core``, and shift mode lost most of its endpoints. The script therefore writes
+copies of the two sequential Liberty files of each corner without that condition to
+``build/levee_rnk/check_route/liberty/`` and times with them. It fails if the condition is no
+longer found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift mode at SS, earlier final design
+     - Kit Liberty
+     - Copies without the gate condition
+   * - Unconstrained endpoints
+     - 11,617 (scan inputs, data inputs of the macros, outputs)
+     - 2
+   * - Setup slack (ps)
+     - +89.0
+     - +135.1
 
 Results
 -------
@@ -71,10 +125,40 @@ On the final design of ``runs/route.rst``:
 On the placed design ``check_floorplan.tcl`` reports a 220.32 x 146.88 um core at 63.0% start
 utilization, 24 macros and 16 chains, with nothing failing.
 
+``check_route.tcl`` on the final design of a clean ``make check`` at commit ``835bd79`` passed
+every layout item and failed on timing:
+
+.. code-block:: text
+
+   macros outside the die             0 of 24                PASS
+   macros overlapping                 0 pairs                PASS
+   supply pins unconnected            0 of 216312            PASS
+   supply VDD grid                    connected              PASS
+   signal nets unrouted               0 of 44620             PASS
+   router violations                  0                      PASS
+   unconstrained/func                 0 endpoints            PASS
+   slack setup/func/SS                -4755.7 ps             FAIL
+   slack hold/func/SS                 -131.2 ps              FAIL
+   unconstrained/shift                2 endpoints            FAIL
+       u_mbist.rst_delay[0]$_DFF_P_/D
+       u_regs.rst_delay[0]$_DFF_P_/D
+   slack setup/shift/SS               +136.3 ps              PASS
+   slack hold/shift/FF                +11.1 ps               PASS
+
+The worst setup paths in ``func`` and ``mbist`` end at scan inputs. ``scan_in[0]`` reaches
+``u_core.u_compare_e.bin[100]`` on ``tck`` into ``clk`` (-4,756 ps), and ring flops such as
+``u_ring.out_sof`` miss by up to 410 ps in the ``rr_clk`` group. The kit's scan flops keep an
+unconditional check on SI beside the two that ``SE`` enables, so the timer still checks SI with
+``scan_en`` at 0. The hold misses were not traced. Shift and capture give the same two
+endpoints, the first stage of the reset delay in ``lr_mbist`` and ``lr_regs``, whose data is the
+reset that follows ``rst_n`` in test mode.
+
 Failing inputs
 --------------
 
-Each script was run once on a bad input, and each failed:
+Each script was run once on a bad input, and each failed. The inputs of ``check_route.tcl`` were
+made from the final design of an earlier run, and the SDC cases ran as modes of a test
+configuration:
 
 .. list-table::
    :header-rows: 1
@@ -104,3 +188,78 @@ Each script was run once on a bad input, and each failed:
      - placed DEF with ``g_bank_e[6]`` unmirrored
      - ``FAIL: u_core.g_bank_e[6].u_bank.u_macro faces the back of u_core.g_bank_e[5]...`` and the
        same for ``g_bank_e[7]``
+   * - ``check_route.tcl``
+     - final DEF with ``g_bank_e[1]`` moved to x = 6.0 um and ``u_lv_o1`` 10 um east
+     - ``macros overlapping 1 pairs FAIL`` (``g_bank_e[0]`` and ``g_bank_e[1]``) and
+       ``macros outside the die 1 of 24 FAIL`` (``u_lv_o1`` reaches to x = 231.3 um)
+   * - ``check_route.tcl``
+     - the same DEF with the routes of net ``_00001_`` deleted
+     - ``signal nets unrouted 1 of 44392 FAIL``
+   * - ``check_route.tcl``
+     - final DEF with the pin list ``( * VDD )`` taken off the VDD net
+     - ``supply pins unconnected 109685 of 219370 FAIL``
+   * - ``check_route.tcl``
+     - final DEF with the 4,884 VIA23 of the VDD grid deleted
+     - ``supply VDD grid 12864 loose shapes FAIL``
+   * - ``check_route.tcl``
+     - a router report with 19 markers (OpenROAD's checker on a 20 um window)
+     - ``router violations 19 FAIL``
+   * - ``check_route.tcl``
+     - the same report with a summary line added
+     - ``router violations 1 lines unread FAIL``
+   * - ``check_route.tcl``
+     - ``core.tcl`` with ``set_false_path -hold -to [get_cells u_core.u_no_such_block.*]``
+     - ``sdc/badname unmatched 1 FAIL``, quoting ``instance 'u_core.u_no_such_block.*' not found``
+   * - ``check_route.tcl``
+     - ``core.tcl`` with the ``clk`` period cut to 600 ps
+     - ``slack setup/tight/SS -108.1 ps FAIL``, and ``PENDING`` with the row
+       ``levee_rnk:slack:setup/tight/*`` added to a copy of ``signoff/pending``
+   * - ``check_route.tcl``
+     - a mode whose SDC file does not exist
+     - ``sdc/missing read none.sdc unread FAIL`` and ``mode missing exit 1, 1 of 6 items FAIL``
+   * - ``check_route.tcl``
+     - the kit's sequential Liberty in place of the copies, in shift mode
+     - ``unconstrained/shift 11617 endpoints FAIL``
+
+The off-grid macro and a time-out were not provoked. The first cannot be written in the DEF's
+units, and the second would take the 40-minute limit.
+
+CI
+--
+
+``make check`` runs, in this order: the model's tests, the sign-off's lock, design, bench,
+coverage and mutant checks, the flow through the ECO stages, ``check-floorplan``, the final
+stage, ``check-route``, the equivalence proof of ``final.v`` and the early sign-off run on
+``place.def``. ``make signoff`` empties the build folder, rebuilds the GDS and runs every own
+check, the four-state reset runs, the scan shift and the whole sign-off.
+
+Wall times of ``make -k check`` in a fresh clone with an empty build folder, on a machine that
+another flow shared (load about 12 on 15 cores):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Seconds
+   * - model tests
+     - 5
+   * - sign-off function checks (mutants 534, bench 185, coverage 200, side by side)
+     - 535
+   * - flow from synthesis through the ECO stages
+     - 355
+   * - ``check-floorplan``
+     - 18
+   * - final stage
+     - 14
+   * - ``check-route``
+     - 313
+   * - equivalence proof
+     - 17
+   * - early sign-off run
+     - 380
+   * - total
+     - 1,639
+
+The run stayed within the 30 minutes that CI aims at. The lock check was not applicable there,
+because the clone had no locked files beside it.
+
