@@ -156,23 +156,41 @@ if {[info exists ::env(CHECK_MODE)]} {
   set_propagated_clock [all_clocks]
 
   # UNCONSTRAINED ENDPOINTS
+  # check_setup also lists an endpoint that only a set_max_delay from an
+  # asynchronous input reaches, since it has no clocked required time. The
+  # sign-off takes that bound as its constraint, so such an endpoint counts as
+  # constrained when a bounded path to it is found, and fails otherwise.
   tee -quiet -variable setup_text {check_setup -verbose -unconstrained_endpoints}
   set endpoints 0
+  set listed 0
+  set bounded 0
   set unread 0
   foreach line [split $setup_text \n] {
     if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $line -> count]} {
       set endpoints $count
     } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
-      detail $pin
+      incr listed
+      set found [get_pins -quiet [string map {\\ {}} $pin]]
+      set path_text ""
+      if {[llength $found] == 1} {
+        tee -quiet -variable path_text [list report_checks -to $found -path_delay max -format end]
+      }
+      if {[regexp {\(MET\)|\(VIOLATED\)} $path_text]} {
+        incr bounded
+        detail "$pin (bounded by a maximum delay)"
+      } else {
+        detail $pin
+      }
     } elseif {[string trim $line] ne ""} {
       detail "unread: $line"
       incr unread
     }
   }
-  if {$unread} {
-    result "unconstrained/$mode" "$unread lines unread" FAIL
+  set open [expr {$endpoints - $bounded}]
+  if {$unread || $listed != $endpoints} {
+    result "unconstrained/$mode" "$unread lines unread, $listed of $endpoints endpoints listed" FAIL
   } else {
-    result "unconstrained/$mode" "$endpoints endpoints" [expr {$endpoints ? "FAIL" : "PASS"}]
+    result "unconstrained/$mode" "$open endpoints ($bounded bounded by a maximum delay)" [expr {$open ? "FAIL" : "PASS"}]
   }
 
   # SLACK

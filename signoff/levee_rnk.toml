@@ -103,12 +103,6 @@ reason = "macro select loaded before the start toggle and held until the next st
 
 [[crossing]]
 scheme = "other"
-from = ["scan_in*"]
-modes = ["func", "mbist"]
-reason = "the chains read scan_in only through the scan inputs of their first flops, which scan_en at 0 never selects, and the tester holds the pins static outside the scan modes"
-
-[[crossing]]
-scheme = "other"
 from = ["rst_n", "rr_rst_n", "trst_n"]
 modes = ["shift", "capture"]
 reason = "in test mode every reset follows its pin, so the tester drives the resets as static inputs with tck stopped"
