@@ -86,8 +86,8 @@ plan added R14 to R18.
        2.4%.
      - A clock gate on every macro clock pin, power counted the way the sign-off counts it,
        each bump given as feed points across its pad, the grid sized on a placed trial.
-     - runs/ir.rst: the sign-off's drop at the workload's 138 mW is 12.2% on VDD, so the
-       finding is still open
+     - runs/ir.rst: the first grid dropped 12.2% on VDD at the workload's 138 mW; the rebuilt
+       grid and bump alignment read 1.75% on VDD and 1.91% on VSS in the whole sign-off run
    * - R9
      - serious
      - A planned size of 160,000 cells let synthesis hold 240,000, beyond what this machine
@@ -148,7 +148,8 @@ plan added R14 to R18.
        into the macros; 1,360 of 3,408 macro inputs are unobserved.
      - The test-mode bypass mixes the write mask, addresses and enables, taken after the BIST
        mux, into the read data, so scan capture observes them.
-     - scan capture simulation on the final netlist (not yet run)
+     - not covered yet: the scan shift simulation of the final netlist passes, but no capture
+       simulation or fault grading of these paths has run
    * - R18
      - minor
      - A ring reset of one stop drops frames meant for other slices, since the ring has no

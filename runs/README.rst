@@ -92,6 +92,36 @@ the synthesized cell count is given for each.
      - 0
      - 21,403
      - ``ir.rst``
+   * - route-2
+     - 35,699
+     - GDS, whole sign-off (signoff-1)
+     - +2.9
+     - 0
+     - -0.4 (shift, SS)
+     - 0
+     - 0
+     - 21,388
+     - ``signoff.rst``
+   * - route-3
+     - 35,699
+     - GDS with the ECO stages, whole sign-off (signoff-2)
+     - +4.2 (flow), -4,752 (sign-off, scan_in)
+     - 0
+     - -130.8 (sign-off, lockup)
+     - 0
+     - 0
+     - not kept
+     - ``signoff.rst``
+   * - route-4
+     - 35,699
+     - GDS with the ECO stages, sign-off checks again (signoff-3)
+     - +6.3
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 21,383
+     - ``signoff.rst``
 
 place-0 had no channel reserve. place-1 and place-2 run the current flow, place-2 on the
 latest RTL with buffers on the two case-analysis ports. The limit for this stage is a worst

@@ -1,0 +1,95 @@
+# Levee-RNK
+
+Levee-RNK is the boosted-tree scoring slice of a search ranking accelerator. It scores a
+batch of 16 documents against a gradient-boosted ensemble of trees with up to 32 leaves,
+using QuickScorer's feature-major bitvector traversal: two node records a cycle, 128 trees a
+block, 8-bit feature bins, 16-bit leaf values and 32-bit scores. It is one flat ASAP7 block
+at 1.41 GHz with 24 SRAM macros, 16 scan chains, memory BIST and an IEEE 1149.1 TAP. The
+interface is specified in doc/interface.rst and the plan in doc/plan.rst.
+
+![Routed Levee-RNK](runs/levee_rnk_route.png)
+
+## Status
+
+The design is **not signed off**. The RTL is frozen (doc/plan.rst, RTL freeze) with a die of
+223.506 x 151.200 um (33,794 um2). The flow takes it to a routed, filled and streamed GDS,
+and the whole sign-off has run on that layout in every mode at every corner. What is still
+open stands in signoff/pending and in the table below.
+
+The runs are described in runs/signoff.rst. signoff-2 was a whole sign-off run on the layout
+of commit 62c860b (route-3), signoff-3 ran the checks that signoff-2 failed again on the
+layout of commit b2774b7 (route-4), and the project's own scripts ran on route-4:
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Batch against a 1,000-tree model | under 17,000 cycles | 15,777 cycles | bench `workload` on RTL and both netlists | met |
+| Setup, all four modes, SS/TT/FF | 0 ps | +12.5 ps worst (func and mbist at SS; shift and capture +111 ps) | signoff-3 | met |
+| Hold, all four modes, SS/TT/FF | 0 ps | +12.8 ps worst (shift and capture at FF; func and mbist +14.1 ps) | signoff-3 | met |
+| SLVT share of cells | 25% | 0.0% (22.1% LVT) | `scripts/check_cells.tcl` | met |
+| Static IR drop at the workload's power | 2.4% (3% at 1.25x) | 1.75% VDD, 1.91% VSS at 138 mW | signoff-2 | met (estimate: typical-only macro views) |
+| Scan wiring of routed wirelength | 8% | 5.38% | `scripts/check_scan_wire.tcl` | met |
+| MBIST of all 24 macros through the TAP | 40,000 core cycles | 3,837 cycles, passing on the final netlist | bench `mbist`, sign-off gatesim | met |
+| Scan chains within 1% | 1% | 295 to 296 flops (0.34%), 10 lockups | `scripts/check_scan.tcl`, `make scan-shift` | met |
+| Utilization at the floorplan, placed | 63% start | 63.0%, 66.5% placed | `flow/floorplan.tcl`, `scripts/check_cells.tcl` | met |
+| Synthesized cells | 120,000 (1.5 x 80,000) | 35,699 | sign-off size | met |
+| Coverage, lines and branches | 90% | 99.4% and 97.3% | sign-off coverage | met |
+| Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off mutants | met |
+| Clock skew (clk, SS / FF) | | 45.8 / 27.6 ps, insertion 258 to 303 ps | `scripts/check_clocks.tcl` | |
+| Router DRC, kit DRC deck, LVS trace | 0 | 0, 0 (74 of 368 windows), pass | signoff-2 | met |
+| Equivalence of the final netlist with the RTL | proved | proved in 12 s; the sign-off's equiv and rtl pass | `make equiv`, signoff-2 | met |
+
+Every figure that rests on the macros' typical-only Liberty (macro paths, power, IR) is an
+estimate.
+
+Closed: the RTL at full size with its testbench, coverage and mutant bars; the constraints of
+all four modes; the floorplan, grid, scan chains, clock trees, routing, ECO stages and GDS; the
+own scripts (layout checks, four-state reset runs, scan shift simulation, equivalence).
+
+Open:
+
+- No whole sign-off run has passed yet. signoff-2 missed on slack, gatesim and sdc, and the
+  fixes passed when those checks ran again (signoff-3); a whole run on the current layout is
+  the next step (`make signoff`).
+- No capture simulation or fault grading covers the macro input paths through the test-mode
+  bypass (review finding R17); signoff/pending lists it.
+- Six mutants survive within the bars (27 of 30 and 17 of 20 caught); runs/signoff.rst gives
+  each one and why no port shows it.
+- The kit's DRC deck ran on 74 of the die's 368 windows, as the sign-off draws them.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; top `levee_rnk` |
+| `tb/` | self-checking top-level testbench (12 runs) |
+| `model/` | Python reference model, model compiler and cycle estimate |
+| `tests/` | generated test cases, the project's macro and cell models, fault patches, the scan shift testbench |
+| `constraints/` | SDC for the modes `func`, `shift`, `capture` and `mbist`, by clock and interface |
+| `flow/` | the flow, one Tcl script per stage, in OpenROAD's commands |
+| `scripts/` | the project's own checks of the layout (floorplan, chains, cells, scan wire, clocks, bumps, routing) |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `doc/` | plan, interface, constraints and design review |
+| `runs/` | run table, run records, sign-off figures and layout pictures |
+
+## Required tools
+
+- `signoff` 1.6d, the sign-off command. Only its SIGNOFF PASS signs the design off.
+- The synthesis, place-and-route, simulation and equivalence tools named in
+  tools/README.rst, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+- Verilator 5, Yosys, OpenROAD and KLayout.
+
+## Use
+
+`make check` is the test command, and CI runs it through `.ci/run`. It runs the model's
+tests, the sign-off's lock, design, bench, coverage and mutant checks, the flow at full size
+through detailed routing and the ECO stages with the own checks of the floorplan and the
+routed design, the equivalence proof of the flow's last netlist, and the early sign-off run
+on the placed design.
+
+`make signoff` rebuilds everything from a clean checkout to GDS, runs the own scripts (layout
+checks, four-state reset runs, scan shift simulation) and the whole sign-off. `make gds`
+stops at the GDS, and `make bench` runs the testbench alone.
+
+`build/` holds every result. It may be a link to a folder elsewhere, and nothing under it is
+committed.
