@@ -153,6 +153,27 @@ unconditional check on SI beside the two that ``SE`` enables, so the timer still
 endpoints, the first stage of the reset delay in ``lr_mbist`` and ``lr_regs``, whose data is the
 reset that follows ``rst_n`` in test mode.
 
+After the constraints bounded ``scan_in`` and the lockups as crossings (route-4), the routed
+check passed every item in every mode. check_setup still lists the 16 first scan inputs in
+func and mbist and the two reset-delay flops in shift and capture, because only a
+``set_max_delay`` from an asynchronous input reaches them. The sign-off's constrained check
+takes that bound as their constraint, so the script now looks for a bounded path to each
+listed endpoint:
+
+.. code-block:: text
+
+   unconstrained/func                 0 endpoints (16 bounded by a maximum delay) PASS
+   slack setup/func/SS                +6.3 ps                PASS
+   unconstrained/shift                0 endpoints (2 bounded by a maximum delay) PASS
+   slack hold/shift/FF                +11.9 ps               PASS
+
+With the ``scan_in`` bound taken out of a copy of ``constraints/scan_idle.tcl`` it failed:
+
+.. code-block:: text
+
+   unconstrained/func                 16 endpoints (0 bounded by a maximum delay) FAIL
+   unconstrained/mbist                16 endpoints (0 bounded by a maximum delay) FAIL
+
 Failing inputs
 --------------
 
