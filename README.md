@@ -9,12 +9,14 @@ interface is specified in doc/interface.rst and the plan in doc/plan.rst.
 
 ![Routed Levee-RNK](runs/levee_rnk_route.png)
 
+The routed layout of run route-4 (commit b2774b7), without the M8 and M9 mesh.
+
 ## Status
 
 The design is **not signed off**. The RTL is frozen (doc/plan.rst, RTL freeze) with a die of
 223.506 x 151.200 um (33,794 um2). The flow takes it to a routed, filled and streamed GDS,
-and the whole sign-off has run on that layout in every mode at every corner. What is still
-open stands in signoff/pending and in the table below.
+and the whole sign-off has run on a routed layout in every mode at every corner (signoff-2).
+What is still open stands in signoff/pending and in the list below the table.
 
 The runs are described in runs/signoff.rst. signoff-2 was a whole sign-off run on the layout
 of commit 62c860b (route-3), signoff-3 ran the checks that signoff-2 failed again on the
