@@ -9,7 +9,7 @@ interface is specified in doc/interface.rst and the plan in doc/plan.rst.
 
 ![Routed Levee-RNK](runs/levee_rnk_route.png)
 
-The routed layout of run route-4 (commit b2774b7), without the M8 and M9 mesh.
+The routed layout of run route-4 (commit b2774b7), with the supply nets hidden.
 
 ## Status
 
