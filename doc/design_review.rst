@@ -87,7 +87,7 @@ plan added R14 to R18.
      - A clock gate on every macro clock pin, power counted the way the sign-off counts it,
        each bump given as feed points across its pad, the grid sized on a placed trial.
      - runs/ir.rst: the first grid dropped 12.2% on VDD at the workload's 138 mW; the rebuilt
-       grid and bump alignment read 1.75% on VDD and 1.91% on VSS in the whole sign-off run
+       grid and bump alignment read 1.91% on the worse rail in the whole sign-off run
    * - R9
      - serious
      - A planned size of 160,000 cells let synthesis hold 240,000, beyond what this machine

@@ -1,8 +1,8 @@
 Sign-off runs
 =============
 
-The sign-off command ran three times on routed layouts of the full block, twice whole and once on
-the checks that the second run failed. Each run read the layout that the flow had just written
+The sign-off command ran four times on routed layouts of the full block, three times whole and once
+on the checks that the second run failed. Each run read the layout that the flow had just written
 under ``build/levee_rnk/``.
 
 signoff-1, whole run on route-2
@@ -97,7 +97,24 @@ in control logic. The survivors, and why the testbench does not see them:
      - ``b_sel`` stuck at 0 for reads
      - the memory test then reads stale words that equal the expected ones in a fault-free model
 
-Not run
--------
+signoff-4, whole run on route-4
+-------------------------------
 
-No whole run has been made on route-4. ``make signoff`` makes one from an empty build folder.
+Run on the layout of signoff-3, with ``--record``, which wrote ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        90 of 90 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: bench_batch_cycles=15777 bench_mbist_cycles=3837 synth_cells=35699 die_area_um2=33794
+     core_area_um2=32194 cell_area_um2=5469.4 wire_length_um=4.2532e+05 power_mw=138.07
+     period_ns=0.7092 setup_slack_ns=0.012528 hold_slack_ns=0.012844 timed_endpoints=52966
+     exceptions=36 excepted_endpoints=4556 max_delays_ns=17.209
+   SIGNOFF PASS levee_rnk: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The worst drop is 1.91% (13.4 mV), the worst setup slack +12.5 ps (func at SS) and the worst
+hold slack +12.8 ps (shift at FF). The layout was built stage by stage by the make targets;
+``make signoff``, which rebuilds it from an empty build folder before the run, has not been made.

@@ -13,32 +13,31 @@ The routed layout of run route-4 (commit b2774b7), with the supply nets hidden.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (doc/plan.rst, RTL freeze) with a die of
-223.506 x 151.200 um (33,794 um2). The flow takes it to a routed, filled and streamed GDS,
-and the whole sign-off has run on a routed layout in every mode at every corner (signoff-2).
-What is still open stands in signoff/pending and in the list below the table.
-
-The runs are described in runs/signoff.rst. signoff-2 was a whole sign-off run on the layout
-of commit 62c860b (route-3), signoff-3 ran the checks that signoff-2 failed again on the
-layout of commit b2774b7 (route-4), and the project's own scripts ran on route-4:
+A whole sign-off run on the current layout (signoff-4 on route-4, the layout of commit
+b2774b7) gave **SIGNOFF PASS**: 29 checks passed in every mode at every corner, and frozen,
+antenna, rebuilt, levels and record had nothing to judge. The design counts as signed off only
+once `make signoff` gives that verdict from a clean checkout, and that run has not been made;
+route-4 was built by the same make targets stage by stage. The RTL is frozen (doc/plan.rst, RTL
+freeze) with a die of 223.506 x 151.200 um (33,794 um2). One item of the project's own stays
+open in signoff/pending. runs/signoff.rst describes the four sign-off runs:
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Batch against a 1,000-tree model | under 17,000 cycles | 15,777 cycles | bench `workload` on RTL and both netlists | met |
-| Setup, all four modes, SS/TT/FF | 0 ps | +12.5 ps worst (func and mbist at SS; shift and capture +111 ps) | signoff-3 | met |
-| Hold, all four modes, SS/TT/FF | 0 ps | +12.8 ps worst (shift and capture at FF; func and mbist +14.1 ps) | signoff-3 | met |
+| Setup, all four modes, SS/TT/FF | 0 ps | +12.5 ps worst (func and mbist at SS; shift and capture +111 ps) | signoff-4 | met |
+| Hold, all four modes, SS/TT/FF | 0 ps | +12.8 ps worst (shift and capture at FF; func and mbist +14.1 ps) | signoff-4 | met |
 | SLVT share of cells | 25% | 0.0% (22.1% LVT) | `scripts/check_cells.tcl` | met |
-| Static IR drop at the workload's power | 2.4% (3% at 1.25x) | 1.75% VDD, 1.91% VSS at 138 mW | signoff-2 | met (estimate: typical-only macro views) |
+| Static IR drop at the workload's power | 2.4% (3% at 1.25x) | 1.91% on the worse rail (13.4 mV) at 138 mW | signoff-4 | met (estimate: typical-only macro views) |
 | Scan wiring of routed wirelength | 8% | 5.38% | `scripts/check_scan_wire.tcl` | met |
 | MBIST of all 24 macros through the TAP | 40,000 core cycles | 3,837 cycles, passing on the final netlist | bench `mbist`, sign-off gatesim | met |
 | Scan chains within 1% | 1% | 295 to 296 flops (0.34%), 10 lockups | `scripts/check_scan.tcl`, `make scan-shift` | met |
 | Utilization at the floorplan, placed | 63% start | 63.0%, 66.5% placed | `flow/floorplan.tcl`, `scripts/check_cells.tcl` | met |
-| Synthesized cells | 120,000 (1.5 x 80,000) | 35,699 | sign-off size | met |
-| Coverage, lines and branches | 90% | 99.4% and 97.3% | sign-off coverage | met |
-| Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off mutants | met |
+| Synthesized cells | 120,000 (1.5 x 80,000) | 35,699 | signoff-4 size | met |
+| Coverage, lines and branches | 90% | 99.4% and 97.3% | signoff-4 coverage | met |
+| Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | signoff-4 mutants | met |
 | Clock skew (clk, SS / FF) | | 45.8 / 27.6 ps, insertion 258 to 303 ps | `scripts/check_clocks.tcl` | |
-| Router DRC, kit DRC deck, LVS trace | 0 | 0, 0 (74 of 368 windows), pass | signoff-2 | met |
-| Equivalence of the final netlist with the RTL | proved | proved in 12 s; the sign-off's equiv and rtl pass | `make equiv`, signoff-2 | met |
+| Router DRC, kit DRC deck, LVS trace | 0 | 0, 0 (74 of 368 windows), pass | signoff-4 | met |
+| Equivalence of the final netlist with the RTL | proved | proved in 12 s; the sign-off's equiv and rtl pass | `make equiv`, signoff-4 | met |
 
 Every figure that rests on the macros' typical-only Liberty (macro paths, power, IR) is an
 estimate.
@@ -49,9 +48,7 @@ own scripts (layout checks, four-state reset runs, scan shift simulation, equiva
 
 Open:
 
-- No whole sign-off run has passed yet. signoff-2 missed on slack, gatesim and sdc, and the
-  fixes passed when those checks ran again (signoff-3); a whole run on the current layout is
-  the next step (`make signoff`).
+- `make signoff` from a clean checkout, which would sign the design off, has not run.
 - No capture simulation or fault grading covers the macro input paths through the test-mode
   bypass (review finding R17); signoff/pending lists it.
 - Six mutants survive within the bars (27 of 30 and 17 of 20 caught); runs/signoff.rst gives
