@@ -114,7 +114,7 @@ the synthesized cell count is given for each.
      - ``signoff.rst``
    * - route-4
      - 35,699
-     - GDS with the ECO stages, sign-off checks again (signoff-3)
+     - GDS with the ECO stages, failed checks again (signoff-3), whole sign-off (signoff-4, SIGNOFF PASS)
      - +6.3
      - 0
      - +11.9
