@@ -208,6 +208,43 @@ buffers rarely, for about 130 to 160 mW in the sustained-scoring run. The IR lim
 the workload's power, the same as 3% at 1.25 times that power, because static drop is linear
 in current.
 
+Size against the plan
+---------------------
+
+The specification plans about 80,000 instances. The slice at ``DOCS`` = 16, the top of its
+range, is smaller, and we report it against that figure rather than grow it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Instances
+     - Of which taps
+     - Of which macros
+     - Run
+   * - Synthesis (the sign-off's ``synth_cells``, macros not counted)
+     - 35,699
+     - 0
+     - 0
+     - signoff-5
+   * - Detailed placement (``place.def``), scan flops swapped and repair buffers in
+     - 45,257
+     - 6,299
+     - 24
+     - flow of signoff-5
+   * - Final routed layout (``final.def``), without 58,998 fill and decap cells
+     - 48,049
+     - 6,299
+     - 24
+     - flow of signoff-5
+
+The slice holds its state in the 24 macros: the feature stores and leaf-value stores (8 x 256 x
+128 bits) and the bitvector banks (16 x 128 x 64 bits), 393,216 bits in all. The logic around
+them is the pipeline of ingest, compare lanes, extraction and score output, with 4,921
+registers at the final layout, so the standard-cell count follows the pipeline width and not
+the model size. Nothing was added to or removed from the design to reach a size. The flow of
+signoff-5 gave the same synthesized and final netlists, byte for byte, as the one of route-4.
+
 RTL freeze
 ----------
 

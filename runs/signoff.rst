@@ -118,3 +118,94 @@ Run on the layout of signoff-3, with ``--record``, which wrote ``runs/signoff.cs
 The worst drop is 1.91% (13.4 mV), the worst setup slack +12.5 ps (func at SS) and the worst
 hold slack +12.8 ps (shift at FF). The layout was built stage by stage by the make targets;
 ``make signoff``, which rebuilds it from an empty build folder before the run, has not been made.
+
+signoff-5, ``make signoff`` from a clean checkout
+-------------------------------------------------
+
+``make signoff`` ran on a fresh clone of commit ``eb93e34`` with no build folder, at the pinned
+thread counts (8 for the flow stages, ``-j 8`` for the sign-off). It rebuilt the layout from the
+RTL, passed the own checks (floorplan, scan, cells, scan wire, clocks, bumps, routed timing in
+all modes, the reset runs in four states and the scan shift of every chain), and then ran the
+whole sign-off. The run took 50 min 31 s of wall time, of which 5 min were the flow to the GDS
+and 37 min the sign-off, and no process held more than 6.8 GB.
+
+.. code-block:: text
+
+   PASS  slack        90 of 90 items passed, 997 s
+   PASS  gatesim      24 of 24 items passed, 1576 s
+   PASS  ir           2 of 2 items passed, 1684 s
+   PASS  drc          3 of 3 items passed, 1690 s
+   PASS  mutants      2 of 2 items passed, 1852 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_batch_cycles=15777 bench_mbist_cycles=3837 synth_cells=35699 die_area_um2=33794
+     core_area_um2=32194 cell_area_um2=5469.4 wire_length_um=4.2532e+05 power_mw=138.07
+     period_ns=0.7092 setup_slack_ns=0.012528 hold_slack_ns=0.012844 timed_endpoints=52966
+     exceptions=36 excepted_endpoints=4556 max_delays_ns=17.209
+   SIGNOFF PASS levee_rnk: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Every figure equals the one of signoff-4 in ``runs/signoff.csv``, and the synthesized netlist,
+the final netlist and the scan chain list are byte for byte those of route-4, so the flow
+repeats exactly at these thread counts and no input of route-4 was left uncommitted. The lock
+check had nothing to compare in the clone, which has no copy of the locked files beside it;
+``signoff run --only lock`` passed in the working checkout on the same commit.
+
+Worst paths by class
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/report_paths.tcl`` times the final layout of signoff-5 with the sign-off's own
+parasitics, one corner a session, and sorts the worst endpoint of each path into port, macro,
+crossing or register to register. It gave the sign-off's worst setup slack to the tenth of a
+picosecond. func at SS, setup:
+
+.. code-block:: text
+
+   +12.5  port      mdl_valid -> u_core.u_ingest.node0[8]/D
+   +12.7  port      mdl_valid -> u_core.u_ingest.node1[20]/D
+   +15.1  port      mdl_valid -> u_core.u_ingest.node0[2]/D
+   +17.2  macro     u_core.g_bank_e[1].u_bank.u_macro/rdata_out[17] -> u_core.u_extract.leaf_e[11]/D
+   +17.4  port      mdl_valid -> u_core.u_ingest.mdl_ready/D
+   +17.7  register  u_core.u_extract.restart/QN -> u_core.u_extract.sums[184]/D
+   +17.8  register  u_core.u_extract.restart/QN -> u_core.u_extract.sums[183]/D
+   +17.9  port      mdl_valid -> u_core.u_ingest.node0[31]/D
+   +18.0  register  u_core.u_extract.restart/QN -> u_core.u_extract.sums[149]/D
+   +18.7  port      mdl_valid -> u_core.u_ingest.node1[24]/D
+   worst crossing: +101.7  u_ring.address[7]/QN -> u_regs.split_count[15]/D
+
+func at FF, hold:
+
+.. code-block:: text
+
+   +14.1  register  u_core.u_ingest.lane_e_node[12]/QN -> u_core.u_ingest.lane_e_node[9]/SI
+   +14.2  register  u_core.u_extract.pair_sum[166]/QN -> u_core.u_extract.value_e[125]/SI
+   +14.2  register  u_core.u_score_out.buffer[351]/QN -> u_core.u_score_out.buffer[287]/SI
+   +14.4  register  u_core.u_leaf_loader.low_data[2]/QN -> u_core.u_leaf_loader.write_data[85]/SI
+   +14.5  register  u_core.u_extract.value_o[123]/QN -> u_core.u_extract.value_e[127]/SI
+   +14.7  register  u_core.u_ingest.lane_o_node[14]/QN -> u_core.u_ingest.lane_o_node[8]/SI
+   +14.7  register  u_regs.split_count[25]/QN -> u_regs.scratch[30]/SI
+   +14.9  register  u_core.u_score_out.buffer[278]/QN -> u_core.u_extract.sums[208]/SI
+   +15.0  register  u_core.u_leaf_loader.low_data[13]/QN -> u_core.u_leaf_loader.write_data[33]/SI
+   +15.0  register  u_core.u_compare_o.pair_threshold[0]/QN -> u_core.u_compare_o.bin[4]/SI
+   worst macro: +16.8  u_core.u_compare_o.pair_valid[1]/QN -> u_core.g_bank_o[3].u_bank.u_macro/wen_in
+   worst port:  +21.8  tdi -> u_tap.ir_shift[3]/D
+   no crossing among the 2,419 worst hold endpoints
+
+What limits each class:
+
+- Port, setup. ``mdl_valid`` arrives 285 ps after the clock at the register nearest the mean
+  arrival, and fans out to the 2 x 128 node registers of ingest as their load enable. The path
+  also carries three hold buffers (111 ps), which the port's hold budget at FF needs, so the
+  port class is held between the setup budget at SS and the hold budget at FF.
+- Macro, setup. The bank's read clock-to-output is 240 ps (the typical view with its 10% derate)
+  and the leaf pick of extraction follows it in the same cycle.
+- Register to register, setup. The ``restart`` register of extraction clears 256 sum bits and
+  is the largest fan-out of the core.
+- Crossing, setup. Every crossing is a maximum-delay bound of one core cycle or more and keeps
+  over 100 ps.
+- Register to register, hold. The worst are scan paths, where one flop's ``QN`` feeds the next
+  flop's ``SI``: the sign-off times them in func too. Repair keeps the 5 ps routed hold margin of
+  the flow settings, and these stand about 9 ps above it.
+- Macro, hold. The bank and store inputs need about 50 ps of hold at FF, which the hold buffers
+  of the flow give with 16.8 ps to spare.
+
+Each slack keeps the margins of the flow settings at every corner and mode (10 ps of setup for the
+wires, 5 ps of hold on extracted wires).

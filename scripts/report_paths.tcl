@@ -1,0 +1,108 @@
+source [file dirname [info script]]/../flow/settings.tcl
+
+foreach name {PATHS_DEF PATHS_SPEF PATHS_SDC PATHS_CORNER PATHS_SIDE PATHS_OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL: $name is not set"
+    exit 1
+  }
+}
+foreach file [concat $::env(PATHS_DEF) $::env(PATHS_SPEF) $::env(PATHS_SDC)] {
+  if {![file readable $file]} {
+    puts "FAIL: cannot read $file"
+    exit 1
+  }
+}
+set tag $::env(PATHS_CORNER)
+set side $::env(PATHS_SIDE)
+set count [expr {[info exists ::env(PATHS_COUNT)] ? $::env(PATHS_COUNT) : 10}]
+if {$side ni {max min}} {
+  puts "FAIL: PATHS_SIDE must be max or min"
+  exit 1
+}
+
+# ONE CORNER
+# One corner a session, as the sign-off times it.
+read_lefs
+set lib_dir $platform/lib/NLDM
+foreach vt $cell_vts {
+  set vt_name [expr {$vt eq "SL" ? "SLVT" : "${vt}VT"}]
+  dict for {group date} $liberty_dates {
+    set file $lib_dir/asap7sc7p5t_${group}_${vt_name}_${tag}_nldm_$date.lib
+    if {![file exists $file]} { set file $file.gz }
+    read_liberty $file
+  }
+}
+foreach macro $macro_masters {
+  read_liberty $lib_dir/$macro.lib
+}
+read_def $::env(PATHS_DEF)
+read_spef $::env(PATHS_SPEF)
+set ::clock_tree_built 1
+foreach sdc $::env(PATHS_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# CLASSES
+# A path belongs to the first class that fits: a port at either end, a macro
+# pin at either end, a crossing (two clocks, or a maximum-delay bound), else
+# register to register.
+proc pin_class {pin} {
+  if {[$pin is_top_level_port]} { return port }
+  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+  if {[$master isBlock]} { return macro }
+  return register
+}
+
+proc path_row {path} {
+  set start [sta::get_property $path startpoint]
+  set end [sta::get_property $path endpoint]
+  set launch [sta::get_property $path startpoint_clock]
+  set capture [sta::get_property $path endpoint_clock]
+  set launch_name [expr {$launch eq "NULL" || $launch eq "" ? "-" : [sta::get_full_name $launch]}]
+  set capture_name [expr {$capture eq "NULL" || $capture eq "" ? "-" : [sta::get_full_name $capture]}]
+  set classes [list [pin_class $start] [pin_class $end]]
+  if {"port" in $classes} {
+    set class port
+  } elseif {"macro" in $classes} {
+    set class macro
+  } elseif {$launch_name ne $capture_name || [$path is_path_delay]} {
+    set class crossing
+  } else {
+    set class register
+  }
+  return [list [sta::time_sta_ui [$path slack]] $class [sta::get_full_name $start] \
+    [sta::get_full_name $end] $launch_name $capture_name]
+}
+
+set paths [sta::find_timing_paths -path_delay $side -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+set rows {}
+foreach path $paths {
+  lappend rows [path_row $path]
+}
+set rows [lsort -real -index 0 $rows]
+if {[llength $rows] == 0} {
+  puts "FAIL: no path timed"
+  exit 1
+}
+
+set out [open $::env(PATHS_OUT) w]
+puts $out "# [llength $rows] endpoints read, worst first; slack in ps"
+puts $out "# slack\tclass\tstartpoint\tendpoint\tlaunch\tcapture"
+set shown 0
+foreach row $rows {
+  if {$shown == $count} { break }
+  puts $out [format "%+.1f\t%s" [lindex $row 0] [join [lrange $row 1 end] \t]]
+  incr shown
+}
+puts $out "# worst of each class"
+foreach class {port macro crossing register} {
+  set found [lsearch -inline -index 1 $rows $class]
+  if {$found eq ""} {
+    puts $out "$class\tnone among the [llength $rows] worst endpoints"
+  } else {
+    puts $out [format "%s\t%+.1f\t%s\t%s" $class [lindex $found 0] [lindex $found 2] [lindex $found 3]]
+  }
+}
+close $out
+exit 0
