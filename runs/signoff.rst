@@ -126,8 +126,8 @@ signoff-5, ``make signoff`` from a clean checkout
 thread counts (8 for the flow stages, ``-j 8`` for the sign-off). It rebuilt the layout from the
 RTL, passed the own checks (floorplan, scan, cells, scan wire, clocks, bumps, routed timing in
 all modes, the reset runs in four states and the scan shift of every chain), and then ran the
-whole sign-off. The run took 50 min 31 s of wall time, of which 5 min were the flow to the GDS
-and 37 min the sign-off, and no process held more than 6.8 GB.
+whole sign-off. The run took 50 min 31 s of wall time, of which 4 min were the flow to the GDS, 8 min
+the own checks and 39 min the sign-off, and no process held more than 6.8 GB.
 
 .. code-block:: text
 
