@@ -230,3 +230,4 @@ clean:
 include tools/sim.mk
 include tools/equiv.mk
 include tools/scan.mk
+include tools/vectors.mk

@@ -1,0 +1,485 @@
+Levee-RNK test procedures
+=========================
+
+Levee-RNK is tested through its north-edge test pins. An IEEE 1149.1 TAP on ``tck`` starts and
+reads the memory test of the 24 SRAM macros, which runs on the core clock, and controls the scan
+capture. The 4,725 scan flops of the core and ring domains form 16 chains that shift on ``tck``
+with ``test_mode`` at 1. Port timing, the register ring and the streams are in the interface
+document (Levee-RNK interface).
+
+Test pins
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Functional and memory test
+     - Scan shift
+     - Scan capture
+   * - ``clk``, ``rr_clk``
+     - running
+     - held at 0
+     - held at 0
+   * - ``tck``
+     - running, clocks the TAP alone
+     - clocks the TAP and every chain
+     - one rising edge
+   * - ``tms``
+     - TAP sequence
+     - 0
+     - 0
+   * - ``tdi``
+     - TAP sequence
+     - any
+     - any
+   * - ``trst_n``
+     - pulsed low at power-up, then 1
+     - 1
+     - 1
+   * - ``test_mode``
+     - 0
+     - 1
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+   * - ``scan_in[15:0]``
+     - static
+     - chain data
+     - any
+   * - ``scan_out[15:0]``
+     - 0
+     - chain data
+     - chain data
+   * - ``rst_n``, ``rr_rst_n``
+     - reset sequence, then 1
+     - 1
+     - 1, or a pattern value set while ``tck`` is low
+
+Every test input but ``test_mode`` changes at a falling edge of ``tck``. The tester strobes ``tdo`` and
+``scan_out`` before the next falling edge, and our simulations strobe ``tdo`` at the rising edge.
+
+Power-up and resets
+-------------------
+
+The memory test and every TAP access run in functional mode. The block comes out of reset as
+follows:
+
+1. Hold ``test_mode``, ``scan_en`` and ``scan_in`` at 0, and every stream ``valid`` and
+   ``rr_in_valid`` at 0.
+2. Run ``clk``, ``rr_clk`` and ``tck``.
+3. Assert ``rst_n``, ``rr_rst_n`` and ``trst_n`` together. Our vector replay holds them for 16
+   core cycles plus 4 cycles each of ``rr_clk`` and ``tck``.
+4. Release ``rst_n``, then ``rr_rst_n``, then ``trst_n``. ``trst_n`` rises while ``tck`` is low
+   and ``tms`` is 1.
+5. Clock five ``tck`` cycles with ``tms`` at 1 and one with ``tms`` at 0. The TAP is then in
+   Run-Test/Idle with ``IDCODE`` selected.
+
+The core must leave reset first, because the memory test drops a start that reaches the core
+during its reset or in the 3 core cycles after it. ``trst_n`` rises with ``tms`` at 1, so the TAP
+stays in Test-Logic-Reset whichever ``tck`` edge comes first. The ring reset has no bearing on
+the memory test, and we release it second as the testbench does. Step 5 also brings a TAP whose
+``trst_n`` was never pulsed into Test-Logic-Reset, but such a TAP can pass through Update-DR on
+the way and start a memory test, so the pulse is part of every power-up.
+
+Test access port
+----------------
+
+The instruction register has 4 bits. Capture-IR loads 0b0001, and ``trst_n`` or the
+Test-Logic-Reset state selects ``IDCODE``. Every code that the table does not name selects
+``BYPASS``. Data registers shift least significant bit first, and ``tdo`` is 0 outside Shift-IR
+and Shift-DR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register length
+   * - 0x1
+     - ``IDCODE``
+     - 32
+   * - 0x8
+     - ``MBIST_CTRL``
+     - 8
+   * - 0x9
+     - ``MBIST_STATUS``
+     - 48
+   * - 0xA
+     - ``SCAN_CTRL``
+     - 3
+   * - 0xF and every other code
+     - ``BYPASS``
+     - 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Capture-DR
+     - Update-DR
+     - Reset
+   * - ``IDCODE``
+     - ``[31:0]``
+     - 0x14C5_2001
+     - none
+     - constant
+   * - ``MBIST_CTRL``
+     - ``[4:0]`` select, ``[5]`` start, ``[6]`` running, ``[7]`` 0
+     - select, running
+     - select, and a test starts when start is 1
+     - select 0
+   * - ``MBIST_STATUS``
+     - ``[23:0]`` done, ``[47:24]`` fail, one bit a macro
+     - done and fail through two-flop synchronizers
+     - none
+     - 0 after ``rst_n``
+   * - ``SCAN_CTRL``
+     - ``[0]`` core capture, ``[1]`` ring capture, ``[2]`` memory bypass
+     - current value
+     - all three bits
+     - 0b111
+   * - ``BYPASS``
+     - ``[0]``
+     - 0
+     - none
+     - none
+
+``MBIST_CTRL`` and ``SCAN_CTRL`` take their reset values from ``trst_n`` and also in every cycle
+that the TAP spends in Test-Logic-Reset, so holding ``tms`` at 1 also sets ``SCAN_CTRL`` back to
+0b111. ``MBIST_STATUS`` lives in the core domain. ``trst_n`` does not clear it, but it aborts a
+running test, whose done bits then stay 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``IDCODE`` bits
+     - Field
+     - Value
+   * - ``[31:28]``
+     - version
+     - 0x1
+   * - ``[27:12]``
+     - part number
+     - 0x4C52
+   * - ``[11:1]``
+     - manufacturer
+     - 0, until chip integration assigns one
+   * - ``[0]``
+     - fixed by IEEE 1149.1
+     - 1
+
+From Run-Test/Idle an IR scan takes 10 ``tck`` cycles (``tms`` 1, 1, 0, 0, four bits with
+``tms`` 1 on the last, then 1, 0). A DR scan of n bits takes n + 5 cycles (``tms`` 1, 0, 0, n
+bits with ``tms`` 1 on the last, then 1, 0). Capture-DR is the third of them, and Update-DR acts
+on the rising edge of the last.
+
+Memory test
+-----------
+
+Macros 0 to 3 are the feature stores, 4 to 7 the leaf-value stores, 8 to 15 bitvector bank E and
+16 to 23 bank O. Select 0 to 23 tests one macro, and 24 to 31 tests all of them at once. A store
+takes the March C- test of 256 words at 10 operations a word. A bitvector macro takes March C- on
+128 words and two masked-write elements, 14 operations a word. One operation runs each core
+cycle, and the stores and the banks have an engine each, so a test lasts as long as its longest
+engine.
+
+To test one macro, or all 24:
+
+1. Load IR with 0x8 and shift ``MBIST_CTRL`` = 0x20 + select (0x2E for macro 14, 0x38 for all
+   24). Update-DR starts the test.
+2. Load IR with 0x9 and shift ``MBIST_STATUS`` once. The done bits of the tested macros read 0,
+   which shows that the start reached the core, and their fail bits read 0 unless a read has
+   already failed.
+3. Wait in Run-Test/Idle (``tms`` at 0) for the test.
+4. Shift ``MBIST_STATUS`` again. The tested macros must read done 1 and fail 0.
+
+A start while a test runs is ignored, although its select is still written. The capture of step
+1 shows the previous select, with running at 0 once the last test has ended. All done bits of one test rise together, 24 core
+cycles after the last engine finishes. After a memory test ``CTRL.run`` is 0, so the register
+ring must set it before the next batch (Levee-RNK interface, Streams).
+
+We measured the test on the final netlist in the replay of the vector file, with ``clk`` at
+0.7092 ns and ``tck`` at 10 ns (run record Test vectors). The core cycles count from the
+``tck`` edge that toggles the start to the core edge that ends the test and sets the done bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Start to running (core cycles)
+     - Start to done (core cycles)
+     - Start to done at 1.41 GHz
+   * - macro 14 (bitvector)
+     - 4
+     - 1,821
+     - 1.29 us
+   * - macro 3 (store)
+     - 4
+     - 2,589
+     - 1.84 us
+   * - all 24 macros
+     - 4
+     - 2,589
+     - 1.84 us
+
+The done bit then takes up to 3 ``tck`` edges to reach Capture-DR. The testbench run ``mbist``,
+which polls ``MBIST_STATUS`` until every done bit is set, took 3,837 core cycles for all 24
+macros from the start of its first IR scan to the end of the read that showed them done (RTL,
+figure ``bench_mbist_cycles``).
+
+Clock ratio
+~~~~~~~~~~~
+
+A tester cannot poll, so the vector file waits a fixed number of ``tck`` cycles. The waits are
+sized for the slowest core clock that the file allows, which is ``clk`` as fast as ``tck``
+(f_clk / f_tck of 1). The wait from Update-DR to the final Capture-DR covers the test length of
+the generator's model with 5% added, divided by that ratio, plus the 3 synchronizer edges. The memory test raises done
+24 core cycles after its last compare, and the design counts on that being more than one ``tck``
+period, so f_clk must also stay below 24 times f_tck. At the nominal 1.41 GHz and 100 MHz the
+ratio is 14.1.
+
+``make test-vectors VECTORS_RATIO=14`` writes a short file for the nominal clocks (588 ``tck``
+cycles in place of 4,894), which is valid only down to that ratio.
+
+Vector file
+~~~~~~~~~~~
+
+``make test-vectors`` runs ``tests/vectors/make_vectors.py`` and writes
+``build/levee_rnk/vectors/levee_rnk_tap.vec``, which is not committed. The file holds one line a
+``tck`` cycle with five fields separated by spaces:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Content
+   * - cycle
+     - ``tck`` cycle number from 0
+   * - tms
+     - applied at the falling edge of ``tck`` that opens the cycle
+   * - tdi
+     - applied with ``tms``
+   * - tdo
+     - expected at the rising edge that follows, written 0 where the mask is 0
+   * - mask
+     - 1 where ``tdo`` is compared
+
+Lines that begin with ``#`` are comments. The header repeats the format, the conditions before
+cycle 0 and the cycle count, and a comment line opens each step. The file starts right after the
+power-up sequence above, with ``trst_n`` at 1 and ``tck`` running throughout. With the defaults
+(macro 14, ratio 1) it holds these steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Step
+     - Expected ``tdo``
+   * - 0 to 5
+     - TAP reset by ``tms``
+     - masked in cycles 0 to 4, where the TAP state may be unknown
+   * - 6 to 50
+     - DR scan of 40 bits with ``IDCODE`` selected by the reset
+     - 0x14C5_2001, then the 8 marker bits shifted in first, which shows the length
+   * - 51 to 73
+     - ``MBIST_CTRL`` = 0x2E, start of macro 14 at cycle 73
+     - select 0, running 0
+   * - 74 to 136
+     - ``MBIST_STATUS``
+     - done 0, fail 0
+   * - 137 to 1,989
+     - wait of 1,853 cycles
+     - 0
+   * - 1,990 to 2,042
+     - ``MBIST_STATUS``, captured at cycle 1,992
+     - done 0x00_4000, fail 0
+   * - 2,043 to 2,065
+     - ``MBIST_CTRL`` = 0x38, start of all 24 at cycle 2,065
+     - select 14, running 0
+   * - 2,066 to 2,128
+     - ``MBIST_STATUS``
+     - done 0, fail 0
+   * - 2,129 to 4,787
+     - wait of 2,659 cycles
+     - 0
+   * - 4,788 to 4,840
+     - ``MBIST_STATUS``, captured at cycle 4,790
+     - done 0xFF_FFFF, fail 0
+   * - 4,841 to 4,893
+     - ``IDCODE`` by IR, then TAP reset
+     - 0x14C5_2001
+
+The whole file is 4,894 ``tck`` cycles (48.9 us, 69,013 core cycles at the nominal clocks), of
+which 4,884 are compared. The one-macro test takes 1,992 cycles and the test of all 24 takes
+2,798. ``VECTORS_MACRO`` picks another macro and ``VECTORS_RATIO`` another lowest ratio.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``test-vectors``
+     - writes the vector file into ``VECTORS_DIR`` (``build/levee_rnk/vectors``)
+   * - ``test-vectors-replay``
+     - replays the file on the final netlist (``VECTORS_NETLIST``) with ``clk`` at 0.7092 ns,
+       and again with ``clk`` slowed to the lowest ratio. Each run passes on exit 0 with
+       ``VECTORS PASS`` as its last line.
+   * - ``test-vectors-fail``
+     - the replay, then the same file with the last done bit of the final status read inverted,
+       which must end with ``VECTORS FAIL`` at that cycle
+
+The replay runs ``tests/vectors/vectors_tb.sv`` in four states on the netlist, with the kit's
+cell models, the macro models of ``tests/models/`` and no cell delays, as the scan shift
+simulation does. It applies the power-up sequence above, drives ``tms`` and ``tdi`` at each
+falling edge of ``tck`` and compares ``tdo`` at the next rising edge wherever the mask is 1. It
+fails on a vector file that cannot be read, on a line that is not a vector of the next cycle and
+on a vector count that differs from the header.
+
+Scan
+----
+
+With ``test_mode`` at 1 the clock multiplexers put ``tck`` on the core and ring trees, and every
+reset synchronizer passes its pin straight through. ``scan_en`` opens every clock gate of the
+core and ring registers, so the whole of each chain shifts on every ``tck`` edge. In capture
+(``scan_en`` at 0) a domain takes its functional next state only when its enable in
+``SCAN_CTRL`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Shift
+     - Capture
+   * - TAP
+     - ``tck``, held in Run-Test/Idle by ``tms`` at 0
+     - the same
+   * - core registers
+     - ``tck``
+     - ``tck`` when ``SCAN_CTRL[0]`` is 1, else held
+   * - ring stop registers
+     - ``tck``
+     - ``tck`` when ``SCAN_CTRL[1]`` is 1, else held
+   * - macros
+     - clocked on ``tck`` whenever the shifted state makes an access
+     - read data replaced by a mix of write data, address and enables when ``SCAN_CTRL[2]``
+       is 1
+   * - reset synchronizers
+     - bypassed, each reset follows its pin
+     - the same
+
+The TAP flops, the reset synchronizers and the flops with an asynchronous reset are in no chain.
+The macros' contents do not survive scan.
+
+Entering scan mode
+~~~~~~~~~~~~~~~~~~
+
+1. In functional mode, write ``SCAN_CTRL`` if the capture needs other than 0b111, and leave the
+   TAP in Run-Test/Idle with ``tms`` at 0.
+2. Stop ``clk``, ``rr_clk`` and ``tck`` low.
+3. Set ``test_mode`` and ``scan_en`` to 1, with ``rst_n``, ``rr_rst_n`` and ``trst_n`` at 1.
+4. Start ``tck`` with ``tms`` at 0.
+
+``test_mode`` only changes while all three clocks are low, so that no clock multiplexer makes a
+runt edge. ``tms`` stays at 0 from here on, because the TAP runs on ``tck`` and a pass through
+Test-Logic-Reset would set ``SCAN_CTRL`` back to 0b111. A TAP access in scan mode, such as a new
+``SCAN_CTRL`` between patterns, must be made with ``scan_en`` at 1, where it also shifts the
+chains, because with ``scan_en`` at 0 every ``tck`` edge is a capture.
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+1. Shift 296 ``tck`` cycles with ``scan_en`` at 1, applying ``scan_in`` at each falling edge and
+   strobing ``scan_out`` before the next.
+2. At a falling edge set ``scan_en`` to 0. The next rising edge is the capture.
+3. At the following falling edge set ``scan_en`` to 1 again.
+4. Shift the next pattern in while the captured state comes out.
+
+A chain of L flops gives at ``scan_out`` the bit applied L cycles earlier, inverted where the
+chain list says so. The lockup latches add no cycle. Each pattern has exactly one capture edge.
+``rst_n`` and ``rr_rst_n`` act on the capture edge as synchronous resets of their domains, so a
+pattern that uses them sets them while ``tck`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Lockup latches
+     - Clock trees
+     - ``scan_out``
+   * - 0 to 4
+     - 296
+     - 0
+     - core
+     - as shifted in
+   * - 5 to 9
+     - 295
+     - 2
+     - core and ring
+     - inverted
+   * - 10 to 15
+     - 295
+     - 0
+     - core
+     - inverted
+
+The 16 chains hold 4,598 flops on the core tree and 127 on the ring tree, 4,725 in all. The ten
+lockup latches sit where chains 5 to 9 enter and leave the ring tree.
+
+Leaving scan mode
+~~~~~~~~~~~~~~~~~
+
+1. After the last shift, stop ``tck`` low and set ``scan_en`` to 0.
+2. With ``clk``, ``rr_clk`` and ``tck`` low, set ``test_mode`` to 0.
+3. Start the clocks and go through the whole power-up sequence.
+
+The scan state leaves the datapath, the ring stop, the handshake toggles between the domains and
+the memory-test records in arbitrary states, so all three resets are needed before the block is
+used or a memory test is started.
+
+Chain list
+~~~~~~~~~~
+
+The layout flow writes the chains to ``build/levee_rnk/scan_chains.txt``, a tab-separated text
+file. Lines that begin with ``#`` are comments, the first other line names the columns, and each
+further line is one element of a chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``chain``
+     - chain number, the index of its ``scan_in`` and ``scan_out`` bit
+   * - ``position``
+     - 0 at ``scan_in``, counting up to ``scan_out``
+   * - ``kind``
+     - ``port``, ``flop`` or ``lockup``
+   * - ``instance``
+     - port or instance name in the final netlist
+   * - ``clock_root``
+     - the clock multiplexer whose tree clocks the element
+   * - ``inverted``
+     - 1 where the element holds the complement of the bit shifted in
+
+Every scan flop passes its state on ``QN``, so the inversion alternates from flop to flop. The
+``inverted`` value of the ``scan_out`` row says whether the chain end is the complement of
+``scan_in``.
+
+Not covered
+-----------
+
+- The vector replay runs without cell delays. It shows the sequence and the expected ``tdo`` of
+  the final netlist, not its timing, which belongs to the timing runs of the ``mbist`` mode.
+- Neither the vector replay nor the shift simulation exercises scan capture. The shift
+  simulation covers the chain order, length and inversion only.
+- The replay covers one single-macro test (macro 14 by default, and macro 3 once by hand) and the
+  test of all 24. The other single-macro selects are not in the vector file, and the testbench
+  run ``mbist`` tests each of them.
+- The default file was replayed at f_clk / f_tck of 0.97, 1, 2, 5, 14.1 and 24. Above 24 the
+  done bit may no longer trail the fail bit by a ``tck`` period, which matters only for a failing
+  macro and was not simulated.

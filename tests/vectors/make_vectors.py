@@ -1,0 +1,206 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import sys
+from pathlib import Path
+
+# TAP
+IR_IDCODE = 0x1
+IR_MBIST_CTRL = 0x8
+IR_MBIST_STATUS = 0x9
+IR_CAPTURE = 0b0001
+IDCODE = 0x14C5_2001
+IDCODE_BITS = 32
+CTRL_BITS = 8
+STATUS_BITS = 48
+START = 0x20
+ALL_SELECT = 24
+MACROS = 24
+LENGTH_MARKER = 0xA5
+
+# MEMORY TEST LENGTH
+# One operation a core cycle. March C- takes 10 operations a word, and the
+# bitvector macros add two masked-write elements of two operations each. The
+# two engines run side by side, so a test lasts as long as its longest engine.
+STORE_MACROS = range(0, 8)
+STORE_WORDS = 256
+BANK_WORDS = 128
+MARCH_OPERATIONS = 10
+MASK_OPERATIONS = 4
+START_CYCLES = 8       # start synchronizer to the first operation, with the register stages
+TAIL_CYCLES = 24       # last compare to the done bits
+STATUS_SYNC_TCK = 3    # done synchronizer in the TAP and the Capture-DR edge
+
+# Without a trst_n pulse the TAP state is unknown until five tck edges with
+# tms at 1 have passed, so tdo means nothing in those cycles.
+RESET_CYCLES = 5
+
+
+def fail(message):
+    sys.exit(f"make_vectors: {message}")
+
+
+def test_core_cycles(select):
+    macros = range(MACROS) if select >= MACROS else [select]
+    store = any(macro in STORE_MACROS for macro in macros)
+    bank = any(macro not in STORE_MACROS for macro in macros)
+    operations = max(STORE_WORDS * MARCH_OPERATIONS if store else 0,
+                     BANK_WORDS * (MARCH_OPERATIONS + MASK_OPERATIONS) if bank else 0)
+    return START_CYCLES + operations + TAIL_CYCLES
+
+
+class Vectors:
+    def __init__(self):
+        self.lines = []
+        self.cycle = 0
+
+    def section(self, text):
+        self.lines.append(text)
+
+    def clock(self, tms, tdi=0, tdo=0, mask=1):
+        self.lines.append((tms, tdi, tdo if mask else 0, mask))
+        self.cycle += 1
+
+    def move(self, *modes):
+        for tms in modes:
+            self.clock(tms)
+
+    def idle(self, cycles):
+        for _ in range(cycles):
+            self.clock(0)
+
+    def tap_reset(self):
+        for _ in range(RESET_CYCLES):
+            self.clock(1, mask=0)
+        self.move(0)
+
+    # Run-Test/Idle to Run-Test/Idle
+    def shift(self, length, data_in, expected):
+        for bit in range(length):
+            self.clock(int(bit == length - 1), (data_in >> bit) & 1, (expected >> bit) & 1)
+        self.move(1, 0)
+
+    def ir(self, code):
+        self.move(1, 1, 0, 0)
+        self.shift(4, code, IR_CAPTURE)
+
+    def dr(self, length, data_in, expected):
+        self.move(1, 0, 0)
+        self.shift(length, data_in, expected)
+
+    def write(self, path, header):
+        cycle = 0
+        with open(path, "w") as out:
+            for line in header:
+                out.write(f"# {line}\n" if line else "#\n")
+            for line in self.lines:
+                if isinstance(line, str):
+                    out.write(f"# {line}\n")
+                    continue
+                tms, tdi, tdo, mask = line
+                out.write(f"{cycle} {tms} {tdi} {tdo} {mask}\n")
+                cycle += 1
+
+
+def wait_cycles(select, spent_tck, ratio, margin):
+    """tck cycles to stay in Run-Test/Idle so that the status capture comes after the done bits."""
+    core = test_core_cycles(select)
+    needed = math.ceil(core * (1 + margin) / ratio) + STATUS_SYNC_TCK
+    return max(needed - spent_tck, 0), core
+
+
+def memory_test(vectors, select, previous_select, done_before, ratio, margin):
+    mask = (1 << MACROS) - 1 if select >= MACROS else 1 << select
+    name = "all 24 macros" if select >= MACROS else f"macro {select}"
+
+    vectors.section(f"memory test of {name}: MBIST_CTRL = 0x{START | select:02X}, capture shows select {previous_select}")
+    vectors.ir(IR_MBIST_CTRL)
+    vectors.dr(CTRL_BITS, START | select, previous_select)
+    update = vectors.cycle - 1
+
+    # Right after the start the done bits of the tested macros read 0, which
+    # shows that the start reached the core.
+    vectors.section(f"MBIST_STATUS while {name} run: done 0x{done_before & ~mask:06X}, fail 0")
+    vectors.ir(IR_MBIST_STATUS)
+    vectors.dr(STATUS_BITS, 0, done_before & ~mask)
+
+    # The Capture-DR edge of the next status read is the third cycle after the wait.
+    spent = vectors.cycle + 2 - update
+    wait, core = wait_cycles(select, spent, ratio, margin)
+    vectors.section(f"wait {wait} tck cycles in Run-Test/Idle for a test of {core} core cycles")
+    vectors.idle(wait)
+
+    done = done_before | mask
+    vectors.section(f"MBIST_STATUS after {name}: done 0x{done:06X}, fail 0")
+    capture = vectors.cycle + 2
+    vectors.dr(STATUS_BITS, 0, done)
+    return done, {"select": select, "update": update, "capture": capture, "core": core}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="TAP and memory-test vectors of Levee-RNK, one line a tck cycle.")
+    parser.add_argument("-o", "--output", required=True, help="vector file to write")
+    parser.add_argument("--macro", type=int, default=14, help="macro of the single-macro test, 0 to 23")
+    parser.add_argument("--ratio", type=float, default=1.0,
+                        help="lowest clk to tck frequency ratio that the waits must cover")
+    parser.add_argument("--margin", type=float, default=0.05, help="share added to the test length in the waits")
+    args = parser.parse_args()
+    if not 0 <= args.macro < MACROS:
+        fail(f"macro {args.macro} is not 0 to {MACROS - 1}")
+    if args.ratio <= 0 or args.margin < 0:
+        fail("the ratio must be above 0 and the margin at least 0")
+
+    vectors = Vectors()
+    vectors.section("TAP reset by tms, tdo masked while the TAP state may be unknown")
+    vectors.tap_reset()
+
+    # The marker shifted in first comes out behind the 32 IDCODE bits, which shows the length.
+    vectors.section(f"IDCODE 0x{IDCODE:08X} as the reset instruction, 8 more bits show the register length")
+    vectors.dr(IDCODE_BITS + 8, LENGTH_MARKER, IDCODE | (LENGTH_MARKER << IDCODE_BITS))
+
+    done, single = memory_test(vectors, args.macro, 0, 0, args.ratio, args.margin)
+    done, every = memory_test(vectors, ALL_SELECT, args.macro, done, args.ratio, args.margin)
+
+    vectors.section("IDCODE by IR, then TAP reset")
+    vectors.ir(IR_IDCODE)
+    vectors.dr(IDCODE_BITS, 0, IDCODE)
+    vectors.tap_reset()
+
+    total = vectors.cycle
+    compared = sum(1 for line in vectors.lines if not isinstance(line, str) and line[3])
+    header = [
+        "Levee-RNK TAP and memory-test vectors, written by tests/vectors/make_vectors.py",
+        f"macro {args.macro}, waits for clk/tck frequency ratios from {args.ratio:g} (with {args.margin:.0%} margin)"
+        f" to below {TAIL_CYCLES}",
+        "",
+        "One line a tck cycle: cycle tms tdi tdo mask",
+        "  cycle  tck cycle number from 0",
+        "  tms    applied at the falling edge of tck that opens the cycle",
+        "  tdi    applied with tms",
+        "  tdo    expected at the rising edge of tck that follows, 0 where mask is 0",
+        "  mask   1 where tdo is compared",
+        "Lines that begin with # are comments.",
+        "",
+        "Before cycle 0: test_mode 0, scan_en 0, scan_in 0, the stream valids and rr_in_valid 0,",
+        "clk, rr_clk and tck running, rst_n, rr_rst_n and trst_n asserted together and released",
+        "in that order, trst_n while tck is low and tms is 1. trst_n then stays 1 and tck runs",
+        "without a stop to the last cycle.",
+        "",
+        f"{total} tck cycles, {compared} compared.",
+        f"Memory test of macro {args.macro}: start at Update-DR in cycle {single['update']}, status capture in"
+        f" cycle {single['capture']}.",
+        f"Memory test of all 24 macros: start at Update-DR in cycle {every['update']}, status capture in"
+        f" cycle {every['capture']}.",
+        "",
+    ]
+    vectors.write(args.output, header)
+
+    for test in (single, every):
+        name = "all 24 macros" if test["select"] >= MACROS else f"macro {test['select']}"
+        print(f"{name}: update at cycle {test['update']}, status capture at cycle {test['capture']}, "
+              f"{test['capture'] - test['update']} tck cycles for a test of {test['core']} core cycles")
+    print(f"{total} tck cycles, {compared} compared, written to {args.output}")
+
+
+if __name__ == "__main__":
+    main()
