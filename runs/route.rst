@@ -144,6 +144,7 @@ setup and three or four miss hold, all of them crossings without a bound:
   and at FF also the ack crossing into the test port (-2 ps).
 
 The flow reads the lockup bounds from ``flow/scan_lockup.sdc``, and the sign-off does not yet.
+Those bounds are now in ``constraints/crossings.tcl``, which both read.
 Every other path meets, the tightest by 4.5 ps in setup (``mdl_valid`` at SS) and by 14.8 ps in
 hold (at FF). Figures that rest on the macros' typical-only views are estimates. The run took
 11 minutes with 4 cores.

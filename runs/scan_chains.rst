@@ -93,6 +93,9 @@ reads it after the mode's SDC wherever both functional clocks exist. These four 
 with the crossings in ``constraints/crossings.tcl``, which the sign-off reads. Until they are
 there, the sign-off run sees the same violations.
 
+The bounds have since moved into ``constraints/crossings.tcl`` (section SCAN LOCKUPS), and
+``flow/scan_lockup.sdc`` is gone.
+
 With the bounds, and the same tree, the repair after the tree took the worst of the other
 paths from -71 ps to -17 ps and the total from -10,139 ps to -17 ps.
 
