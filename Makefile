@@ -231,3 +231,4 @@ include tools/sim.mk
 include tools/equiv.mk
 include tools/scan.mk
 include tools/vectors.mk
+include tools/views.mk

@@ -1,0 +1,616 @@
+Levee-RNK integration notes
+===========================
+
+Levee-RNK is one of the 32 scoring slices of the search ranking accelerator, built as one flat
+ASAP7 block with ``DOCS`` = 16, 24 SRAM macros, 16 scan chains, memory BIST and an IEEE 1149.1
+TAP. The chip places it against its slice buffer, on the register ring and under the bump
+array. Positions come from the routed layout of run route-4 (``build/levee_rnk/final.def``), and
+the figures from the whole sign-off run signoff-4 on that layout unless a row names another run.
+The ports, formats, registers and sequences are specified in the interface document, and we
+repeat here only what the chip has to wire or budget.
+
+Outline
+-------
+
+The block is a 1.5:1 rectangle with its long side south, fixed at RTL freeze. All coordinates in
+these notes are in um from the lower left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 223.506 x 151.200 um (33,794 um2)
+   * - Core
+     - 219.186 x 146.880 um at (2.16, 2.16)
+   * - Margin between die edge and core
+     - 2.16 um on every side
+   * - Store tier (8 x ``fakeram_256x128``, 16.72 x 84.0 um)
+     - y 65.04 to 149.04, flush with the north core edge, open between x 91.18 and 132.33
+   * - Bank tier (16 x ``fakeregfile_128x64``, 8.36 x 33.6 um)
+     - y 19.44 to 53.04, across the whole core width
+   * - South band (ingest, loaders, score output, ring stop)
+     - y 2.16 to 19.44
+   * - Metal
+     - signals on M2 to M7 with cell pins on M1, supplies on M1, M2 and M5 to M9
+
+Pins
+----
+
+Every one of the 503 signal pins is a fixed rectangle at the die edge, 0.024 um wide and 0.5 um
+deep, on a track of its layer. Each bus is placed in ascending bit order and followed by its
+handshake bits, and the pins of an edge are spread evenly over the free tracks of their segment.
+A track beside a supply strap of the pin layer is skipped, which is why the pitch varies along a
+bus. The block has no supply pins at its edges, because it takes its supplies from the bumps
+above it.
+
+South edge
+~~~~~~~~~~
+
+394 pins on M5, from y 0 to 0.5 um, west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin or bus
+     - Pins
+     - x (um)
+   * - ``mdl_data[0]`` to ``[127]``
+     - 128
+     - 3.180 to 73.500
+   * - ``mdl_valid``, ``mdl_ready``
+     - 2
+     - 74.028, 74.508
+   * - ``lv_data[0]`` to ``[63]``
+     - 64
+     - 75.036 to 109.500
+   * - ``lv_valid``, ``lv_ready``
+     - 2
+     - 110.028, 110.988
+   * - ``clk``
+     - 1
+     - 111.468
+   * - ``rst_n``
+     - 1
+     - 112.236
+   * - ``feat_data[0]`` to ``[127]``
+     - 128
+     - 112.716 to 182.844
+   * - ``feat_valid``, ``feat_ready``
+     - 2
+     - 183.372, 183.900
+   * - ``score_data[0]`` to ``[63]``
+     - 64
+     - 184.380 to 219.324
+   * - ``score_valid``, ``score_ready``
+     - 2
+     - 219.804, 220.332
+
+The pitch within a bus is 0.48 to 0.96 um.
+
+West and east edges
+~~~~~~~~~~~~~~~~~~~
+
+The ring pins stand beside the south band, below the bank tier, on M4. West pins lie from x 0 to
+0.5 um and east pins from x 223.006 to 223.506 um. South to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pin or bus
+     - Pins
+     - y (um)
+   * - West
+     - ``rr_clk``, ``rr_rst_n``
+     - 2
+     - 3.180, 3.612
+   * - West
+     - ``rr_in_data[0]`` to ``[31]``
+     - 32
+     - 4.044 to 17.532
+   * - West
+     - ``rr_in_valid``, ``rr_in_sof``
+     - 2
+     - 17.964, 18.396
+   * - East
+     - ``rr_out_data[0]`` to ``[31]``
+     - 32
+     - 3.180 to 17.484
+   * - East
+     - ``rr_out_valid``, ``rr_out_sof``
+     - 2
+     - 17.916, 18.396
+
+The pitch within the data buses is 0.432 to 0.480 um.
+
+North edge
+~~~~~~~~~~
+
+39 pins on M5, from y 150.7 to 151.2 um, over the open middle of the store tier where the TAP
+is placed. West to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin or bus
+     - Pins
+     - x (um)
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - 5
+     - 92.220, 93.180, 94.092, 95.436, 96.396
+   * - ``test_mode``, ``scan_en``
+     - 2
+     - 97.356, 98.268
+   * - ``scan_in[0]`` to ``[15]``
+     - 16
+     - 99.228 to 114.924
+   * - ``scan_out[0]`` to ``[15]``
+     - 16
+     - 116.268 to 131.292
+
+No pin stands on the north edge outside x 92.22 to 131.29, on the west and east edges above
+y 18.4, or on the south edge outside x 3.18 to 220.33.
+
+Slice buffer
+~~~~~~~~~~~~
+
+The block implementation specification puts the slice buffer against the south edge and freezes
+its bus sequence (model stream, leaf-value load, document features, scores). The south pins
+follow that sequence, with ``clk`` and ``rst_n`` between the leaf-value and feature buses as
+the interface document gives them. The project had no view of the buffer itself, so the pin
+positions above are the block's own and were not matched against the buffer's pins. If the
+buffer abuts without a channel, its M5 pins must land on these x positions. Otherwise the chip
+needs a short routing channel between the two for the 394 nets.
+
+The streams are valid and ready handshakes on ``clk``. The three input readies stay at 0 until a
+ring write sets ``CTRL.run``, and they fall during a core reset and a memory test. After a core
+reset or a memory test the buffer must restart each stream at a batch boundary, with feature row
+0 and the first beat of leaf block 0. The beat formats and ordering rules are in the interface
+document (Streams, Ordering and throughput).
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring enters on the west edge and leaves on the east edge. ``rr_out_*`` of one slice drives
+``rr_in_*`` of the next, and the stop passes every word on with one cycle of delay. ``rr_clk`` and
+``rr_rst_n`` are not passed on, so the chip brings them to every slice. Word 0 carries a 5-bit
+``hop`` count, which covers the 32 stops, and the chip decides the order of the slices on the
+ring.
+
+When two slices stand side by side in one row, the ring buses face each other across the gap,
+but a bit stands up to 0.864 um higher on the west edge than on the east edge. Only ``sof``
+lines up, and the other 33 links each need a short jog.
+
+The ring master must keep at most one request in flight on the whole ring, keep the whole ring
+idle while any stop is in reset, and take a frame that a reset cut short as lost. The frame
+format is in the interface document (Register ring).
+
+Clocks
+------
+
+The block takes its three clocks as pins and drives no clock out. They are asynchronous to each
+other, every crossing between them is synchronized inside the block and bounded in the
+constraints, and each port is timed only against its own clock. The chip may therefore derive
+them from any source, a divider of the core clock's source included, as long as each meets its
+period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Setup / hold uncertainty
+     - Drives
+     - Modes
+   * - ``clk``
+     - south, x 111.468
+     - 0.7092 ns (1.41 GHz)
+     - 21.28 / 8 ps
+     - core, the 40 macro clock pins, memory test
+     - func, mbist
+   * - ``rr_clk``
+     - west, y 3.180
+     - 4.0 ns (250 MHz)
+     - 120 / 8 ps
+     - ring stop
+     - func, mbist
+   * - ``tck``
+     - north, x 92.220
+     - 10.0 ns (100 MHz)
+     - 300 / 8 ps
+     - TAP in every mode, core and ring trees in shift and capture
+     - every mode
+
+The uncertainty is what the block was signed off with, so the jitter of the chip's clocks must
+fit inside it. The port budgets below count from the mean clock arrival at the block's
+registers, not from the clock pin. In route-4 the ``clk`` tree reaches the registers 258 to
+303 ps after the pin at SS (without derates), and the chip must time the slice buffer's flops
+against that arrival.
+
+With ``test_mode`` at 1 one clock mux per domain passes ``tck`` to the core tree and to the ring
+tree, and the core and ring capture enables of ``SCAN_CTRL`` gate ``tck`` ahead of each mux. Each
+mux is an inverter and an AO22 of kit cells with no glitch protection. The tester must therefore
+change ``test_mode`` only while ``tck`` is low, and our shift simulation held ``clk`` and
+``rr_clk`` at 0 in test mode. We advise the chip to stop both functional clocks low before
+``test_mode`` changes.
+
+Resets
+------
+
+All three resets are active low and asserted asynchronously. The block releases ``rst_n`` and
+``rr_rst_n`` through synchronizers in the domains they reach, so the chip needs no reset
+synchronizer of its own. ``trst_n`` clears the TAP directly, as IEEE 1149.1 requires, and reaches
+the core only through a synchronizer. In test mode every reset follows its pin, and the tester
+then changes the resets with ``tck`` stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - What it does alone
+     - After release
+   * - ``rst_n``
+     - south, x 112.236
+     - Resets the datapath, the registers and the memory test. The input readies and
+       ``score_valid`` fall as soon as the pin falls, beats and scores in flight are lost, a ring
+       access in flight gets an error reply, and a running memory test is aborted with its done
+       bits at 0. The ring stop and the TAP are not reset.
+     - A ring access may come on the first ``rr_clk`` edge after the pin rises, but one that
+       reaches the core in its first 3 core cycles gets an error reply. ``CTRL.run`` must be
+       written before the first beat.
+   * - ``rr_rst_n``
+     - west, y 3.612
+     - Resets the ring stop. It takes no frame and holds ``rr_out_valid`` at 0 from the moment
+       the pin falls. An access already handed to the core finishes there and its reply is lost.
+       The core registers do not change.
+     - The stop leaves reset on the second ``rr_clk`` edge after the pin rises, takes the first
+       ring word on the third, and ignores words until the next ``sof``.
+   * - ``trst_n``
+     - north, x 96.396
+     - Puts the TAP in Test-Logic-Reset at once, with or without ``tck``, with ``IDCODE``
+       selected and ``MBIST_CTRL`` and ``SCAN_CTRL`` at their reset values. A running memory test
+       is aborted with its done bits at 0. The datapath and the ring do not change.
+     - The first TAP state change may come on the first ``tck`` edge. ``trst_n`` must be
+       released with ``tms`` at 1.
+
+Port budgets
+------------
+
+The constraints of the four modes give every port the budgets of the block implementation
+specification. The inside budget is what the period leaves after the outside delay and the setup
+uncertainty. Every minimum delay is 0, so every port also keeps a hold check. The constraints
+take every input, clock inputs included, as driven by a ``BUFx4_ASAP7_75t_R`` and every output as
+loaded with 5 fF, so the chip's drivers at the pins must be no weaker and its loads no heavier.
+Times are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - func and mbist
+     - shift and capture
+   * - ``mdl_*``, ``lv_*``, ``feat_*``, ``score_*``
+     - 285 outside, 402.9 inside, on ``clk``
+     - 4,500 outside, 5,200 inside, on ``tck``
+   * - ``rr_in_*``, ``rr_out_*``
+     - 2,000 outside, 1,880 inside, on ``rr_clk``
+     - 4,500 outside, 5,200 inside, on ``tck``
+   * - ``tms``, ``tdi``
+     - 4,500 outside, 5,200 inside, on ``tck``
+     - the same
+   * - ``tdo``, launched on the falling edge of ``tck``
+     - 4,500 outside, 200 inside
+     - the same
+   * - ``test_mode``, ``scan_en``
+     - held at 0
+     - 4,500 outside, 5,200 inside, on ``tck`` (``test_mode`` 1, ``scan_en`` 1 in shift and 0 in
+       capture)
+   * - ``scan_in``
+     - static, bounded as an asynchronous input to 709.2
+     - 4,500 outside, 5,200 inside, on ``tck``
+   * - ``scan_out``
+     - constant 0, gated by ``test_mode``
+     - 4,500 outside, 5,200 inside, on ``tck``
+   * - ``rst_n``
+     - maximum delay 709.2 from the pin, no hold or removal check
+     - maximum delay 5,500
+   * - ``rr_rst_n``
+     - maximum delay 4,000 from the pin, no hold or removal check
+     - maximum delay 5,500
+   * - ``trst_n``
+     - maximum delay 5,500 from the pin, no hold or removal check
+     - the same
+
+The chip must hold ``scan_in`` static in func and mbist, because its bound there assumes it.
+
+In signoff-4 every mode met setup and hold at SS, TT and FF on extracted wires with 5% OCV. The
+least setup slack was +12.5 ps (func and mbist at SS) on the south input ``mdl_valid`` into the
+ingest register, so the 285 ps outside budget of the south ports leaves no room to give away. The
+least hold slack was +12.8 ps (shift and capture at FF).
+
+A link between two ring stops holds when each side meets its budget. The two inside budgets and
+the uncertainty take 1,880 + 1,880 + 120 = 3,880 ps of the 4,000 ps period, which leaves 120 ps
+for the wire between the slices and the ``rr_clk`` skew between them.
+
+Supplies and bumps
+------------------
+
+The block has one supply pair, VDD and VSS, and the drop analysis takes 0.7 V between them. The
+grid ends at the core edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+   * - M1, M2
+     - rails on the rows, 0.018 um
+   * - M5
+     - 0.12 um at 5.4 um, joined to the macros' M4 supply stripes
+   * - M6
+     - 0.288 um at 2.7 um
+   * - M7
+     - 0.544 um at 5.4 um
+   * - M8 (horizontal), M9 (vertical)
+     - 0.48 um straps 0.08 um apart, VDD and VSS alternating, 1.12 um from one strap of a net to
+       the next (86% metal)
+
+The supply enters only from 15 bumps on a 50 um grid, each with a 16 um pad that lies wholly on
+the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - x 12.32
+     - x 62.32
+     - x 112.32
+     - x 162.32
+     - x 212.32
+   * - 136.24
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 86.24
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 36.24
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+That is 8 VDD and 7 VSS bumps. The drop analysis feeds each bump into every M9 strap of its own
+net under its pad, at four points 4 um apart, 412 points on VDD and 364 on VSS. The points are
+listed under ``[power]`` in ``signoff/levee_rnk.toml``. The chip's bump connection must therefore
+reach every strap of the bump's net under the pad, and the chip must place each slice so that its
+bumps land exactly on these positions. A slice pitch of a whole number of bump pitches in each
+direction keeps every slice on the same offsets. Any other bump position needs a new table and a
+new drop analysis.
+
+The limit of the block implementation specification is 3% per rail at 1.25 times the workload's
+power. Static drop is linear in current, so the block was held to 2.4% (16.8 mV) at the workload's
+power, with the supplies taken as ideal at the feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Worst static drop, worse rail (VSS)
+     - 13.4 mV, 1.91%
+     - signoff-4
+   * - The same at 1.25 times the power
+     - 16.7 mV, 2.39%
+     - derived
+   * - Left of 3% (21.0 mV) at 1.25 times the power
+     - 4.3 mV, 0.61%
+     - derived
+   * - Left of 2.4% (16.8 mV) at the workload's power
+     - 3.4 mV, 0.49%
+     - derived
+
+Static drops add across the levels of a hierarchy, and the block's limit took the whole 3%. The
+chip's budget must leave this block its share of 1.91% at the workload's power. If the chip holds
+the sum of the levels to the same 3%, the package, bumps and chip supply may add only about
+3.4 mV on each rail at the workload's power. A larger chip share needs a tighter block limit and
+a new drop analysis of the block.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power on the sustained-scoring workload (``power_mw``)
+     - 138.1 mW
+     - signoff-4
+   * - Corner, mode and activity
+     - TT, func, the testbench's ``workload`` run at the signed-off periods
+     - signoff-4
+   * - Power in the macros
+     - 125 mW
+     - route-1, ir-1
+   * - The 16 bank macros, in the bank tier strip (y 19.4 to 53.0)
+     - 5.9 mW each, 95 mW in all
+     - route-1, ir-1
+   * - Current on each rail at 0.7 V
+     - about 197 mA
+     - derived
+   * - Mean power density over the die
+     - about 4.1 W/mm2
+     - derived
+
+The 32 slices of the accelerator thus draw about 4.4 W on this workload. The macro power counts
+the macro Liberty's 1.345 pJ for each macro clock edge and the specification's 2.0 mW for each
+bank macro and 2.5 mW for each store, so it is an estimate, and so are the drop figures above.
+
+Keep-outs and halos
+-------------------
+
+- The 2.16 um margin between the die edge and the core holds only the pins and the signal wires
+  that leave them. No cell or tap stands in it, and the supply grid ends at the core edge.
+- The macros are flush with the core edge, 2.16 um from the die edge, along the north edge
+  outside x 91.18 to 132.33, on the west and east edges from y 65.04 to 149.04 (store tier) and
+  from y 19.44 to 53.04 (bank tier).
+- Every macro has a 1.08 um halo inside the block in which no standard cell is placed. The router
+  also has an M5 blockage 0.1 um wide inside each macro along its pin edge. Neither reaches the
+  block edge.
+- Inside the die the block uses every layer from M1 to M9, and M8 and M9 are almost solid supply
+  metal. The chip can route nothing across the block and reaches it only at its pins and bumps.
+- The block asks for no halo outside its die. We did not run DRC on the block abutted to the
+  slice buffer or to another slice.
+
+Test access
+-----------
+
+Each slice has its own TAP and scan ports on the north edge, with the memory BIST behind the
+TAP. ``tdo`` changes on the falling edge of ``tck`` and drives 0 outside Shift-IR and Shift-DR,
+with no high-impedance state, so the TAPs of several slices can be chained from ``tdo`` to
+``tdi`` but cannot share a wire.
+``IDCODE`` captures 0x14C5_2001, with the manufacturer field (bits 11 to 1) at 0 until chip
+integration assigns one. That value is in the frozen RTL, so assigning it needs an RTL change.
+
+The 16 chains of 295 to 296 flops (4,725 in all, with 10 lockup latches) run from ``scan_in[i]``
+to ``scan_out[i]`` on ``tck`` with ``test_mode`` at 1. Every flop stores the complement of its
+scan input, and ``build/levee_rnk/scan_chains.txt`` gives the order and inversion of each element.
+The memory test of all 24 macros through the TAP took 3,837 core cycles on the final netlist.
+The sequences are in the interface document (Test access port, Memory test, Scan).
+
+Known limitations
+-----------------
+
+- The macros have a typical-only Liberty view. Timing takes their delays with a 10% derate, and
+  every figure that rests on them (macro paths, power, IR drop) is an estimate.
+- ``signoff/pending`` lists one item, ``scan-capture``. No capture simulation or fault grading has
+  covered the macro mask, address and enable paths through the test-mode bypass (review finding
+  R17), which is the only path by which scan observes 1,360 of the 3,408 macro inputs. The scan
+  shift simulation of every chain passes.
+- The shift simulation ran without cell delays, and capture was not simulated. The TAP flops and
+  the reset synchronizers are outside the chains.
+- The equivalence proof of the final netlist holds ``scan_en`` and ``test_mode`` at 0 and does
+  not check the clock crossings or glitches on clocks and resets.
+- ``make signoff`` from a clean checkout, which would sign the block off, has not run. Route-4
+  was built by the same make targets stage by stage.
+- The kit's DRC deck ran on 74 of the die's 368 windows. Its spacing rules for long M8 and M9
+  edges are among those that stock blocks break, and the sign-off does not judge them.
+- The kit has no layout of the memory macros, so they are empty cells in the GDS.
+- The drop analysis is static only. Current density is not judged, since the kit's LEF states no
+  limit, and the power activity comes from a simulation without cell delays, so glitch power is
+  left out.
+- Six mutants survive within the mutant bars (27 of 30 and 17 of 20 caught). The sign-off runs
+  record gives each one and why no port shows it.
+- The slice buffer's own pin positions and timing were not available to us, so the south edge
+  is matched to it only by the frozen order and the 285 ps budget.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed block into ``build/levee_rnk/views/`` from
+``final.odb``, ``final.gds`` and committed files alone, and ``make check-views`` holds them to each
+other and to the flow's files. The target first copies the routed database, so that a flow run
+meanwhile cannot mix two layouts, and lists the checksums of its inputs in ``inputs.sha256``.
+Every view is written by the router in a session of its own, four at a time, in about 1.5
+minutes. The views are built, never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - For
+     - Made
+   * - ``levee_rnk.gds``
+     - the chip's stream
+     - a copy of ``final.gds``, routed and filled, with the memory macros as empty cells
+   * - ``levee_rnk.lef``
+     - the chip's floorplan and router
+     - from the routed database. The signal pins are the pin shapes of the DEF on M4 (west, east)
+       and M5 (south, north), VDD and VSS are the 653 straps on M8 and M9, and M1 to M7 are
+       blocked over the whole block
+   * - ``levee_rnk.v``
+     - simulation and the chip's netlist
+     - from the routed database, with scan, without supply pins and without fill, decap and tap
+       cells
+   * - ``levee_rnk.pg.v``
+     - LVS at the chip
+     - the same with ``inout`` ports VDD and VSS and with every cell
+   * - ``levee_rnk.spef``
+     - flat timing at the chip
+     - extracted again with the kit's rules. These hold one corner only, so there is no separate
+       SS and FF file, and the flow times both corners with this one
+   * - ``levee_rnk.MODE.sdc``
+     - the block's constraints in func, shift, capture and mbist
+     - the mode's SDC as the final stage reads it, on extracted wires at both corners, written back
+       by the timer. Each port delay names its reference register
+   * - ``levee_rnk.MODE.ss.lib``, ``.ff.lib``
+     - the block as one Liberty cell for chip timing
+     - one session for each mode and corner, from the routed database, the SPEF and the mode's SDC
+       without its driving cells, which a model would count into every arc
+   * - ``levee_rnk.MODE.CORNER.latency.txt``
+     - where the port budgets start
+     - the early and late clock arrival at each reference register, after an ideal edge at the
+       clock pin, in ps
+   * - ``levee_rnk.scan_chains.txt``
+     - the tester
+     - traced in the routed database from every ``scan_out`` back to its ``scan_in``
+
+The chain list is tab-separated, and lines that begin with ``#`` are comments. Each chain line is
+followed by its elements in shift order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Fields
+   * - ``chain``
+     - chain number, ``scan_in`` port, ``scan_out`` port, flops, lockups, ``out_inverted``
+   * - ``flop``, ``lockup``
+     - chain number, position, instance, clock root, ``inverted``
+
+Positions count from 1 at ``scan_in``, with the lockups. A lockup adds no shift cycle, so a chain
+of N flops shifts in N cycles. ``inverted`` is 1 where the element's scan input holds the
+complement of the bit shifted in, and ``out_inverted`` likewise for ``scan_out``. Instance names
+are those of the netlist, without escapes.
+
+The chip must take three things into account when it times the block from the models:
+
+- The models hold their clock-to-output and clock tree delays without the 5% OCV derates, but
+  their setup and hold checks with them. The chip must put 0.95 early and 1.05 late on the
+  models' delays.
+- The port delays of the SDC count from a reference register inside the block, whose arrival is
+  in the latency file. In func at SS the ``clk`` reference is reached 229.1 to 269.8 ps after the
+  pin.
+- The ``set_driving_cell`` lines of the SDC views name the SS library, and the models leave out
+  the crossing bounds written with ``-to``.
+
+``make check-views`` fails on a missing view, a line it cannot read, or any mismatch:
+
+- The ports, with widths and directions, agree between the LEF, both netlists, each model, the
+  DEF and the interface document. Each pin lies on the edge that the document gives.
+- The SPEF's connections are the netlist's, and every connected net has parasitics.
+- Each chain, traced in the netlist over buffers and inverters from the AND gate that
+  ``test_mode`` opens back to ``scan_in``, has the listed order, inversion, length and lockups.
+- Each model meets its mode's budgets at both corners. For setup, the reference arrival plus the
+  input delay plus the setup arc must lie within the capture edge less the uncertainty. For
+  hold, the minimum delay and the reference arrival must exceed the hold arc and its
+  uncertainty. Outputs are compared the same way against their output delays.
+- The FF model is faster than the SS model in every clock-to-output and clock tree table.
+
+On the layout of route-4, which signoff-5 rebuilt byte for byte, every check passed. The least
+margins were 9.4 ps for setup (``mdl_valid``, func at SS, read at 20 ps data slew) and 10.7 ps
+for hold (``scan_in[13]``, shift at FF). No chip design has read the views yet, and the supply
+netlist has not been compared with the GDS by LVS.
