@@ -73,3 +73,49 @@ test-vectors-fail: test-vectors-replay
 	  echo "[test-vectors] the flipped bit failed the replay at cycle $$cycle, as it must"; \
 	else \
 	  echo "[test-vectors] the replay did not fail at cycle $$cycle on the flipped file, see $$run/replay_flipped.log"; exit 1; fi
+
+# MEMORY TEST GRADING
+# Grades the memory test on the macro pin faults that scan capture leaves
+# undetected. The list, fault list, grading and input sums are read from a
+# passing scan-capture run of the same netlist.
+MBIST_GRADE_DIR ?= $(BUILD)/mbist_grade
+MBIST_GRADE_CAPTURE ?= $(BUILD)/scan_capture
+MBIST_GRADE_FAULTS ?= sample
+MBIST_GRADE_CONTROL ?= 286
+MBIST_GRADE_RATIO ?= 14
+MBIST_GRADE_TIMEOUT ?= 120
+# A job keeps about two cores busy with one simulation thread. The fault
+# runs take no cache, because every netlist copy differs and the simulator
+# keys its cache by the whole design.
+MBIST_GRADE_JOBS ?= 2
+
+.PHONY: mbist-grade
+mbist-grade:
+	@test -n "$(VECTORS_KIT_MODELS)" || { echo "mbist-grade: no cell models"; exit 1; }
+	@for file in $(VECTORS_NETLIST) $(VECTORS_KIT_MODELS) $(VECTORS_MACRO_MODELS) $(MBIST_GRADE_CAPTURE)/undetected.txt \
+	  $(MBIST_GRADE_CAPTURE)/in/faults.txt $(MBIST_GRADE_CAPTURE)/grade.txt $(MBIST_GRADE_CAPTURE)/inputs.sha256; do \
+	  test -s $$file || { echo "mbist-grade: no file $$file"; exit 1; }; done
+	@grep -q 'CAPTURE PASS$$' $(MBIST_GRADE_CAPTURE)/result.txt \
+	  || { echo "mbist-grade: no passing scan-capture run in $(MBIST_GRADE_CAPTURE)"; exit 1; }
+	@set -eo pipefail; run=$$(realpath -m $(MBIST_GRADE_DIR)); \
+	rm -rf $$run/in $$run/work $$run/vectors $$run/*.txt $$run/*.f; mkdir -p $$run/in $$run/vectors; \
+	cp $(VECTORS_NETLIST) $$run/in/netlist.v; cp $(VECTORS_MACRO_MODELS) $$run/in/; \
+	sha256sum $(VECTORS_NETLIST) $(VECTORS_MACRO_MODELS) tests/vectors/vectors_tb.sv > $$run/inputs.sha256; \
+	echo "[mbist-grade] $(VECTORS_NETLIST) against $(MBIST_GRADE_CAPTURE)/undetected.txt in $$run"; \
+	python3 tests/scan/lvt_models.py $(filter %.v,$(VECTORS_KIT_MODELS)) -o $$run/in/lvt_models.v; \
+	printf '%s\n' --timescale 1ns/1ps -nospecify --top vectors_tb $(VECTORS_KIT_MODELS) $$run/in/lvt_models.v \
+	  $(addprefix $$run/in/,$(notdir $(VECTORS_MACRO_MODELS))) $$run/in/netlist.v $(abspath tests/vectors/vectors_tb.sv) \
+	  > $$run/vectors.f; \
+	for macro in $$(seq 0 23); do \
+	  python3 tests/vectors/make_vectors.py -o $$run/vectors/macro$$macro.vec --macro $$macro --ratio $(MBIST_GRADE_RATIO) \
+	    > /dev/null; done; \
+	start=$$(date +%s); \
+	python3 tests/vectors/mbist_faults.py --sim "$(VECTORS_SIM) -f {files} --threads 1 --build-threads 1" \
+	  --sim-good "$(VECTORS_SIM) -f {files} --threads 1 --build-threads 1 --cache $$run/work/cache_good" \
+	  --files $$run/vectors.f --netlist $$run/in/netlist.v \
+	  --list $(MBIST_GRADE_CAPTURE)/undetected.txt --capture-faults $(MBIST_GRADE_CAPTURE)/in/faults.txt \
+	  --capture-grade $(MBIST_GRADE_CAPTURE)/grade.txt --capture-inputs $(MBIST_GRADE_CAPTURE)/inputs.sha256 \
+	  --vectors "$$run/vectors/macro{macro}.vec" --clk-ns $(VECTORS_CLK_NS) --tck-ns $(VECTORS_TCK_NS) \
+	  --faults $(MBIST_GRADE_FAULTS) --control "$(MBIST_GRADE_CONTROL)" --jobs $(MBIST_GRADE_JOBS) \
+	  --timeout $(MBIST_GRADE_TIMEOUT) --work $$run/work -o $$run 2>&1 | sed 's/^/[mbist-grade] /'; \
+	echo "[mbist-grade] $$(( $$(date +%s) - start )) s, see $$run/summary.txt and $$run/grade.txt"
