@@ -80,7 +80,7 @@
       "+test=reset_tap",
       "+test=ring",
       "+test=tap",
-      "+test=mbist"
+      "+test=mbist +macro_fault=14"
     ]
   },
   "spec": "doc/interface.rst",

@@ -447,12 +447,80 @@ absent and read as done and not failed.
 An Update-DR of ``MBIST_CTRL`` with ``start`` at 1 starts a test of the selected macro
 (select 0 to 23) or of all 24 (select 24 to 31). The test clears the done and fail bits of
 the macros it runs, holds the datapath in reset with every ready at 0, and runs a March C-
-test on each macro at the core clock, with a masked-write test on the bank macros. Each
-macro's done bit rises when its test ends and its fail bit reads 1 if a read differed. The
-bits are read through ``MBIST_STATUS`` once done is 1. A start while a test runs is ignored.
-Test-Logic-Reset reached through ``tms`` does not abort a running test, and ``trst_n`` does.
+test on each macro at the core clock, with a masked-write test on the bank macros. The done
+bits of all the macros that a start tested rise together, once the longest of their tests has
+ended, and each fail bit reads 1 if a read of its macro differed. The bits are read through
+``MBIST_STATUS`` once done is 1. A start while a test runs is ignored. Test-Logic-Reset reached
+through ``tms`` does not abort a running test, and ``trst_n`` does. Either one sets the
+``MBIST_CTRL`` select to 0 and ``SCAN_CTRL`` to its reset value.
 
-A test of all 24 macros, with its TAP accesses, takes about 5,000 core cycles.
+A test of all 24 macros lasts 2,589 core cycles from the start to done (the longest, a store's
+test, sets the length). With its TAP accesses and status polls, the testbench's memory test run
+takes 3,837 core cycles. The status read after a test must come later than done. A test
+sequence that waits a fixed number of ``tck`` cycles holds for a ratio of ``clk`` to ``tck``
+frequency from 1 up to the ratio that it was written for, and the vector file of the test
+procedures document states its own.
+
+Each macro runs March C- on the checkerboard background (bit i of a word holds i mod 2), and
+each bank macro adds two elements that write under a mask (mask bit 1 writes its data bit). The
+elements follow one another with one operation a core cycle and no gap, and every macro gets
+exactly these reads and writes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Addresses
+     - Operations at each address
+   * - 0
+     - up
+     - write checkerboard
+   * - 1
+     - up
+     - read checkerboard, write inverse
+   * - 2
+     - up
+     - read inverse, write checkerboard
+   * - 3
+     - down
+     - read checkerboard, write inverse
+   * - 4
+     - down
+     - read inverse, write checkerboard
+   * - 5
+     - up
+     - read checkerboard
+   * - 6, bank macros only
+     - up
+     - write inverse under the checkerboard mask, read 0
+   * - 7, bank macros only
+     - up
+     - write ones under the inverse mask, read inverse
+
+Writes of elements 0 to 4 have every mask bit at 1. The test of a store has 2,560 operations and
+that of a bank macro 1,792, so a test of all 24 macros lasts as long as a store's.
+
+The timing of a test, in rising edges of ``clk`` counted from the last one before the ``tck``
+edge that leaves Update-DR with ``start`` set, in a simulation without delays (the start
+synchronizer can add one cycle in silicon), with N operations in the longest macro test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 4
+     - the test starts: ``STATUS.bist`` rises and the done bits of the tested macros clear
+   * - 5
+     - their fail bits clear
+   * - 6
+     - first operation at the macros
+   * - 5 + N
+     - last read
+   * - 6 + N
+     - last compare: each fail bit takes the result of its macro's last read
+   * - 29 + N
+     - done rises, 23 cycles after the last compare, and ``STATUS.bist`` falls
 
 A test sequence for the whole block:
 
@@ -466,12 +534,41 @@ Scan
 ~~~~
 
 With ``test_mode`` at 1 the core and ring registers are clocked from ``tck``, every reset
-follows its pin, and each macro's read data is replaced by a mix of its inputs, so that scan
-capture observes the write data, mask, address and enable paths. ``scan_en`` at 1 shifts the
+follows its pin, and, while the memory bypass of ``SCAN_CTRL`` is 1, each macro's read data is
+replaced by a mix of its inputs, so that scan capture observes the write data, mask, address and enable paths. ``scan_en`` at 1 shifts the
 16 chains from ``scan_in`` to ``scan_out``. The chain list of the layout gives each chain's
 length and order. In capture, a domain whose capture enable in ``SCAN_CTRL`` is 1 takes its
 functional next state on each rising edge of ``tck``, so the ring stop passes words on ``tck``
 as it does on ``rr_clk``. A domain whose capture enable is 0 keeps its registers.
+
+The mix replaces the read data while ``test_mode`` and the memory bypass of ``SCAN_CTRL`` are
+both 1. It is formed from the macro's inputs in the same cycle, so it takes none of the
+macro's read latency. Bit i of the word is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Bit i of the read data
+     - Control word c
+   * - store
+     - ``wd[i] ^ c[i mod 10]``
+     - ``{addr[7:0], we, ce}``
+   * - bank macro
+     - ``wdata[i] ^ wmask[i] ^ c[i mod 16]``
+     - ``{waddr[6:0], raddr[6:0], wen, ren}``
+
+The memory test compares the macros' own read data, which the bypass does not touch. With
+``scan_en`` at 0 the datapath scores on ``tck`` with these words in place of the stored
+bitvectors and leaf values. The scores then depend on the records, the feature rows and the
+last leaf row loaded, not on the stored values, and the datapath keeps two symmetries, which
+hold for a batch of one block whose extraction runs with every stream idle:
+
+- Documents for which no node of the batch can fail (every threshold 255) get equal scores,
+  because every bank macro then sees the same inputs and the two 32-bit halves of a bank word
+  take the same control bits.
+- Moving every record to the other tree of its pair (tree 2p to 2p + 1, and back) leaves the
+  scores unchanged, because the two parity lanes drive their macros alike.
 
 Resets
 ------
