@@ -18,7 +18,7 @@ export STAGE_SDC := $(FUNC_SDC)
 export RTL_FILES
 
 .PHONY: flow synth floorplan scan place report cts route eco final gds picture checks check-floorplan check-layout check-route \
-  check check-function check-equiv check-early signoff clean FORCE
+  check check-function check-equiv check-test check-early signoff clean FORCE
 flow: report $(BUILD)/eco_func.odb
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/scan_swap.odb
@@ -204,7 +204,12 @@ SIGNOFF_OUT := build/signoff
 # CI
 # The parts run in this order and without -j, so that one sign-off run goes at
 # a time.
-check: model-test check-function check-layout check-route check-equiv check-early
+check: model-test check-function check-layout check-route check-equiv check-test check-early
+
+# The test runs on the final netlist: scan capture with its fault grading, the
+# vector replay and its failing copy, and the hand-off views with their check.
+check-test: $(BUILD)/final.gds
+	$(MAKE) --no-print-directory scan-capture test-vectors-fail views check-views
 
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_function
@@ -221,7 +226,8 @@ check-early: $(BUILD)/place.odb
 signoff:
 	rm -rf $(BUILD) $(SIM_DIR)
 	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory check-floorplan checks check-route four-state scan-shift
+	$(MAKE) --no-print-directory check-floorplan checks check-route four-state scan-shift scan-capture test-vectors-fail
+	$(MAKE) --no-print-directory views check-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
 
 clean:

@@ -148,8 +148,14 @@ plan added R14 to R18.
        into the macros; 1,360 of 3,408 macro inputs are unobserved.
      - The test-mode bypass mixes the write mask, addresses and enables, taken after the BIST
        mux, into the read data, so scan capture observes them.
-     - not covered yet: the scan shift simulation of the final netlist passes, but no capture
-       simulation or fault grading of these paths has run
+     - closed: the scan capture simulation of the final netlist passes against the RTL's
+       response (run record Scan capture simulation; run again in signoff-6, the signing
+       ``make signoff``). It detects every fault on the 1,464 nets that the bypass reads and
+       1,192 of the 2,720 stuck-at faults at the 1,360 pins; the rest lie past the bypass on the
+       last driver of a pin, or on bank mask bits 0 and 32, whose bypass bits nothing reads.
+       The memory test detects 1,525 of those 1,528 (run record Memory test fault grading), so
+       2,717 of 2,720 pin faults are detected by one test or the other. The three left (two bank
+       write enables and one store write enable stuck at 1) change nothing that a read shows
    * - R18
      - minor
      - A ring reset of one stop drops frames meant for other slices, since the ring has no

@@ -209,3 +209,66 @@ What limits each class:
 
 Each slack keeps the margins of the flow settings at every corner and mode (10 ps of setup for the
 wires, 5 ps of hold on extracted wires).
+
+Survivors answered
+------------------
+
+The six survivors of signoff-2 each have a test now, but for the hold of ``ring_seen``, which no
+stimulus at the pins can reach. A run of the function checks on the new testbench (``--only
+design,bench,coverage,mutants``, ``-j 4``) then caught 30 of 30 mutants over all modules and 19
+of 20 in control logic, with one more proved equivalent. The draw is the same as before, since
+the RTL has not changed. Coverage stayed at 99.4% of lines and 97.3% of branches, and the 12
+runs took 13.7 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Change
+     - New test
+     - Verdict
+   * - ``lr_sram_wrap.sv:86``, ``u_lv_o1``
+     - bit 88 of the bypass mix, control bit 8 inverted
+     - tap run: one-block batches scored in test mode with the memory bypass on; a batch on odd
+       trees must score as its mirror on even trees, and its exit leaf 5 reads that bit
+     - caught (``test=tap``)
+   * - ``lr_regfile_wrap.sv:101``, ``g_bank_e[4]``
+     - bit 34 of the bypass mix, data and mask term stuck at 1
+     - the same run: where no node can fail, all 16 documents must score alike; document 9's
+       tree 0 exits at leaf 29 instead of 31
+     - caught (``test=tap``)
+   * - ``lr_mbist.sv:135``
+     - bit 3 of the delay from the last compare to done
+     - the interface gives the test timing; a planted fault fails the last compare of bank
+       macro 14, and four tests capture ``MBIST_STATUS`` half a core period before and after the
+       fail edge (1,798) and the done edge (1,821)
+     - caught (``test=mbist,macro_fault=14``)
+   * - ``lr_mbist_march.sv:99``, ``u_march_rf``
+     - ``op_write`` stuck at 1
+     - the macro models count each March element's reads and writes against the interface's
+       element table; element 1 shows 256 writes
+     - caught (``test=reset_tap``)
+   * - ``lr_regs.sv:77``
+     - hold of ``ring_seen`` inverted
+     - none (see below)
+     - survived
+   * - ``lr_regfile_wrap.sv:62``, ``g_bank_e[6]``
+     - ``b_sel`` stuck at 0 for reads
+     - memory test run with ``+macro_fault=14`` expects exactly fail bit 14; the missing reads
+       also break the March count
+     - caught (``test=reset_core``, by the March count)
+
+The bypass checks compare scores that must be equal rather than exact values, because exact
+test-mode scores depend on the macro addresses of every extraction cycle, which the interface
+does not specify. The two equalities are stated in the interface (Scan). The ``b_sel`` mutant
+is caught first by the March count. With the count taken out of the models, in a local copy,
+the fail-bit check of the memory test run alone caught it too.
+
+With its hold inverted, ``ring_seen`` toggles while the request and acknowledge toggles
+disagree. While it is 0, a request then sets it for one cycle, and ``ignore`` two cycles later,
+which could only affect a request whose toggle reached the synchronizer output two cycles after
+the previous one. The ring stop moves its toggle only after its synchronizer has seen the
+acknowledge, which the core moves two cycles after the toggle arrived, so requests reach the
+core at least four cycles apart at any ratio of ``rr_clk`` to ``clk``. During a ring reset the
+record is held at 1, and after it the reset's own toggle change is ignored alike. We list this
+survivor as argued, not tested.
