@@ -122,6 +122,17 @@ the synthesized cell count is given for each.
      - 0
      - 21,383
      - ``signoff.rst``
+   * - signoff-5
+     - 35,699
+     - ``make signoff`` from a clean checkout of ``eb93e34``: the layout of route-4 byte for byte,
+       own checks, whole sign-off (SIGNOFF PASS)
+     - +6.3
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 21,383
+     - ``signoff.rst``
 
 place-0 had no channel reserve. place-1 and place-2 run the current flow, place-2 on the
 latest RTL with buffers on the two case-analysis ports. The limit for this stage is a worst
@@ -169,11 +180,13 @@ the tap rule, ``sdc``, ``constrained`` and ``exceptions`` in every mode (SIGNOFF
 Not checked
 -----------
 
-- The whole sign-off has not run on a routed layout, only its ``slack`` and ``electrical``
-  subsets (``route.rst``) and its ``power`` and ``ir`` checks (``ir.rst``).
+- At place-2 the whole sign-off had not run on a routed layout. It ran later on route-2 to
+  route-4 and in signoff-5 (``signoff.rst``).
 
 Files
 -----
 
 ``levee_rnk_place.png`` is the placement and ``levee_rnk_route.png`` the routed block of
-the latest run, both written by ``make picture``. Reports of the current run are in ``build/levee_rnk/reports/``.
+the latest run, both written by ``make picture``. Reports of the current run are in ``build/levee_rnk/reports/``. The other
+records of this folder: ``scan_capture.rst``, ``mbist_grade.rst``, ``test_vectors.rst`` and
+``views.rst`` for the test and hand-off runs on the final netlist.
