@@ -13,46 +13,40 @@ The routed layout of run route-4 (commit b2774b7), with the supply nets hidden.
 
 ## Status
 
-A whole sign-off run on the current layout (signoff-4 on route-4, the layout of commit
-b2774b7) gave **SIGNOFF PASS**: 29 checks passed in every mode at every corner, and frozen,
-antenna, rebuilt, levels and record had nothing to judge. The design counts as signed off only
-once `make signoff` gives that verdict from a clean checkout, and that run has not been made;
-route-4 was built by the same make targets stage by stage. The RTL is frozen (doc/plan.rst, RTL
-freeze) with a die of 223.506 x 151.200 um (33,794 um2). One item of the project's own stays
-open in signoff/pending. runs/signoff.rst describes the four sign-off runs:
+`make signoff` from a clean checkout of commit eb93e34 (run signoff-5) rebuilt the layout of
+route-4 byte for byte, passed the own scripts and gave **SIGNOFF PASS**: 29 checks passed in
+every mode at every corner. The RTL is frozen (doc/plan.rst, RTL freeze) with a die of
+223.506 x 151.200 um (33,794 um2). Since signoff-5 the testbench has new tests for five of the
+six surviving mutants, and the scan capture simulation, the memory-test fault grading, the
+vector replay and the hand-off views have been added. The signing run of the release has not
+yet been made on them. runs/signoff.rst describes the sign-off runs:
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Batch against a 1,000-tree model | under 17,000 cycles | 15,777 cycles | bench `workload` on RTL and both netlists | met |
-| Setup, all four modes, SS/TT/FF | 0 ps | +12.5 ps worst (func and mbist at SS; shift and capture +111 ps) | signoff-4 | met |
-| Hold, all four modes, SS/TT/FF | 0 ps | +12.8 ps worst (shift and capture at FF; func and mbist +14.1 ps) | signoff-4 | met |
-| SLVT share of cells | 25% | 0.0% (22.1% LVT) | `scripts/check_cells.tcl` | met |
-| Static IR drop at the workload's power | 2.4% (3% at 1.25x) | 1.91% on the worse rail (13.4 mV) at 138 mW | signoff-4 | met (estimate: typical-only macro views) |
-| Scan wiring of routed wirelength | 8% | 5.38% | `scripts/check_scan_wire.tcl` | met |
-| MBIST of all 24 macros through the TAP | 40,000 core cycles | 3,837 cycles, passing on the final netlist | bench `mbist`, sign-off gatesim | met |
-| Scan chains within 1% | 1% | 295 to 296 flops (0.34%), 10 lockups | `scripts/check_scan.tcl`, `make scan-shift` | met |
-| Utilization at the floorplan, placed | 63% start | 63.0%, 66.5% placed | `flow/floorplan.tcl`, `scripts/check_cells.tcl` | met |
-| Synthesized cells | 120,000 (1.5 x 80,000) | 35,699 | signoff-4 size | met |
-| Coverage, lines and branches | 90% | 99.4% and 97.3% | signoff-4 coverage | met |
-| Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | signoff-4 mutants | met |
-| Clock skew (clk, SS / FF) | | 45.8 / 27.6 ps, insertion 258 to 303 ps | `scripts/check_clocks.tcl` | |
-| Router DRC, kit DRC deck, LVS trace | 0 | 0, 0 (74 of 368 windows), pass | signoff-4 | met |
-| Equivalence of the final netlist with the RTL | proved | proved in 12 s; the sign-off's equiv and rtl pass | `make equiv`, signoff-4 | met |
+| Batch against a 1,000-tree model | under 17,000 cycles | 15,777 cycles | bench `workload` on RTL and both netlists, signoff-5 | met |
+| Setup, all four modes, SS/TT/FF | 0 ps | +12.5 ps worst (func and mbist at SS; shift and capture +111 ps) | signoff-5 | met |
+| Hold, all four modes, SS/TT/FF | 0 ps | +12.8 ps worst (shift and capture at FF; func and mbist +14.1 ps) | signoff-5 | met |
+| SLVT share of cells | 25% | 0.0% (22.1% LVT) | `scripts/check_cells.tcl` in signoff-5 | met |
+| Static IR drop at the workload's power | 2.4% (3% at 1.25x) | 1.91% on the worse rail (13.4 mV) at 138 mW | signoff-5 | met (estimate: typical-only macro views) |
+| Scan wiring of routed wirelength | 8% | 5.38% | `scripts/check_scan_wire.tcl` in signoff-5 | met |
+| MBIST of all 24 macros through the TAP | 40,000 core cycles | 3,837 cycles, passing on the final netlist | bench `mbist`, signoff-5 gatesim | met |
+| Scan chains within 1% | 1% | 295 to 296 flops (0.34%), 10 lockups | `scripts/check_scan.tcl`, `make scan-shift` in signoff-5 | met |
+| Die area at RTL freeze | 33,790 to 33,800 um2 | 33,794 um2 | signoff-5 goals | met |
+| Synthesized cells | 120,000 (1.5 x 80,000) | 35,699 | signoff-5 size | met |
+| Coverage, lines and branches | 90% | 99.4% and 97.3% | signoff-5 coverage | met |
+| Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 in signoff-5; 30 of 30, 19 of 20 with the new tests | signoff-5, function checks | met |
+| Router DRC, kit DRC deck, LVS trace | 0 | 0, 0 (74 of 368 windows), pass | signoff-5 | met |
+| Equivalence of the final netlist with the RTL | proved | proved; the sign-off's equiv and rtl pass | `make equiv`, signoff-5 | met |
+| Macro pin faults (mask, address, enable) | | 2,717 of 2,720 by scan capture (1,192) or the memory test (1,525 more) | runs/scan_capture.rst, runs/mbist_grade.rst | |
 
 Every figure that rests on the macros' typical-only Liberty (macro paths, power, IR) is an
 estimate.
 
-Closed: the RTL at full size with its testbench, coverage and mutant bars; the constraints of
-all four modes; the floorplan, grid, scan chains, clock trees, routing, ECO stages and GDS; the
-own scripts (layout checks, four-state reset runs, scan shift simulation, equivalence).
-
 Open:
 
-- `make signoff` from a clean checkout, which would sign the design off, has not run.
-- No capture simulation or fault grading covers the macro input paths through the test-mode
-  bypass (review finding R17); signoff/pending lists it.
-- Six mutants survive within the bars (27 of 30 and 17 of 20 caught); runs/signoff.rst gives
-  each one and why no port shows it.
+- The signing `make signoff` of the release commit has not run yet.
+- The survivor `ring_seen` (lr_regs) is argued in runs/signoff.rst, not tested.
+- Three macro pin faults are detected by neither test (runs/mbist_grade.rst).
 - The kit's DRC deck ran on 74 of the die's 368 windows, as the sign-off draws them.
 
 ## Layout of the repository
@@ -62,13 +56,13 @@ Open:
 | `rtl/` | SystemVerilog RTL, one module per file; top `levee_rnk` |
 | `tb/` | self-checking top-level testbench (12 runs) |
 | `model/` | Python reference model, model compiler and cycle estimate |
-| `tests/` | generated test cases, the project's macro and cell models, fault patches, the scan shift testbench |
+| `tests/` | generated test cases, the project's macro and cell models, fault patches, the scan shift and capture testbenches, the TAP vector generator and replay |
 | `constraints/` | SDC for the modes `func`, `shift`, `capture` and `mbist`, by clock and interface |
 | `flow/` | the flow, one Tcl script per stage, in OpenROAD's commands |
-| `scripts/` | the project's own checks of the layout (floorplan, chains, cells, scan wire, clocks, bumps, routing) |
+| `scripts/` | the project's own checks of the layout (floorplan, chains, cells, scan wire, clocks, bumps, routing) and of the hand-off views, and the path report by class |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | plan, interface, constraints and design review |
+| `doc/` | plan, interface, constraints, test procedures, integration notes and design review |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
 
 ## Required tools
@@ -83,12 +77,16 @@ Open:
 `make check` is the test command, and CI runs it through `.ci/run`. It runs the model's
 tests, the sign-off's lock, design, bench, coverage and mutant checks, the flow at full size
 through detailed routing and the ECO stages with the own checks of the floorplan and the
-routed design, the equivalence proof of the flow's last netlist, and the early sign-off run
-on the placed design.
+routed design, the equivalence proof of the flow's last netlist, the scan capture simulation
+with its fault grading, the TAP vector replay and its failing copy, the hand-off views with
+their check, and the early sign-off run on the placed design.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the own scripts (layout
-checks, four-state reset runs, scan shift simulation) and the whole sign-off. `make gds`
-stops at the GDS, and `make bench` runs the testbench alone.
+checks, four-state reset runs, scan shift and capture simulations, vector replay, views) and
+the whole sign-off. `make gds` stops at the GDS, `make bench` runs the testbench alone, `make
+views` writes the hand-off views (doc/integration.rst) and `make test-vectors` the TAP vector
+file (doc/test.rst). `make mbist-grade` grades the memory test on the macro pin faults that
+scan capture misses (a sample, or all with `MBIST_GRADE_FAULTS=all`).
 
 `build/` holds every result. It may be a link to a folder elsewhere, and nothing under it is
 committed.
