@@ -268,4 +268,7 @@ Not checked
 - The full and sample runs used the script before its last changes, which touch no verdict: the
   ``tms`` check of the status reads, the class-by-class estimate, the fault-free replays reading
   the file list itself (before, each made its own cache entry) and the text of two messages. A
-  run of four faults and the failing inputs above ran with the final script.
+  run of four faults and the failing inputs above ran with the final script. The default
+  sample of 136 faults was then run again with the final script and the committed models
+  (sha256 above), and gave the same verdicts: 133 detected, and the same three faults
+  undetected, in 190 s with 2 jobs.
