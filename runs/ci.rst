@@ -19,7 +19,7 @@ took 21 min 22 s.
      - the mutant check, 4 min 26 s of its 7 min 41 s
    * - the flow to the final netlist, ``check-floorplan``
      - 4 min 1 s
-     - clock tree and global route, 35 s each
+     - clock tree 45 s, global route 37 s
    * - the own checks of the routed design, ``check-route`` in four modes
      - 4 min 15 s
      - one timing session a mode and two corners
@@ -31,7 +31,7 @@ took 21 min 22 s.
      - the scan capture with its fault grading, 1 min 34 s
    * - ``check-early``, the early sign-off run on the placed design
      - 5 min 7 s
-     - ``constrained`` in four modes
+     - ``constrained`` in four modes, 5 min 25 s of sign-off time (its checks run side by side)
 
 The run is under the 30 minutes that CI aims at, so no part was shortened. The slowest part is
 the mutant check, which the sign-off runs and which we do not trim.
