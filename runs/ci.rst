@@ -27,11 +27,11 @@ took 21 min 22 s.
      - 24 s
      -
    * - ``check-test``: GDS, scan capture, vector replay, views and their check
-     - 4 min 7 s
+     - 3 min 49 s
      - the scan capture with its fault grading, 1 min 34 s
    * - ``check-early``, the early sign-off run on the placed design
-     - 5 min 7 s
-     - ``constrained`` in four modes, 5 min 25 s of sign-off time (its checks run side by side)
+     - 5 min 25 s
+     - ``constrained`` in four modes, which ends the run
 
 The run is under the 30 minutes that CI aims at, so no part was shortened. The slowest part is
 the mutant check, which the sign-off runs and which we do not trim.
