@@ -4,8 +4,9 @@ Levee-RNK integration notes
 Levee-RNK is one of the 32 scoring slices of the search ranking accelerator, built as one flat
 ASAP7 block with ``DOCS`` = 16, 24 SRAM macros, 16 scan chains, memory BIST and an IEEE 1149.1
 TAP. The chip places it against its slice buffer, on the register ring and under the bump
-array. Positions come from the routed layout of run route-4 (``build/levee_rnk/final.def``), and
-the figures from the whole sign-off run signoff-4 on that layout unless a row names another run.
+array. Positions come from the routed layout of release 1.0 (``build/levee_rnk/final.def``),
+which the signing run signoff-6 rebuilt byte for byte as the layout of route-4, and the figures
+from signoff-6, which equal those of signoff-4 and signoff-5, unless a row names another run.
 The ports, formats, registers and sequences are specified in the interface document, and we
 repeat here only what the chip has to wire or budget.
 

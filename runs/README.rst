@@ -133,6 +133,17 @@ the synthesized cell count is given for each.
      - 0
      - 21,383
      - ``signoff.rst``
+   * - signoff-6
+     - 35,699
+     - ``make signoff`` from a clean checkout of the release commit ``968ec06``: the same layout,
+       own checks with scan capture, vector replay and views, whole sign-off (SIGNOFF PASS)
+     - +6.3
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 21,383
+     - ``signoff.rst``
 
 place-0 had no channel reserve. place-1 and place-2 run the current flow, place-2 on the
 latest RTL with buffers on the two case-analysis ports. The limit for this stage is a worst

@@ -272,3 +272,37 @@ acknowledge, which the core moves two cycles after the toggle arrived, so reques
 core at least four cycles apart at any ratio of ``rr_clk`` to ``clk``. During a ring reset the
 record is held at 1, and after it the reset's own toggle change is ignored alike. We list this
 survivor as argued, not tested.
+
+signoff-6, the signing run of release 1.0
+-----------------------------------------
+
+``make signoff`` ran on a fresh clone of the release commit ``968ec06`` with no build folder, at
+the pinned thread counts. It rebuilt the layout, passed every own script (floorplan, scan, cells,
+scan wire, clocks, bumps, routed timing in all modes, the reset runs in four states, the scan
+shift and capture simulations, the vector replay and its failing copy, the hand-off views and
+their check), and gave SIGNOFF PASS. The run took 51 min 3 s of wall time, with the CI timing of
+``runs/ci.rst`` beside it for its first 26 minutes, and no process held more than 6.7 GB.
+
+.. code-block:: text
+
+   [scan-capture] pin faults: 1192/2720 (43.8 %) detected; branch faults: 1464/1464 (100.0 %) detected
+   [scan-capture] exit 0, 79 s, CAPTURE PASS
+   [test-vectors] replay: exit 0, 6 s, VECTORS PASS
+   [test-vectors] replay_flipped: exit 1, 3 s, VECTORS FAIL
+   check-views: PASS, 0 failures
+   PASS  slack        90 of 90 items passed, 827 s
+   PASS  gatesim      24 of 24 items passed, 1612 s
+   PASS  mutants      2 of 2 items passed, 1803 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_batch_cycles=15777 bench_mbist_cycles=3837 synth_cells=35699 die_area_um2=33794
+     core_area_um2=32194 cell_area_um2=5469.4 wire_length_um=4.2532e+05 power_mw=138.07
+     period_ns=0.7092 setup_slack_ns=0.012528 hold_slack_ns=0.012844 timed_endpoints=52966
+     exceptions=36 excepted_endpoints=4556 max_delays_ns=17.209
+   SIGNOFF PASS levee_rnk: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The synthesized netlist, the final netlist and DEF are byte for byte those of signoff-5 and
+route-4, so every layout figure and the path lists of signoff-5 hold for it, and
+``runs/signoff.csv`` needed no new record. The mutant check caught 30 of 30 mutants over all
+modules and 19 of 20 in control logic (the ``ring_seen`` survivor above), and coverage stayed at
+99.4% of lines and 97.3% of branches. The lock check had nothing to compare in the clone;
+``signoff run --only lock`` passes in the working checkout on the same commit.
