@@ -306,3 +306,21 @@ route-4, so every layout figure and the path lists of signoff-5 hold for it, and
 modules and 19 of 20 in control logic (the ``ring_seen`` survivor above), and coverage stayed at
 99.4% of lines and 97.3% of branches. The lock check had nothing to compare in the clone;
 ``signoff run --only lock`` passes in the working checkout on the same commit.
+
+The release bars
+~~~~~~~~~~~~~~~~
+
+On the build of signoff-6, ``signoff run --release`` (``-j 8``) then held the release bars, with
+nothing allowed open, and gave the same verdict in 33 min:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1916 s
+           note: survivor 101 (control): rtl/lr_regs.sv:77: u_regs.ring_seen inverted in 'ring_seen <= 1'b0;', in the logic of u_regs.ring_seen
+   PASS  faults       2 of 2 items passed, 199 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS levee_rnk: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+``make views`` and ``make check-views`` ran again on that build and passed, and ``make picture``
+drew the routed picture of the README byte for byte as committed; the placement picture was
+drawn anew from it.

@@ -9,45 +9,59 @@ interface is specified in doc/interface.rst and the plan in doc/plan.rst.
 
 ![Routed Levee-RNK](runs/levee_rnk_route.png)
 
-The routed layout of run route-4 (commit b2774b7), with the supply nets hidden.
+The routed layout of release 1.0, drawn from the build of its signing run signoff-6 (commit
+968ec06), with the supply nets hidden.
 
-## Status
+## Release 1.0
 
-`make signoff` from a clean checkout of commit eb93e34 (run signoff-5) rebuilt the layout of
-route-4 byte for byte, passed the own scripts and gave **SIGNOFF PASS**: 29 checks passed in
-every mode at every corner. The RTL is frozen (doc/plan.rst, RTL freeze) with a die of
-223.506 x 151.200 um (33,794 um2). Since signoff-5 the testbench has new tests for five of the
-six surviving mutants, and the scan capture simulation, the memory-test fault grading, the
-vector replay and the hand-off views have been added. The signing run of the release has not
-yet been made on them. runs/signoff.rst describes the sign-off runs:
+Release 1.0 is commit 968ec06, tagged `v1.0`. `make signoff` on a fresh clone of that commit
+with an empty build folder (run signoff-6) rebuilt the layout from the RTL, passed every own
+script and gave **SIGNOFF PASS**: 29 checks passed in every mode at every corner, and lock,
+frozen, antenna, rebuilt and levels had nothing to judge. `make views` built the hand-off views
+from that layout and `make check-views` passed. On the same build, `signoff run --release`, which holds the release bars and allows nothing open, also gave **SIGNOFF PASS** (29 checks). The design is signed off at
+the level. runs/signoff.rst records the run, and every figure below comes from signoff-6 unless
+its row names another run:
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Batch against a 1,000-tree model | under 17,000 cycles | 15,777 cycles | bench `workload` on RTL and both netlists, signoff-5 | met |
-| Setup, all four modes, SS/TT/FF | 0 ps | +12.5 ps worst (func and mbist at SS; shift and capture +111 ps) | signoff-5 | met |
-| Hold, all four modes, SS/TT/FF | 0 ps | +12.8 ps worst (shift and capture at FF; func and mbist +14.1 ps) | signoff-5 | met |
-| SLVT share of cells | 25% | 0.0% (22.1% LVT) | `scripts/check_cells.tcl` in signoff-5 | met |
-| Static IR drop at the workload's power | 2.4% (3% at 1.25x) | 1.91% on the worse rail (13.4 mV) at 138 mW | signoff-5 | met (estimate: typical-only macro views) |
-| Scan wiring of routed wirelength | 8% | 5.38% | `scripts/check_scan_wire.tcl` in signoff-5 | met |
-| MBIST of all 24 macros through the TAP | 40,000 core cycles | 3,837 cycles, passing on the final netlist | bench `mbist`, signoff-5 gatesim | met |
-| Scan chains within 1% | 1% | 295 to 296 flops (0.34%), 10 lockups | `scripts/check_scan.tcl`, `make scan-shift` in signoff-5 | met |
-| Die area at RTL freeze | 33,790 to 33,800 um2 | 33,794 um2 | signoff-5 goals | met |
-| Synthesized cells | 120,000 (1.5 x 80,000) | 35,699 | signoff-5 size | met |
-| Coverage, lines and branches | 90% | 99.4% and 97.3% | signoff-5 coverage | met |
-| Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 in signoff-5; 30 of 30, 19 of 20 with the new tests | signoff-5, function checks | met |
-| Router DRC, kit DRC deck, LVS trace | 0 | 0, 0 (74 of 368 windows), pass | signoff-5 | met |
-| Equivalence of the final netlist with the RTL | proved | proved; the sign-off's equiv and rtl pass | `make equiv`, signoff-5 | met |
+| Batch against a 1,000-tree model | under 17,000 cycles | 15,777 cycles | signoff-6 bench, on RTL and both netlists | met |
+| Setup, all four modes, SS/TT/FF | 0 ps | +12.5 ps worst (func and mbist at SS; shift and capture +111 ps) | signoff-6 slack | met |
+| Hold, all four modes, SS/TT/FF | 0 ps | +12.8 ps worst (shift and capture at FF; func and mbist +14.1 ps) | signoff-6 slack | met |
+| SLVT share of cells | 25% | 0.0% (22.1% LVT) | `scripts/check_cells.tcl` in signoff-6 | met |
+| Static IR drop at the workload's power | 2.4% (3% at 1.25x) | 1.91% on the worse rail (13.4 mV) at 138 mW | signoff-6 ir | met (estimate: typical-only macro views) |
+| Scan wiring of routed wirelength | 8% | 5.38% | `scripts/check_scan_wire.tcl` in signoff-6 | met |
+| MBIST of all 24 macros through the TAP | 40,000 core cycles | 3,837 cycles, passing on the final netlist | signoff-6 bench and gatesim | met |
+| Scan chains within 1% | 1% | 295 to 296 flops (0.34%), 10 lockups | `scripts/check_scan.tcl`, scan shift in signoff-6 | met |
+| Die area at RTL freeze | 33,790 to 33,800 um2 | 33,794 um2 | signoff-6 goals | met |
+| Synthesized cells | 120,000 (1.5 x 80,000) | 35,699 | signoff-6 size | met |
+| Coverage, lines and branches | 90% | 99.4% and 97.3% | signoff-6 coverage | met |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff-6 mutants | met |
+| Router DRC, kit DRC deck, LVS trace | 0 | 0, 0 (74 of 368 windows), pass | signoff-6 | met |
+| Equivalence of the final netlist with the RTL | proved | proved; the sign-off's equiv and rtl pass | signoff-6 | met |
+| Scan capture against the RTL | pass | 47,250 bits, no mismatch | scan capture in signoff-6 | met |
 | Macro pin faults (mask, address, enable) | | 2,717 of 2,720 by scan capture (1,192) or the memory test (1,525 more) | runs/scan_capture.rst, runs/mbist_grade.rst | |
+| CI (`.ci/run` on a fresh clone) | 30 minutes | 25 min 57 s | runs/ci.rst | met |
 
 Every figure that rests on the macros' typical-only Liberty (macro paths, power, IR) is an
 estimate.
 
+Closed: the RTL at full size with its testbench, coverage and mutant bars; the constraints of
+all four modes; floorplan, grid, scan chains, clock trees, routing, ECO stages and GDS; the own
+scripts (layout checks, four-state reset runs, scan shift and capture simulations, memory-test
+fault grading, vector replay, equivalence); the hand-off views with their check, the test
+procedures (doc/test.rst) and the integration notes (doc/integration.rst). signoff/pending is
+empty.
+
 Open:
 
-- The signing `make signoff` of the release commit has not run yet.
-- The survivor `ring_seen` (lr_regs) is argued in runs/signoff.rst, not tested.
-- Three macro pin faults are detected by neither test (runs/mbist_grade.rst).
+- The mutant `ring_seen` (lr_regs) survives. runs/signoff.rst argues that no stimulus at the
+  pins can show it, and no test covers it.
+- Three macro pin faults are detected by neither scan capture nor the memory test: two bank
+  write enables and one store write enable stuck at 1, which change nothing a read shows
+  (runs/mbist_grade.rst).
 - The kit's DRC deck ran on 74 of the die's 368 windows, as the sign-off draws them.
+- No chip design has read the hand-off views yet, and the supply netlist has not been compared
+  with the GDS by LVS (doc/integration.rst, Views).
 
 ## Layout of the repository
 
