@@ -311,7 +311,7 @@ The release bars
 ~~~~~~~~~~~~~~~~
 
 On the build of signoff-6, ``signoff run --release`` (``-j 8``) then held the release bars, with
-nothing allowed open, and gave the same verdict in 33 min:
+nothing allowed open, and gave the same verdict in 35 min (00:09 to 00:45 UTC):
 
 .. code-block:: text
 

@@ -18,8 +18,9 @@ Release 1.0 is commit 968ec06, tagged `v1.0`. `make signoff` on a fresh clone of
 with an empty build folder (run signoff-6) rebuilt the layout from the RTL, passed every own
 script and gave **SIGNOFF PASS**: 29 checks passed in every mode at every corner, and lock,
 frozen, antenna, rebuilt and levels had nothing to judge. `make views` built the hand-off views
-from that layout and `make check-views` passed. On the same build, `signoff run --release`, which holds the release bars and allows nothing open, also gave **SIGNOFF PASS** (29 checks). The design is signed off at
-the level. runs/signoff.rst records the run, and every figure below comes from signoff-6 unless
+from that layout and `make check-views` passed. On the same build, `signoff run --release`,
+which holds the release bars and allows nothing open, also gave **SIGNOFF PASS** (29 checks).
+The design is signed off at the level. runs/signoff.rst records the run, and every figure below comes from signoff-6 unless
 its row names another run:
 
 | Target | Limit | Measured | Run | State |
