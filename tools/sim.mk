@@ -2,20 +2,20 @@ PYTHON ?= python3
 SIM_DIR ?= build/sim
 SIM_JOBS ?= 4
 
-design_key = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
+design_key = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
 
 SIM_RTL := $(call design_key," ".join(d["files"]))
 SIM_BENCH := $(call design_key," ".join(d["bench"]["files"]))
 SIM_TOP := $(call design_key,d["bench"]["top"])
 SIM_PERIOD := $(call design_key,d["clocks"][0]["period_ns"])
-SIM_MODELS := tests/models/asap7_cells.sv tests/models/fakeram_256x128.sv tests/models/fakeregfile_128x64.sv
+SIM_MODELS ?= tests/models/asap7_cells.sv tests/models/fakeram_256x128.sv tests/models/fakeregfile_128x64.sv
 SIM_SOURCES := $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
 SIM_BIN := $(SIM_DIR)/verilator/V$(SIM_TOP)
 
 # one line a run: name, then plusargs with +period_ns added last
 define SIM_RUNS_PY
 import json
-d = json.load(open("design.json"))
+d = json.load(open("$(DESIGN_JSON)"))
 for args in d["bench"]["plusargs"]:
     name = ",".join(word.lstrip("+") for word in args.split())
     print(name + "|" + args + " +period_ns=$(SIM_PERIOD)")
@@ -76,7 +76,7 @@ four-state: $(SIM_DIR)/bench.f
 	@mkdir -p $(SIM_DIR)/runs-four-state
 	@$(PYTHON) -c "$$SIM_RUNS_PY" | grep -E '^($(subst $(space),|,$(FOUR_STATE_RUNS)))\|' > $(SIM_DIR)/four-state.runs || true
 	@[ $$(wc -l < $(SIM_DIR)/four-state.runs) -eq $(words $(FOUR_STATE_RUNS)) ] \
-	  || { echo "four-state: design.json does not list every run of $(FOUR_STATE_RUNS)"; exit 1; }
+	  || { echo "four-state: $(DESIGN_JSON) does not list every run of $(FOUR_STATE_RUNS)"; exit 1; }
 	@{ $(call SIM_RUN_LOOP,$(POPPY_SIM),$(SIM_DIR)/runs-four-state); } < $(SIM_DIR)/four-state.runs
 
 .PHONY: FORCE
