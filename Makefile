@@ -3,7 +3,7 @@ include tools/flow.mk
 
 # DESIGN
 BUILD := build/levee_rnk
-DESIGN_JSON := design.json
+DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
@@ -166,10 +166,13 @@ $(ROUTE_PICTURE): $(BUILD)/final.odb flow/picture.tcl
 # cannot be read. check-floorplan holds the placed design to the floorplan
 # and scan targets, checks holds the final design to the rest.
 CHECK = openroad -no_init -exit
+# The 1.0 layout breaks the hop-length rule of the scan check, which came
+# with release 1.1, and signoff/pending lists it.
+CHECK_HOPS ?= CHECK_PENDING=signoff/pending CHECK_HOP_PENDING=scan-hops-1.0
 check-floorplan: $(BUILD)/place.odb
 	CHECK_DEF=$(BUILD)/place.def CHECK_FLOORPLAN_REPORT=$(BUILD)/floorplan.rpt CHECK_CHAINS=$(BUILD)/scan_chains.txt \
 	  $(CHECK) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_floorplan.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
-	CHECK_DEF=$(BUILD)/place.def CHECK_CHAINS=$(BUILD)/scan_chains.txt \
+	CHECK_DEF=$(BUILD)/place.def CHECK_CHAINS=$(BUILD)/scan_chains.txt $(CHECK_HOPS) \
 	  $(CHECK) scripts/check_scan.tcl 2>&1 | tee $(BUILD)/reports/check_scan_place.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
 
 # The layout part of CI: the flow through detailed routing and the floorplan checks.
@@ -187,7 +190,7 @@ check-route: $(BUILD)/final.odb
 
 checks: $(BUILD)/final.odb
 	CHECK_DEF=$(BUILD)/final.def $(CHECK) scripts/check_cells.tcl 2>&1 | tee $(BUILD)/reports/check_cells.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
-	CHECK_DEF=$(BUILD)/final.def CHECK_CHAINS=$(BUILD)/scan_chains.txt \
+	CHECK_DEF=$(BUILD)/final.def CHECK_CHAINS=$(BUILD)/scan_chains.txt $(CHECK_HOPS) \
 	  $(CHECK) scripts/check_scan.tcl 2>&1 | tee $(BUILD)/reports/check_scan.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
 	CHECK_DEF=$(BUILD)/final.def $(CHECK) scripts/check_scan_wire.tcl 2>&1 | tee $(BUILD)/reports/check_scan_wire.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
 	CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef \
@@ -238,3 +241,4 @@ include tools/equiv.mk
 include tools/scan.mk
 include tools/vectors.mk
 include tools/views.mk
+include eco/eco1/eco1.mk

@@ -1,0 +1,194 @@
+# ECO 1: BATCH LATENCY REGISTER
+# The 1.0 sources stay as they are. The patches are applied to a copy, which
+# is synthesized with the 1.0 synthesis script, and the ECO stages work on a
+# copy of the 1.0 final database.
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_DESIGN := eco/eco1/design.json
+ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/tb.patch
+ECO1_SIGNOFF_CONFIG := signoff/levee_rnk_eco1.toml
+ECO1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))')
+
+.PHONY: eco1-src eco1-synth eco1-bench eco1-four-state
+
+# PATCHED SOURCES
+eco1-src: $(ECO1_SRC)/patched
+$(ECO1_SRC)/patched: $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	@rm -rf $(ECO1_SRC)
+	@mkdir -p $(ECO1_SRC)
+	@cp -r rtl tb $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCHES); do \
+	  patch -p1 --batch --quiet -d $(ECO1_SRC) < $$patch || { echo "eco1: $$patch does not apply"; exit 1; }; \
+	done
+	@find $(ECO1_SRC) -name '*.orig' -o -name '*.rej' | grep . && { echo "eco1: patch left rejects"; exit 1; } || true
+	@touch $@
+
+# FUNCTION
+eco1-bench: $(ECO1_SRC)/patched
+	@$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO1_DESIGN) SIM_DIR=$(ECO1)/sim
+
+eco1-four-state: $(ECO1_SRC)/patched
+	@$(MAKE) --no-print-directory four-state DESIGN_JSON=$(ECO1_DESIGN) SIM_DIR=$(ECO1)/sim
+
+# SYNTHESIS
+# A stamp of the patched sources' content, so that a fresh copy with the same
+# content does not synthesize again.
+$(ECO1)/synth.inputs: $(ECO1_SRC)/patched tools/synth.tcl flow/settings.tcl $(SDC_FILES) FORCE
+	@{ sha256sum tools/synth.tcl flow/settings.tcl $(SDC_FILES) $(ECO1_RTL_FILES); echo '$(SYNTH_RUN)'; echo '$(TOOL_VERSIONS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+eco1-synth: $(ECO1)/synth.v
+$(ECO1)/synth.v: $(ECO1)/synth.inputs
+	@mkdir -p $(ECO1)/logs
+	@echo "[eco1 synth] $(SYNTH_RUN)"
+	@STAGE_DIR=$(ECO1) RTL_FILES="$(ECO1_RTL_FILES)" $(SYNTH_RUN) > $(ECO1)/logs/synth.log 2>&1 \
+	  || { tail -20 $(ECO1)/logs/synth.log; echo "[eco1 synth] failed, see $(ECO1)/logs/synth.log"; exit 1; }
+
+# NETLIST TESTS
+# The test targets of 1.0 on the ECO layout and the patched RTL, each in a
+# folder of its own. Every target runs even after another has failed, apart
+# from those that read a failed one's results, which count as failed.
+# test-vectors-fail writes and replays the vectors before its own failing run.
+ECO1_TESTS_BUILD ?= $(ECO1)
+ECO1_TESTS_DIR ?= $(ECO1)
+ECO1_TESTS := scan-shift scan-capture scan-capture-full four-state test-vectors-fail mbist-grade views check-views
+
+# RTL_FILES is passed on, because the parent make exports the 1.0 list.
+ECO1_TESTS_ARGS = BUILD=$(ECO1_TESTS_BUILD) DESIGN_JSON=$(ECO1_DESIGN) RTL_FILES="$(ECO1_RTL_FILES)" \
+  SCAN_DIR=$(ECO1_TESTS_DIR)/scan_shift CAPTURE_DIR=$(ECO1_TESTS_DIR)/scan_capture SIM_DIR=$(ECO1_TESTS_DIR)/four_state \
+  VECTORS_DIR=$(ECO1_TESTS_DIR)/vectors MBIST_GRADE_DIR=$(ECO1_TESTS_DIR)/mbist_grade \
+  MBIST_GRADE_CAPTURE=$(ECO1_TESTS_DIR)/scan_capture VIEWS_DIR=$(ECO1_TESTS_DIR)/views \
+  VIEWS_WORK=$(ECO1_TESTS_DIR)/views_work VIEWS_SIGNOFF_CONFIG=$(ECO1_SIGNOFF_CONFIG)
+
+.PHONY: eco1-tests
+eco1-tests: $(ECO1_SRC)/patched
+	@mkdir -p $(ECO1_TESTS_DIR)
+	@echo "[eco1-tests] $(ECO1_TESTS_BUILD) against $(ECO1_DESIGN), results in $(ECO1_TESTS_DIR)"
+	@summary=$(ECO1_TESTS_DIR)/tests.txt; rm -f $$summary; failed=""; \
+	for target in $(ECO1_TESTS); do \
+	  case $$target in scan-capture-full|mbist-grade) needs=scan-capture ;; check-views) needs=views ;; *) needs= ;; esac; \
+	  start=$$(date +%s); \
+	  if [ -n "$$needs" ] && [[ " $$failed " == *" $$needs "* ]]; then \
+	    result="FAIL, not run because $$needs failed"; \
+	  elif $(MAKE) --no-print-directory $$target $(ECO1_TESTS_ARGS); then \
+	    result=pass; \
+	  else \
+	    result=FAIL; \
+	  fi; \
+	  [ "$$result" = pass ] || failed="$$failed $$target"; \
+	  echo "$$target: $$result, $$(( $$(date +%s) - start )) s" | tee -a $$summary | sed 's/^/[eco1-tests] /'; \
+	done; \
+	echo "[eco1-tests] summary in $$summary"; sed 's/^/[eco1-tests] /' $$summary; \
+	if [ -n "$$failed" ]; then echo "[eco1-tests] failed:$$failed"; exit 1; fi
+
+# FUNCTIONAL PATCH
+ECO1_LIB_DIR := $(PLATFORM)/lib/NLDM
+ECO1_CELL_LIBS := $(foreach vt,RVT LVT, \
+  $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ECO1_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+  $(ECO1_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+$(ECO1)/eco1_cones.tcl: $(BUILD)/synth.v $(ECO1)/synth.v flow/eco1_cones.py
+	@mkdir -p $(ECO1)/reports
+	@echo "[eco1 cones] flow/eco1_cones.py"
+	@python3 flow/eco1_cones.py --start $(BUILD)/synth.v --patched $(ECO1)/synth.v --tcl $@ \
+	  --report $(ECO1)/reports/eco1_cones.rpt --new-flops $(ECO1)/eco1_new_registers.txt \
+	  $(addprefix --lib ,$(ECO1_CELL_LIBS)) > $(ECO1)/logs/eco1_cones.log 2>&1 \
+	  || { cat $(ECO1)/logs/eco1_cones.log; rm -f $@; exit 1; }
+
+# ECO STAGES
+# Each stage reads the checkpoint of the one before and writes its own.
+ECO1_RUN = STAGE_DIR=$(ECO1) ECO_ROUTE_FROM=$(ECO_ROUTE_FROM) ECO_START_DB=$(BUILD)/final.odb ECO_CONES=$(ECO1)/eco1_cones.tcl \
+  ECO_START_CHAINS=$(BUILD)/scan_chains.txt $(PNR_RUN)
+
+define eco1_stage
+	@echo "[eco1 $(1)] flow/eco1_$(1).tcl"
+	@start=$$(date +%s); \
+	if $(2) $(ECO1_RUN) flow/eco1_$(1).tcl > $(ECO1)/logs/eco1_$(1).log 2>&1; then \
+	  echo "eco1_$(1) $$(( $$(date +%s) - start )) s" > $(ECO1)/logs/eco1_$(1).time; \
+	else \
+	  tail -20 $(ECO1)/logs/eco1_$(1).log; echo "[eco1 $(1)] failed, see $(ECO1)/logs/eco1_$(1).log"; exit 1; \
+	fi
+endef
+
+.PHONY: eco1-import
+eco1-import: $(ECO1)/eco1_import.odb
+$(ECO1)/eco1_import.odb: flow/eco1_import.tcl flow/settings.tcl $(ECO1)/eco1_cones.tcl $(BUILD)/final.odb
+	$(call eco1_stage,import)
+
+.PHONY: eco1-place
+eco1-place: $(ECO1)/eco1_place.odb
+$(ECO1)/eco1_place.odb: flow/eco1_place.tcl flow/settings.tcl $(ECO1)/eco1_import.odb
+	$(call eco1_stage,place)
+
+# The route stage takes the stitched database; ECO_ROUTE_FROM=eco1_place
+# routes the placed one, to judge placement before the chains are stitched.
+ECO_ROUTE_FROM ?= eco1_scan
+.PHONY: eco1-route
+eco1-route: $(ECO1)/eco1_route.odb
+$(ECO1)/eco1_route.odb: flow/eco1_route.tcl flow/settings.tcl $(ECO1)/$(ECO_ROUTE_FROM).odb
+	$(call eco1_stage,route)
+
+.PHONY: eco1-repair eco1-hold eco1-setup eco1-final
+eco1-repair: $(ECO1)/eco1_repair.odb
+$(ECO1)/eco1_repair.odb: flow/eco1_repair.tcl flow/eco1_common.tcl flow/settings.tcl $(ECO1)/eco1_route.odb tools/hooks/route_post.tcl
+	$(call eco1_stage,repair)
+
+eco1-hold: $(ECO1)/eco1_hold.odb
+$(ECO1)/eco1_hold.odb: flow/eco1_hold.tcl flow/eco1_common.tcl flow/settings.tcl $(ECO1)/eco1_repair.odb tools/hooks/eco.tcl
+	$(call eco1_stage,hold,STAGE_SDC=$(SHIFT_SDC))
+
+eco1-setup: $(ECO1)/eco1_setup.odb
+$(ECO1)/eco1_setup.odb: flow/eco1_setup.tcl flow/eco1_common.tcl flow/settings.tcl $(ECO1)/eco1_hold.odb tools/hooks/eco_func.tcl
+	$(call eco1_stage,setup)
+
+eco1-final: $(ECO1)/final.odb
+$(ECO1)/final.odb: flow/eco1_final.tcl flow/settings.tcl $(ECO1)/eco1_setup.odb
+	$(call eco1_stage,final)
+
+# Hops of 1.0 that the final placement stretched past the lockup distance
+# get their lockups too (ECO_HOP_SCOPE=all), so every hop of the ECO layout
+# keeps the rule.
+ECO_HOP_SCOPE ?= all
+.PHONY: eco1-scan
+eco1-scan: $(ECO1)/eco1_scan.odb
+$(ECO1)/eco1_scan.odb: flow/eco1_scan.tcl flow/settings.tcl $(ECO1)/eco1_place.odb $(BUILD)/scan_chains.txt
+	$(call eco1_stage,scan,ECO_HOP_SCOPE=$(ECO_HOP_SCOPE) ECO_NEW_FLOPS=$(ECO1)/eco1_new_flops.txt)
+
+# GDS
+$(ECO1)/final.gds: $(ECO1)/final.odb flow/gds.py
+	@echo "[eco1 gds] klayout flow/gds.py"
+	@start=$$(date +%s); \
+	if klayout -zz -r flow/gds.py -rd def_file=$(ECO1)/final.def -rd gds_file=$@ \
+	  -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
+	  -rd allow_empty='fake(ram|regfile)_.*' -rd top=levee_rnk > $(ECO1)/logs/gds.log 2>&1; then \
+	  echo "gds $$(( $$(date +%s) - start )) s" > $(ECO1)/logs/gds.time; \
+	else tail -20 $(ECO1)/logs/gds.log; rm -f $@; exit 1; fi
+
+.PHONY: eco1-gds eco1-flow
+eco1-gds: $(ECO1)/final.gds
+eco1-flow: $(ECO1)/final.gds
+
+# FROZEN EXCEPTIONS
+$(ECO1)/levee_rnk_eco1_except.toml: $(ECO1)/final.odb scripts/eco1_frozen_except.py
+	python3 scripts/eco1_frozen_except.py --import-report $(ECO1)/reports/eco1_import.rpt \
+	  --scan-report $(ECO1)/reports/eco1_scan.rpt --new-flops $(ECO1)/eco1_new_flops.txt -o $@
+
+# OWN CHECKS OF THE ECO LAYOUT
+# The same scripts as for 1.0, on the ECO build. The hop rule holds every hop
+# of the ECO chains, and the route check reads the ECO's own router reports.
+ECO1_CHECK = STAGE_DIR=$(ECO1) $(CHECK)
+.PHONY: eco1-checks eco1-check-route
+eco1-checks: $(ECO1)/final.odb
+	CHECK_DEF=$(ECO1)/final.def $(ECO1_CHECK) scripts/check_cells.tcl 2>&1 | tee $(ECO1)/reports/check_cells.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+	CHECK_DEF=$(ECO1)/final.def CHECK_CHAINS=$(ECO1)/scan_chains.txt \
+	  $(ECO1_CHECK) scripts/check_scan.tcl 2>&1 | tee $(ECO1)/reports/check_scan.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+	CHECK_DEF=$(ECO1)/final.def $(ECO1_CHECK) scripts/check_scan_wire.tcl 2>&1 | tee $(ECO1)/reports/check_scan_wire.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+	CHECK_DEF=$(ECO1)/final.def CHECK_SPEF=$(ECO1)/final.spef \
+	  $(ECO1_CHECK) scripts/check_clocks.tcl 2>&1 | tee $(ECO1)/reports/check_clocks.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+	CHECK_DEF=$(ECO1)/final.def CHECK_POWER_CONFIG=$(ECO1_SIGNOFF_CONFIG) \
+	  $(ECO1_CHECK) scripts/check_bumps.tcl 2>&1 | tee $(ECO1)/reports/check_bumps.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+
+eco1-check-route: $(ECO1)/final.odb
+	CHECK_DEF=$(ECO1)/final.def CHECK_SPEF=$(ECO1)/final.spef CHECK_DRC_REPORT="$(ECO1)/reports/eco1_route_drc.rpt $(ECO1)/reports/eco1_final_drc.rpt" \
+	  CHECK_PENDING=signoff/pending CHECK_CONFIG=$(ECO1_SIGNOFF_CONFIG) \
+	  $(ECO1_CHECK) scripts/check_route.tcl 2>&1 | tee $(ECO1)/reports/check_route.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
