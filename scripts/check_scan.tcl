@@ -49,15 +49,49 @@ proc source_of {iterm} {
   return [net_source [$iterm getNet]]
 }
 
-# CHAIN LIST
-set chains {}
-set list_file [open $::env(CHECK_CHAINS)]
-foreach line [split [read $list_file] \n] {
-  if {$line eq "" || [string index $line 0] eq "#" || [string match chain\t* $line]} { continue }
-  lassign [split $line \t] chain position kind name root inverted
-  dict lappend chains $chain [list $position $kind $name $root $inverted]
+proc read_chains {file} {
+  set chains {}
+  set list_file [open $file]
+  foreach line [split [read $list_file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#" || [string match chain\t* $line]} { continue }
+    lassign [split $line \t] chain position kind name root inverted
+    dict lappend chains $chain [list $position $kind $name $root $inverted]
+  }
+  close $list_file
+  return $chains
 }
-close $list_file
+
+# Each hop runs from one flop to the next flop of its chain, with a flag for a
+# lockup between them.
+proc chain_hops {chains} {
+  set hops {}
+  dict for {chain elements} $chains {
+    set previous ""
+    set latched 0
+    foreach element $elements {
+      lassign $element position kind name
+      if {$kind eq "port"} {
+        set previous ""
+      } elseif {$kind eq "lockup"} {
+        set latched 1
+      } else {
+        if {$previous ne ""} { lappend hops [list $chain $position $previous $name $latched] }
+        set previous $name
+        set latched 0
+      }
+    }
+  }
+  return $hops
+}
+
+proc center_of {inst} {
+  set box [$inst getBBox]
+  set dbu [[$inst getBlock] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# CHAIN LIST
+set chains [read_chains $::env(CHECK_CHAINS)]
 if {[dict size $chains] != $scan_chain_count} {
   fail "[dict size $chains] chains listed, $scan_chain_count expected"
 }
@@ -158,6 +192,94 @@ puts "chains [llength $lengths], $scan_flops scan flops, lengths $shortest to $l
 if {$longest - $shortest > 0.01 * $longest} {
   fail "chain lengths differ by more than 1%"
 }
+
+# HOP LENGTHS
+# The stitch puts a lockup wherever two flops of one tree lie more than
+# scan_lockup_distance apart. Hops of the chain list given in
+# CHECK_START_CHAINS are left out of the rule where CHECK_HOP_SCOPE is new,
+# so that an ECO can be held to it without the hops that it did not touch.
+set hop_scope [expr {[info exists ::env(CHECK_HOP_SCOPE)] ? $::env(CHECK_HOP_SCOPE) : "all"}]
+set start_hops {}
+if {$hop_scope eq "new"} {
+  if {![info exists ::env(CHECK_START_CHAINS)] || ![file readable $::env(CHECK_START_CHAINS)]} {
+    fail "hop scope new needs a readable chain list in CHECK_START_CHAINS"
+  } else {
+    foreach hop [chain_hops [read_chains $::env(CHECK_START_CHAINS)]] {
+      dict set start_hops [lrange $hop 2 4] 1
+    }
+    if {[dict size $start_hops] == 0} { fail "no hop in $::env(CHECK_START_CHAINS)" }
+  }
+} elseif {$hop_scope ne "all"} {
+  fail "hop scope $hop_scope is neither all nor new"
+}
+# Long hops pass as listed only where CHECK_HOP_PENDING names a row of the
+# pending list in CHECK_PENDING.
+set hops_listed 0
+set listed_hops {}
+if {[info exists ::env(CHECK_HOP_PENDING)]} {
+  if {![info exists ::env(CHECK_PENDING)] || ![file readable $::env(CHECK_PENDING)]} {
+    fail "CHECK_HOP_PENDING is set, but there is no readable pending list in CHECK_PENDING"
+  } else {
+    set pending [open $::env(CHECK_PENDING)]
+    foreach line [split [read $pending] \n] {
+      if {[lindex [split [string trim $line]] 0] eq $::env(CHECK_HOP_PENDING)} { set hops_listed 1 }
+    }
+    close $pending
+    if {!$hops_listed} { fail "$::env(CHECK_HOP_PENDING) is not a row of $::env(CHECK_PENDING)" }
+  }
+}
+set hop_count 0
+set latched_hops 0
+set long_hops 0
+set held_hops 0
+set held_long 0
+set longest_hop 0.0
+set longest_chain -
+foreach hop [chain_hops $chains] {
+  lassign $hop chain position from to latched
+  set from_inst [$block findInst $from]
+  set to_inst [$block findInst $to]
+  if {$from_inst eq "NULL" || $to_inst eq "NULL"} { continue }
+  lassign [center_of $from_inst] from_x from_y
+  lassign [center_of $to_inst] to_x to_y
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  incr hop_count
+  if {$length > $longest_hop} {
+    set longest_hop $length
+    set longest_chain $chain
+  }
+  if {$latched} {
+    incr latched_hops
+    continue
+  }
+  set held [expr {$hop_scope eq "all" || ![dict exists $start_hops [lrange $hop 2 4]]}]
+  incr held_hops $held
+  if {$length <= $scan_lockup_distance} { continue }
+  incr long_hops
+  if {$held} {
+    incr held_long
+    set text [format "chain %s position %s: hop of %.1f um from %s to %s without a lockup (limit %.1f um)" \
+      $chain $position $length $from $to $scan_lockup_distance]
+    if {$hops_listed} {
+      lappend listed_hops $text
+    } else {
+      fail $text
+    }
+  }
+}
+foreach text [lrange $listed_hops 0 9] { puts "LISTED: $text" }
+if {[llength $listed_hops] > 10} { puts "LISTED: [expr {[llength $listed_hops] - 10}] more" }
+if {$hops_listed && [llength $listed_hops] == 0} {
+  fail "$::env(CHECK_HOP_PENDING) is listed as pending, but no hop breaks the rule"
+}
+puts [format "hops %d, longest %.1f um in chain %s, %d over a lockup, %d over %.1f um without one" \
+  $hop_count $longest_hop $longest_chain $latched_hops $long_hops $scan_lockup_distance]
+if {$hop_scope eq "new"} {
+  puts "hop rule on the $held_hops unlatched hops not in the start list: $held_long over the limit"
+} else {
+  puts "hop rule on all $held_hops unlatched hops: $held_long over the limit"
+}
+if {$hop_count == 0} { fail "no hop measured" }
 
 foreach text [lrange $failures 0 19] { puts "FAIL: $text" }
 if {[llength $failures] > 20} { puts "FAIL: [expr {[llength $failures] - 20}] more" }
