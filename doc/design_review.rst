@@ -1,6 +1,9 @@
 Levee-RNK design review
 =======================
 
+Release 1.0
+-----------
+
 The plan was read against the specification by working concrete cases through it: area and
 pin counts against the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Each finding below has its failing case, the fix
@@ -163,3 +166,72 @@ plan added R14 to R18.
      - The ring master keeps the whole ring idle while any stop is in reset and takes frames
        cut by a reset as lost; after reset a stop ignores words until the next ``sof``.
      - bench run ``reset_ring`` (words after a ring reset ignored until ``sof``)
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the batch latency register ``BATCH_CYCLES`` to the routed 1.0 layout as an
+all-layer ECO. The ECO plan was read against the specification and against the 1.0 design as
+built: the interface, the register and TAP RTL, and the scan chain record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - Batches overlap. In the ``workload`` run the first beat of batch 1 moves near edge
+       15,505, while the last score beat of batch 0 moves at 15,777. A single count restarted
+       at each first beat reads about 272 for batch 0, and one restarted at each completion
+       reads about 15,505 for batch 1. ``STATUS.busy`` stays 1 for the whole run, and up to
+       four batches are in flight.
+     - An age count for each batch in flight, four in all, started on a batch-start strobe
+       brought out of ingest and retired in order at each completion. A memory test drops them
+       all. An RTL assertion holds the number in flight to the four counts.
+     - bench: ``BATCH_CYCLES`` checked after every batch of every run against the testbench's
+       own count, the back-to-back batches of ``workload`` included, and across a memory test
+       started in mid-batch with batches in flight
+   * - E2
+     - serious
+     - Placed beside ``u_regs`` and stitched four to each of the 16 strip chains, the new flops
+       make hops of 50 to 120 um out and back on about seven chains. That is beyond the 50 um
+       at which the chains take a lockup latch, and none is placed. In chains 5 to 9 the
+       nearest point lies on the ring-clock segment, so a core flop there would follow the
+       ring tree with no lockup latch. The scan check did not measure hop lengths.
+     - New flops join only chains that pass near them, and only on core-clock segments. The
+       chains are balanced again by moving boundary flops between neighbouring chains. The
+       1.0 lockup rule holds for every hop, and the scan check also checks hop lengths.
+     - scan check on the ECO layout (hop lengths, lockup latches, lengths within 1%), which
+       must be seen to fail once on a long hop; scan shift and capture simulations of the ECO
+       netlist
+   * - E3
+     - serious
+     - The frozen exceptions named only the cells of the changed cones. The new flops add sinks
+       to the core clock tree, which fails the clock-tree part of the frozen check, and the
+       fillers in the free sites must be removed before new cells can be placed there, which
+       fails its placement part.
+     - The exceptions also name the new flops and lockup latches as new clock sinks. The fill
+       is removed before placement and laid again at the end. The sign-off's frozen check
+       counted no fill cell among the placement changes (all 84 were swept gates), so no
+       filler needed an exception.
+     - frozen check of the ECO sign-off run
+   * - E4
+     - minor
+     - A saturating 32-bit count reaches its limit only after 2^32 cycles (about 3 s at
+       1.41 GHz), so no bench run can show the saturation and its mutants would survive.
+     - ``BATCH_CYCLES`` is defined modulo 2^32, with no saturation.
+     - mutant check of the ECO sign-off run, with any survivor on the top bits of a stamp
+       argued in the ECO's run record
+   * - E5
+     - minor
+     - Added to the 1.0 CI of 25 min 57 s, the ECO's checks bring CI to over 42 minutes before
+       the ECO's own routing.
+     - CI builds the 1.0 database as the ECO's start and runs the ECO's checks. The 1.0 checks
+       whose inputs the lock fixes (coverage, mutants, route checks, netlist test runs) leave
+       CI, and the lock check stays. ``make signoff`` still runs everything.
+     - CI time on a fresh clone, part by part, in the run record CI run time

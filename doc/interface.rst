@@ -7,6 +7,9 @@ and returns one 32-bit score per document for each batch. Everything seen at the
 registers is given here, so that the block can be verified without its RTL. The size
 parameter ``DOCS`` (D) is even, from 8 to 16, and the block is built with D = 16.
 
+This is the interface of release 1.1. Its changes from release 1.0 are listed in the last
+section.
+
 Ports
 -----
 
@@ -281,7 +284,7 @@ Requests that meet on one resource:
    * - A feature or leaf load against the sums of a block
      - the load waits (ready 0) until the half it needs is free
    * - A memory test started during scoring
-     - the datapath is held in reset at once, the batch in flight is lost, ``STATUS.lost``
+     - the datapath is held in reset at once, every batch in flight is lost, ``STATUS.lost``
        is set and ``CTRL.run`` is cleared
    * - ``CTRL.run`` cleared during a batch
      - the readies fall at the next edge; beats already taken are scored and their scores
@@ -326,8 +329,8 @@ a write, 0 on an error).
 - The ring master keeps at most one request in flight on the whole ring, and waits for its
   reply before it sends the next. A stop drops a request that comes while its previous access
   is still in progress, and a frame that reaches it while it sends a reply.
-- ``error`` is set for an address outside the map, and for an access that a core reset cut
-  short or that arrived while the core was in reset.
+- ``error`` is set for an address outside the map (above 0x06), and for an access that a core
+  reset cut short or that arrived while the core was in reset.
 - A word that is not a frame's first and follows no ``sof`` is neither taken nor passed on.
   After a ring reset a stop ignores words until the next ``sof``.
 
@@ -347,8 +350,8 @@ The registers live in the core domain, at word addresses.
    * - 0x00
      - ``ID``
      - RO
-     - 0x4C52_0110
-     - ``[31:16]`` 0x4C52, ``[15:8]`` version 1, ``[7:0]`` D
+     - 0x4C52_0210
+     - ``[31:16]`` 0x4C52, ``[15:8]`` version 2, ``[7:0]`` D
    * - 0x01
      - ``CTRL``
      - RW
@@ -375,9 +378,38 @@ The registers live in the core domain, at word addresses.
      - RW
      - 0
      - no effect
+   * - 0x06
+     - ``BATCH_CYCLES``
+     - RO
+     - 0
+     - core cycles from the first model beat to the last score beat of the last batch that
+       completed, modulo 2^32
 
 Unused bits read 0 and ignore writes. A batch is in flight from its first model beat to its
 last score beat. ``STATUS.busy`` reads 0 while a memory test holds the datapath.
+
+Batch latency
+~~~~~~~~~~~~~
+
+``BATCH_CYCLES`` holds the latency of the last batch that completed. With the rising edges of
+``clk`` numbered in order, it is the number of the edge at which the batch's last score beat
+moved, less the number of the edge at which its first model beat moved, modulo 2^32. The
+register is loaded at the edge of the last score beat, so a read whose data is taken at any
+later edge sees the new figure. It keeps its value until the next batch completes, and a
+read during a batch gives the figure of the batch before it.
+
+Batches overlap. The first model beat of the next batch can move while the current batch is
+summed and its scores are sent, and up to four batches can be in flight. Each batch in flight
+has its own start, and batches complete in the order in which they started. The count goes on
+in every core cycle, under back-pressure on any stream and while ``CTRL.run`` is 0.
+
+- A memory test drops every batch in flight together with its start, and leaves
+  ``BATCH_CYCLES`` unchanged. The next batch counts from its own first beat. A batch whose
+  last score beat moved at or before the edge at which the test starts (edge 4 of the
+  memory-test timing below, where ``STATUS.bist`` rises) has completed, and its figure is
+  loaded.
+- ``rst_n`` clears the register to 0. ``rr_rst_n`` or ``trst_n`` alone leaves it unchanged.
+- A ring write to it is ignored and gets no error.
 
 Test access port
 ----------------
@@ -398,7 +430,7 @@ Shift-DR. Data registers shift least significant bit first.
    * - 0x1
      - ``IDCODE``
      - 32
-     - 0x14C5_2001
+     - 0x24C5_2001
      -
    * - 0x8
      - ``MBIST_CTRL``
@@ -603,3 +635,28 @@ access to the core registers on the first ``rr_clk`` edge after ``rst_n`` rises.
 access that reaches the core while it is in reset, or in its first 3 core cycles after the
 release, gets an error reply. After ``rst_n`` or a memory test, the senders restart every
 stream at a batch boundary, with feature row 0 and the first beat of leaf block 0.
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 adds the batch latency register and raises the version numbers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Register 0x06 ``BATCH_CYCLES``
+     - outside the map (error reply)
+     - RO, reset 0
+   * - ``ID`` ``[15:8]`` version
+     - 1 (0x4C52_0110 at D = 16)
+     - 2 (0x4C52_0210)
+   * - TAP ``IDCODE`` ``[31:28]`` version
+     - 0x1 (0x14C5_2001)
+     - 0x2 (0x24C5_2001)
+
+Addresses above 0x06 get an error reply, where release 1.0 gave one above 0x05. The ports, the
+pin order, the port budgets, the modes, the memory test and the entry and exit of the scan
+chains are those of release 1.0.

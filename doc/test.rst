@@ -3,8 +3,8 @@ Levee-RNK test procedures
 
 Levee-RNK is tested through its north-edge test pins. An IEEE 1149.1 TAP on ``tck`` starts and
 reads the memory test of the 24 SRAM macros, which runs on the core clock, and controls the scan
-capture. The 4,725 scan flops of the core and ring domains form 16 chains that shift on ``tck``
-with ``test_mode`` at 1. Port timing, the register ring and the streams are in the interface
+capture. The scan flops of the core and ring domains form 16 chains that shift on ``tck`` with
+``test_mode`` at 1. Port timing, the register ring and the streams are in the interface
 document (Levee-RNK interface).
 
 Test pins
@@ -124,7 +124,7 @@ and Shift-DR.
      - Reset
    * - ``IDCODE``
      - ``[31:0]``
-     - 0x14C5_2001
+     - 0x24C5_2001
      - none
      - constant
    * - ``MBIST_CTRL``
@@ -161,7 +161,7 @@ running test, whose done bits then stay 0.
      - Value
    * - ``[31:28]``
      - version
-     - 0x1
+     - 0x2
    * - ``[27:12]``
      - part number
      - 0x4C52
@@ -171,6 +171,9 @@ running test, whose done bits then stay 0.
    * - ``[0]``
      - fixed by IEEE 1149.1
      - 1
+
+This is the ``IDCODE`` of release 1.1, 0x24C5_2001. Release 1.0 had version 0x1 and
+``IDCODE`` 0x14C5_2001, with the same part number and manufacturer fields.
 
 From Run-Test/Idle an IR scan takes 10 ``tck`` cycles (``tms`` 1, 1, 0, 0, four bits with
 ``tms`` 1 on the last, then 1, 0). A DR scan of n bits takes n + 5 cycles (``tms`` 1, 0, 0, n
@@ -202,9 +205,10 @@ A start while a test runs is ignored, although its select is still written. The 
 cycles after the last engine finishes. After a memory test ``CTRL.run`` is 0, so the register
 ring must set it before the next batch (Levee-RNK interface, Streams).
 
-We measured the test on the final netlist in the replay of the vector file, with ``clk`` at
-0.7092 ns and ``tck`` at 10 ns (run record Test vectors). The core cycles count from the
-``tck`` edge that toggles the start to the core edge that ends the test and sets the done bits.
+We measured the test on the final netlist of release 1.0 in the replay of the vector file, with
+``clk`` at 0.7092 ns and ``tck`` at 10 ns (run record Test vectors). Release 1.1 leaves the
+memory test as it was. The core cycles count from the ``tck`` edge that toggles the start to the
+core edge that ends the test and sets the done bits.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +288,7 @@ power-up sequence above, with ``trst_n`` at 1 and ``tck`` running throughout. Wi
      - masked in cycles 0 to 4, where the TAP state may be unknown
    * - 6 to 50
      - DR scan of 40 bits with ``IDCODE`` selected by the reset
-     - 0x14C5_2001, then the 8 marker bits shifted in first, which shows the length
+     - 0x24C5_2001, then the 8 marker bits shifted in first, which shows the length
    * - 51 to 73
      - ``MBIST_CTRL`` = 0x2E, start of macro 14 at cycle 73
      - select 0, running 0
@@ -311,11 +315,12 @@ power-up sequence above, with ``trst_n`` at 1 and ``tck`` running throughout. Wi
      - done 0xFF_FFFF, fail 0
    * - 4,841 to 4,893
      - ``IDCODE`` by IR, then TAP reset
-     - 0x14C5_2001
+     - 0x24C5_2001
 
 The whole file is 4,894 ``tck`` cycles (48.9 us, 69,013 core cycles at the nominal clocks), of
 which 4,884 are compared. The one-macro test takes 1,992 cycles and the test of all 24 takes
-2,798. ``VECTORS_MACRO`` picks another macro and ``VECTORS_RATIO`` another lowest ratio.
+2,798. ``VECTORS_MACRO`` picks another macro and ``VECTORS_RATIO`` another lowest ratio. The
+file of release 1.0 differs only in its two ``IDCODE`` reads, which expect 0x14C5_2001.
 
 .. list-table::
    :header-rows: 1
@@ -392,8 +397,9 @@ chains, because with ``scan_en`` at 0 every ``tck`` edge is a capture.
 Shift and capture
 ~~~~~~~~~~~~~~~~~
 
-1. Shift 296 ``tck`` cycles with ``scan_en`` at 1, applying ``scan_in`` at each falling edge and
-   strobing ``scan_out`` before the next.
+1. Shift as many ``tck`` cycles as the longest chain has flops (296 in release 1.0) with
+   ``scan_en`` at 1, applying ``scan_in`` at each falling edge and strobing ``scan_out`` before
+   the next.
 2. At a falling edge set ``scan_en`` to 0. The next rising edge is the capture.
 3. At the following falling edge set ``scan_en`` to 1 again.
 4. Shift the next pattern in while the captured state comes out.
@@ -427,8 +433,11 @@ pattern that uses them sets them while ``tck`` is low.
      - core
      - inverted
 
-The 16 chains hold 4,598 flops on the core tree and 127 on the ring tree, 4,725 in all. The ten
-lockup latches sit where chains 5 to 9 enter and leave the ring tree.
+The table is that of the release 1.0 layout. Its 16 chains hold 4,598 flops on the core tree and
+127 on the ring tree, 4,725 in all, and the ten lockup latches sit where chains 5 to 9 enter and
+leave the ring tree. Release 1.1 adds the flops of the batch latency register to the core-tree
+parts of the chains, so the chain list of its layout gives other lengths and may hold more
+lockup latches. The entry and exit of every chain stay as they were.
 
 Leaving scan mode
 ~~~~~~~~~~~~~~~~~
@@ -480,6 +489,8 @@ Not covered
 - The replay covers one single-macro test (macro 14 by default, and macro 3 once by hand) and the
   test of all 24. The other single-macro selects are not in the vector file, and the testbench
   run ``mbist`` tests each of them.
-- The default file was replayed at f_clk / f_tck of 0.97, 1, 2, 5, 14.1 and 24. Above 24 the
-  done bit may no longer trail the fail bit by a ``tck`` period, which matters only for a failing
-  macro and was not simulated.
+- The default file of release 1.0 was replayed on its final netlist at f_clk / f_tck of 0.97,
+  1, 2, 5, 14.1 and 24. Above 24 the done bit may no longer trail the fail bit by a ``tck``
+  period, which matters only for a failing macro and was not simulated.
+- Every measured figure in this document comes from the release 1.0 netlist. The vector replay
+  and the scan shift and capture simulations of the release 1.1 netlist are not recorded here.
