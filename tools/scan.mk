@@ -75,8 +75,8 @@ scan-capture:
 	@set -eo pipefail; run=$(CAPTURE_DIR); \
 	rm -rf $$run/in $$run/full $$run/*.txt $$run/*.log $$run/*.err $$run/*.f; mkdir -p $$run/in; \
 	cp $(NETLIST) $$run/in/netlist.v; cp $(CHAINS) $$run/in/scan_chains.txt; \
-	sha256sum $(NETLIST) $(CHAINS) > $$run/inputs.sha256; \
-	echo "[scan-capture] $(NETLIST) with $(CHAINS) in $$run"; \
+	sha256sum $(NETLIST) $(CHAINS) $(CAPTURE_RTL) > $$run/inputs.sha256; \
+	echo "[scan-capture] $(NETLIST) with $(CHAINS) in $$run, RTL from $(sort $(dir $(CAPTURE_RTL)))"; \
 	\
 	python3 tests/scan/capture_patterns.py $$run/in/scan_chains.txt -o $$run/in --seed $(CAPTURE_SEED) | sed 's/^/[scan-capture] /'; \
 	python3 tests/scan/capture_faults.py $$run/in/netlist.v $$run/in/flops.txt -o $$run/in --seed $(CAPTURE_SEED) \

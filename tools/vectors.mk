@@ -10,6 +10,12 @@ VECTORS_TCK_NS ?= 10.0
 VECTORS_THREADS ?= 2
 VECTORS_SIM := poppy sim
 
+# The expected IDCODE is read from the TAP RTL of the run's file list, so
+# that each release's vectors carry its own. VECTORS_IDCODE overrides it.
+VECTORS_RTL ?= $(RTL_FILES)
+VECTORS_IDCODE ?=
+VECTORS_IDCODE_ARGS = $(if $(VECTORS_IDCODE),--idcode $(VECTORS_IDCODE),--idcode-from $(VECTORS_RTL))
+
 # The cell and macro models are those of the scan shift run.
 VECTORS_KIT_MODELS ?= $(SCAN_KIT_MODELS)
 VECTORS_MACRO_MODELS ?= $(SCAN_MACRO_MODELS)
@@ -17,9 +23,10 @@ VECTORS_MACRO_MODELS ?= $(SCAN_MACRO_MODELS)
 .PHONY: test-vectors test-vectors-replay test-vectors-fail
 
 test-vectors:
+	@test -n "$(VECTORS_IDCODE)$(strip $(VECTORS_RTL))" || { echo "test-vectors: no RTL files to read the IDCODE from"; exit 1; }
 	@mkdir -p $(dir $(VECTORS_FILE))
 	@python3 tests/vectors/make_vectors.py -o $(VECTORS_FILE) --macro $(VECTORS_MACRO) --ratio $(VECTORS_RATIO) \
-	  | sed 's/^/[test-vectors] /'; exit $${PIPESTATUS[0]}
+	  $(VECTORS_IDCODE_ARGS) | sed 's/^/[test-vectors] /'; exit $${PIPESTATUS[0]}
 
 # One replay: $(1) run name, $(2) vector file, $(3) clk period in ns. It leaves
 # the exit code in status and the last line of the log in last.
@@ -92,6 +99,7 @@ MBIST_GRADE_JOBS ?= 2
 .PHONY: mbist-grade
 mbist-grade:
 	@test -n "$(VECTORS_KIT_MODELS)" || { echo "mbist-grade: no cell models"; exit 1; }
+	@test -n "$(VECTORS_IDCODE)$(strip $(VECTORS_RTL))" || { echo "mbist-grade: no RTL files to read the IDCODE from"; exit 1; }
 	@for file in $(VECTORS_NETLIST) $(VECTORS_KIT_MODELS) $(VECTORS_MACRO_MODELS) $(MBIST_GRADE_CAPTURE)/undetected.txt \
 	  $(MBIST_GRADE_CAPTURE)/in/faults.txt $(MBIST_GRADE_CAPTURE)/grade.txt $(MBIST_GRADE_CAPTURE)/inputs.sha256; do \
 	  test -s $$file || { echo "mbist-grade: no file $$file"; exit 1; }; done
@@ -108,7 +116,8 @@ mbist-grade:
 	  > $$run/vectors.f; \
 	for macro in $$(seq 0 23); do \
 	  python3 tests/vectors/make_vectors.py -o $$run/vectors/macro$$macro.vec --macro $$macro --ratio $(MBIST_GRADE_RATIO) \
-	    > /dev/null; done; \
+	    $(VECTORS_IDCODE_ARGS) > /dev/null; done; \
+	sed -n '/^# IDCODE/{s/^# /[mbist-grade] vectors: /p;q}' $$run/vectors/macro0.vec; \
 	start=$$(date +%s); \
 	python3 tests/vectors/mbist_faults.py --sim "$(VECTORS_SIM) -f {files} --threads 1 --build-threads 1" \
 	  --sim-good "$(VECTORS_SIM) -f {files} --threads 1 --build-threads 1 --cache $$run/work/cache_good" \

@@ -5,9 +5,14 @@ PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_WORK ?= $(BUILD)/views_work
 VIEWS_JOBS ?= 4
-VIEWS_TOP ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+VIEWS_DESIGN_JSON ?= $(or $(DESIGN_JSON),design.json)
+# Read once, because every view name holds it and each read starts Python.
+ifndef VIEWS_TOP
+VIEWS_TOP := $(shell python3 -c 'import json; print(json.load(open("$(VIEWS_DESIGN_JSON)"))["top"])')
+endif
 VIEWS_MODES := func shift capture mbist
 VIEWS_SIGNOFF_CONFIG ?= signoff/levee_rnk.toml
+VIEWS_INTERFACE ?= doc/interface.rst
 VIEWS_INPUTS = $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/scan_chains.txt
 VIEWS_CELL_LEFS ?= $(foreach vt,R L,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
@@ -92,6 +97,6 @@ check-views:
 	@mkdir -p $(VIEWS_WORK)
 	@python3 scripts/check_views.py --views $(VIEWS_DIR) --top $(VIEWS_TOP) --modes $(VIEWS_MODES) --corners ss ff \
 	  --flow-netlist $(BUILD)/final.v --flow-def $(BUILD)/final.def --stitch-list $(BUILD)/scan_chains.txt \
-	  --interface doc/interface.rst --signoff-config $(VIEWS_SIGNOFF_CONFIG) --cell-lef $(VIEWS_CELL_LEFS) 2>&1 \
+	  --interface $(VIEWS_INTERFACE) --signoff-config $(VIEWS_SIGNOFF_CONFIG) --cell-lef $(VIEWS_CELL_LEFS) 2>&1 \
 	  | tee $(VIEWS_WORK)/check_views.rpt; \
 	exit $${PIPESTATUS[0]}
