@@ -4,7 +4,7 @@ include tools/flow.mk
 # DESIGN
 BUILD := build/levee_rnk
 DESIGN_JSON ?= design.json
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 SDC_FILES := $(FUNC_SDC) $(wildcard constraints/*.tcl)
@@ -206,8 +206,10 @@ SIGNOFF_OUT := build/signoff
 
 # CI
 # The parts run in this order and without -j, so that one sign-off run goes at
-# a time.
-check: model-test check-function check-layout check-route check-equiv check-test check-early
+# a time. CI builds the 1.0 layout as the start of the ECO and runs the ECO's
+# checks. The lock fixes the inputs of the 1.0 coverage, mutants, route check
+# and netlist test runs, so those run in make signoff alone.
+check: model-test check-function check-layout check-equiv check-early eco1-check
 
 # The test runs on the final netlist: scan capture with its fault grading, the
 # vector replay and its failing copy, and the hand-off views with their check.
@@ -215,7 +217,7 @@ check-test: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory scan-capture test-vectors-fail views check-views
 
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_function
 
 check-equiv: $(BUILD)/final.odb
 	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD)/final.v
@@ -223,15 +225,17 @@ check-equiv: $(BUILD)/final.odb
 check-early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_early
 
-# Everything again from an empty build folder: the GDS, the own checks, the
-# reset runs in four states, the scan shift of the final netlist and the whole
-# sign-off.
+# Everything again from an empty build folder: the 1.0 GDS, its own checks,
+# the reset runs in four states, the scan shift and capture of the final
+# netlist and the whole sign-off; then the ECO on the rebuilt 1.0 layout with
+# the same scripts and its own sign-off.
 signoff:
-	rm -rf $(BUILD) $(SIM_DIR)
+	rm -rf $(BUILD) $(SIM_DIR) $(ECO1)
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory check-floorplan checks check-route four-state scan-shift scan-capture test-vectors-fail
 	$(MAKE) --no-print-directory views check-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
+	$(MAKE) --no-print-directory eco1-signoff
 
 clean:
 	rm -rf $(BUILD)

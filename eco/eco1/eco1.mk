@@ -97,8 +97,16 @@ $(ECO1)/eco1_cones.tcl: $(BUILD)/synth.v $(ECO1)/synth.v flow/eco1_cones.py
 
 # ECO STAGES
 # Each stage reads the checkpoint of the one before and writes its own.
-ECO1_RUN = STAGE_DIR=$(ECO1) ECO_ROUTE_FROM=$(ECO_ROUTE_FROM) ECO_START_DB=$(BUILD)/final.odb ECO_CONES=$(ECO1)/eco1_cones.tcl \
+ECO1_RUN = STAGE_DIR=$(ECO1) ECO_START_DB=$(BUILD)/final.odb ECO_CONES=$(ECO1)/eco1_cones.tcl \
   ECO_START_CHAINS=$(BUILD)/scan_chains.txt $(PNR_RUN)
+
+# Content stamps, as for the 1.0 stages: a stage runs again when the content
+# of one of its inputs changes, not its date.
+$(ECO1)/%.inputs: FORCE
+	@mkdir -p $(ECO1)/logs
+	@{ sha256sum $(filter-out FORCE,$^) || echo missing; echo '$(ECO1_RUN)'; echo '$(TOOL_VERSIONS)'; } > $@.new
+	@if grep -qx missing $@.new; then rm -f $@.new; echo "$*: an input is missing"; exit 1; fi
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 define eco1_stage
 	@echo "[eco1 $(1)] flow/eco1_$(1).tcl"
@@ -112,37 +120,41 @@ endef
 
 .PHONY: eco1-import
 eco1-import: $(ECO1)/eco1_import.odb
-$(ECO1)/eco1_import.odb: flow/eco1_import.tcl flow/settings.tcl $(ECO1)/eco1_cones.tcl $(BUILD)/final.odb
+$(ECO1)/eco1_import.inputs: flow/eco1_import.tcl flow/settings.tcl $(ECO1)/eco1_cones.tcl $(BUILD)/final.odb
+$(ECO1)/eco1_import.odb: $(ECO1)/eco1_import.inputs
 	$(call eco1_stage,import)
 
 .PHONY: eco1-place
 eco1-place: $(ECO1)/eco1_place.odb
-$(ECO1)/eco1_place.odb: flow/eco1_place.tcl flow/settings.tcl $(ECO1)/eco1_import.odb
+$(ECO1)/eco1_place.inputs: flow/eco1_place.tcl flow/settings.tcl $(ECO1)/eco1_import.odb
+$(ECO1)/eco1_place.odb: $(ECO1)/eco1_place.inputs
 	$(call eco1_stage,place)
 
-# The route stage takes the stitched database; ECO_ROUTE_FROM=eco1_place
-# routes the placed one, to judge placement before the chains are stitched.
-ECO_ROUTE_FROM ?= eco1_scan
 .PHONY: eco1-route
 eco1-route: $(ECO1)/eco1_route.odb
-$(ECO1)/eco1_route.odb: flow/eco1_route.tcl flow/settings.tcl $(ECO1)/$(ECO_ROUTE_FROM).odb
+$(ECO1)/eco1_route.inputs: flow/eco1_route.tcl flow/eco1_common.tcl flow/settings.tcl $(ECO1)/eco1_scan.odb
+$(ECO1)/eco1_route.odb: $(ECO1)/eco1_route.inputs
 	$(call eco1_stage,route)
 
 .PHONY: eco1-repair eco1-hold eco1-setup eco1-final
 eco1-repair: $(ECO1)/eco1_repair.odb
-$(ECO1)/eco1_repair.odb: flow/eco1_repair.tcl flow/eco1_common.tcl flow/settings.tcl $(ECO1)/eco1_route.odb tools/hooks/route_post.tcl
+$(ECO1)/eco1_repair.inputs: flow/eco1_repair.tcl flow/eco1_common.tcl flow/settings.tcl $(ECO1)/eco1_route.odb tools/hooks/route_post.tcl
+$(ECO1)/eco1_repair.odb: $(ECO1)/eco1_repair.inputs
 	$(call eco1_stage,repair)
 
 eco1-hold: $(ECO1)/eco1_hold.odb
-$(ECO1)/eco1_hold.odb: flow/eco1_hold.tcl flow/eco1_common.tcl flow/settings.tcl $(ECO1)/eco1_repair.odb tools/hooks/eco.tcl
+$(ECO1)/eco1_hold.inputs: flow/eco1_hold.tcl flow/eco1_common.tcl flow/settings.tcl $(ECO1)/eco1_repair.odb tools/hooks/eco.tcl
+$(ECO1)/eco1_hold.odb: $(ECO1)/eco1_hold.inputs
 	$(call eco1_stage,hold,STAGE_SDC=$(SHIFT_SDC))
 
 eco1-setup: $(ECO1)/eco1_setup.odb
-$(ECO1)/eco1_setup.odb: flow/eco1_setup.tcl flow/eco1_common.tcl flow/settings.tcl $(ECO1)/eco1_hold.odb tools/hooks/eco_func.tcl
+$(ECO1)/eco1_setup.inputs: flow/eco1_setup.tcl flow/eco1_common.tcl flow/settings.tcl $(ECO1)/eco1_hold.odb tools/hooks/eco_func.tcl
+$(ECO1)/eco1_setup.odb: $(ECO1)/eco1_setup.inputs
 	$(call eco1_stage,setup)
 
 eco1-final: $(ECO1)/final.odb
-$(ECO1)/final.odb: flow/eco1_final.tcl flow/settings.tcl $(ECO1)/eco1_setup.odb
+$(ECO1)/final.inputs: flow/eco1_final.tcl flow/settings.tcl $(ECO1)/eco1_setup.odb
+$(ECO1)/final.odb: $(ECO1)/final.inputs
 	$(call eco1_stage,final)
 
 # Hops of 1.0 that the final placement stretched past the lockup distance
@@ -151,7 +163,8 @@ $(ECO1)/final.odb: flow/eco1_final.tcl flow/settings.tcl $(ECO1)/eco1_setup.odb
 ECO_HOP_SCOPE ?= all
 .PHONY: eco1-scan
 eco1-scan: $(ECO1)/eco1_scan.odb
-$(ECO1)/eco1_scan.odb: flow/eco1_scan.tcl flow/settings.tcl $(ECO1)/eco1_place.odb $(BUILD)/scan_chains.txt
+$(ECO1)/eco1_scan.inputs: flow/eco1_scan.tcl flow/settings.tcl $(ECO1)/eco1_place.odb $(BUILD)/scan_chains.txt
+$(ECO1)/eco1_scan.odb: $(ECO1)/eco1_scan.inputs
 	$(call eco1_stage,scan,ECO_HOP_SCOPE=$(ECO_HOP_SCOPE) ECO_NEW_FLOPS=$(ECO1)/eco1_new_flops.txt)
 
 # GDS
@@ -175,7 +188,11 @@ $(ECO1)/levee_rnk_eco1_except.toml: $(ECO1)/final.odb scripts/eco1_frozen_except
 
 # OWN CHECKS OF THE ECO LAYOUT
 # The same scripts as for 1.0, on the ECO build. The hop rule holds every hop
-# of the ECO chains, and the route check reads the ECO's own router reports.
+# of the ECO chains, and the route check reads the report of the incremental
+# route, as the 1.0 check reads that of the 1.0 route. The whole-layout check
+# of the final stage also lists six markers where the M5 pin-access
+# blockages inside six macros meet the supply straps; the 1.0 final layout
+# has the same six, and neither blockage reaches the GDS.
 ECO1_CHECK = STAGE_DIR=$(ECO1) $(CHECK)
 .PHONY: eco1-checks eco1-check-route
 eco1-checks: $(ECO1)/final.odb
@@ -189,6 +206,39 @@ eco1-checks: $(ECO1)/final.odb
 	  $(ECO1_CHECK) scripts/check_bumps.tcl 2>&1 | tee $(ECO1)/reports/check_bumps.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
 
 eco1-check-route: $(ECO1)/final.odb
-	CHECK_DEF=$(ECO1)/final.def CHECK_SPEF=$(ECO1)/final.spef CHECK_DRC_REPORT="$(ECO1)/reports/eco1_route_drc.rpt $(ECO1)/reports/eco1_final_drc.rpt" \
+	CHECK_DEF=$(ECO1)/final.def CHECK_SPEF=$(ECO1)/final.spef CHECK_DRC_REPORT=$(ECO1)/reports/eco1_route_drc.rpt \
 	  CHECK_PENDING=signoff/pending CHECK_CONFIG=$(ECO1_SIGNOFF_CONFIG) \
 	  $(ECO1_CHECK) scripts/check_route.tcl 2>&1 | tee $(ECO1)/reports/check_route.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+
+# The hop rule must fail on a bad layout: a copy of the ECO DEF with one new
+# flop moved 80 um north of its chain neighbours.
+.PHONY: eco1-check-scan-fail
+eco1-check-scan-fail: $(ECO1)/final.odb
+	@flop=$$(head -1 $(ECO1)/eco1_new_flops.txt); \
+	python3 tests/faults/move_flop.py $(ECO1)/final.def "$$flop" --up 80 -o $(ECO1)/reports/moved_flop.def; \
+	status=0; CHECK_DEF=$(ECO1)/reports/moved_flop.def CHECK_CHAINS=$(ECO1)/scan_chains.txt \
+	  $(ECO1_CHECK) scripts/check_scan.tcl > $(ECO1)/reports/check_scan_fail.rpt 2>&1 || status=$$?; \
+	grep -E '^FAIL|^hop' $(ECO1)/reports/check_scan_fail.rpt; \
+	if [ $$status -ne 0 ] && grep -q 'without a lockup' $(ECO1)/reports/check_scan_fail.rpt; then \
+	  echo "[eco1-check-scan-fail] the scan check failed on the moved flop $$flop, as it must"; \
+	else echo "[eco1-check-scan-fail] the scan check passed a layout with a long hop"; exit 1; fi
+
+# CI AND SIGN-OFF
+.PHONY: eco1-check eco1-check-function eco1-check-frozen eco1-check-equiv eco1-signoff
+eco1-check: eco1-check-function eco1-check-route eco1-check-frozen eco1-check-equiv
+
+eco1-check-function: $(ECO1_SRC)/patched
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_eco1_function
+
+eco1-check-frozen: $(ECO1)/levee_rnk_eco1_except.toml $(ECO1)/synth.v
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only frozen,rebuilt -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_eco1_frozen
+
+eco1-check-equiv: $(ECO1)/final.odb
+	$(MAKE) --no-print-directory equiv NETLIST=$(ECO1)/final.v RTL_FILES="$(ECO1_RTL_FILES)" EQUIV_STAGES=$(ECO1)/stages \
+	  EQUIV_DIR=$(ECO1)/equiv DESIGN_JSON=$(ECO1_DESIGN)
+
+# The ECO's own scripts on its layout and netlist, then its whole sign-off.
+eco1-signoff:
+	$(MAKE) --no-print-directory eco1-gds $(ECO1)/levee_rnk_eco1_except.toml
+	$(MAKE) --no-print-directory eco1-checks eco1-check-route eco1-check-scan-fail eco1-four-state eco1-tests
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco1

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import math
+import re
 import sys
 from pathlib import Path
 
@@ -9,7 +10,7 @@ IR_IDCODE = 0x1
 IR_MBIST_CTRL = 0x8
 IR_MBIST_STATUS = 0x9
 IR_CAPTURE = 0b0001
-IDCODE = 0x14C5_2001
+IDCODE = 0x14C5_2001   # release 1.0, the default without --idcode or --idcode-from
 IDCODE_BITS = 32
 CTRL_BITS = 8
 STATUS_BITS = 48
@@ -38,6 +39,31 @@ RESET_CYCLES = 5
 
 def fail(message):
     sys.exit(f"make_vectors: {message}")
+
+
+# IDCODE OF THE RTL
+# The TAP holds it as one 32-bit localparam. Exactly one file of the list
+# must define it, so that a list of the wrong release stops the run.
+IDCODE_PARAMETER = re.compile(r"localparam\s+logic\s*\[31:0\]\s*IDCODE\s*=\s*32'h([0-9A-Fa-f_]+)\s*;")
+
+
+def idcode_from(paths):
+    found = []
+    for path in paths:
+        if not Path(path).is_file():
+            fail(f"no RTL file {path}")
+        found += [(path, int(value.replace("_", ""), 16))
+                  for value in IDCODE_PARAMETER.findall(Path(path).read_text())]
+    if len(found) != 1:
+        fail(f"{len(found)} IDCODE parameters in {' '.join(paths)}, exactly 1 expected")
+    return found[0]
+
+
+def parse_idcode(text):
+    try:
+        return int(text.replace("_", ""), 0)
+    except ValueError:
+        fail(f"IDCODE {text} is not a number")
 
 
 def test_core_cycles(select):
@@ -144,26 +170,37 @@ def main():
     parser.add_argument("--ratio", type=float, default=1.0,
                         help="lowest clk to tck frequency ratio that the waits must cover")
     parser.add_argument("--margin", type=float, default=0.05, help="share added to the test length in the waits")
+    source = parser.add_mutually_exclusive_group()
+    source.add_argument("--idcode", help=f"expected IDCODE, 0x{IDCODE:08X} by default")
+    source.add_argument("--idcode-from", nargs="+", metavar="RTL", help="RTL files, one of which defines the TAP IDCODE")
     args = parser.parse_args()
     if not 0 <= args.macro < MACROS:
         fail(f"macro {args.macro} is not 0 to {MACROS - 1}")
     if args.ratio <= 0 or args.margin < 0:
         fail("the ratio must be above 0 and the margin at least 0")
+    idcode, origin = IDCODE, "default"
+    if args.idcode:
+        idcode, origin = parse_idcode(args.idcode), "--idcode"
+    elif args.idcode_from:
+        origin, idcode = idcode_from(args.idcode_from)
+    # IEEE 1149.1 fixes bit 0 of an IDCODE at 1.
+    if not 0 <= idcode < 1 << IDCODE_BITS or not idcode & 1:
+        fail(f"IDCODE 0x{idcode:X} is not 32 bits with bit 0 set")
 
     vectors = Vectors()
     vectors.section("TAP reset by tms, tdo masked while the TAP state may be unknown")
     vectors.tap_reset()
 
     # The marker shifted in first comes out behind the 32 IDCODE bits, which shows the length.
-    vectors.section(f"IDCODE 0x{IDCODE:08X} as the reset instruction, 8 more bits show the register length")
-    vectors.dr(IDCODE_BITS + 8, LENGTH_MARKER, IDCODE | (LENGTH_MARKER << IDCODE_BITS))
+    vectors.section(f"IDCODE 0x{idcode:08X} as the reset instruction, 8 more bits show the register length")
+    vectors.dr(IDCODE_BITS + 8, LENGTH_MARKER, idcode | (LENGTH_MARKER << IDCODE_BITS))
 
     done, single = memory_test(vectors, args.macro, 0, 0, args.ratio, args.margin)
     done, every = memory_test(vectors, ALL_SELECT, args.macro, done, args.ratio, args.margin)
 
     vectors.section("IDCODE by IR, then TAP reset")
     vectors.ir(IR_IDCODE)
-    vectors.dr(IDCODE_BITS, 0, IDCODE)
+    vectors.dr(IDCODE_BITS, 0, idcode)
     vectors.tap_reset()
 
     total = vectors.cycle
@@ -195,6 +232,7 @@ def main():
     ]
     vectors.write(args.output, header)
 
+    print(f"IDCODE 0x{idcode:08X} ({origin})")
     for test in (single, every):
         name = "all 24 macros" if test["select"] >= MACROS else f"macro {test['select']}"
         print(f"{name}: update at cycle {test['update']}, status capture at cycle {test['capture']}, "
