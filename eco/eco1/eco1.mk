@@ -242,3 +242,11 @@ eco1-signoff:
 	$(MAKE) --no-print-directory eco1-gds $(ECO1)/levee_rnk_eco1_except.toml
 	$(MAKE) --no-print-directory eco1-checks eco1-check-route eco1-check-scan-fail eco1-four-state eco1-tests
 	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco1
+
+# PICTURE
+ECO1_PICTURE := runs/levee_rnk_eco1_route.png
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_PICTURE)
+$(ECO1_PICTURE): $(ECO1)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_DEF=$(ECO1)/final.def PICTURE_WIDTH=700 openroad -no_init -exit flow/picture.tcl > $(ECO1)/logs/picture.log 2>&1 < /dev/null
+	@test -s $@
