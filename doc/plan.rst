@@ -275,3 +275,33 @@ gives this outline, which ``flow/settings.tcl`` now fixes:
 
 From here on an RTL change needs a reason from a report, a review or a failing test, named in
 its commit.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``BATCH_CYCLES`` (interface, Batch latency) as an all-layer ECO on the
+signed-off 1.0 layout, before tapeout. The 1.0 RTL, testbench, constraints and flow scripts
+stay frozen, so that ``make`` rebuilds the 1.0 layout, which is the ECO's start. The RTL and
+testbench changes are patches in ``eco/eco1/``, applied to a copy under ``build/eco1/src``.
+
+- ``lr_ingest`` gives a batch-start strobe one edge after the first beat of a batch moved,
+  from its beat register and a copy of ``batch_first``, so that ``mdl_valid``, the port with
+  the least setup slack in 1.0, gains no load.
+- ``lr_regs`` keeps an age count for each of the four batches that can be in flight, started
+  at 1 by the strobe, retired in order by the completion strobe of the score stream, and
+  dropped by a memory test. The oldest age is loaded into ``BATCH_CYCLES``, and in the cycle of
+  the completion the read multiplexer takes it directly. A start stamp with a cycle counter
+  would need a 32-bit subtraction between the stamp multiplexer and ``ring_rdata`` in one core
+  cycle, which missed by 1,223 ps on the first routed try.
+- ``lr_tap`` and ``ID`` change constants only.
+
+The patched synthesis has 36,417 cells and 5,076 registers against 35,723 and 4,911, so 165
+flops (128 of age counts, 32 of ``BATCH_CYCLES``, four pointer bits and the copy of
+``batch_first``) and 694 cells are new. The ECO's own goals allow twice those cells to be
+added, for the repair, the lockups and the rebuilt read multiplexer.
+
+No spare cells exist. The new cells go into free sites: the fill is taken out, the new cells
+are placed with every 1.0 cell locked, and the fill is laid again. The new flops join the
+nearest leaves of the ungated core-clock tree, at most six to a leaf, and scan chains that
+pass near them on their core-clock segments. The chains are balanced again by moving boundary
+flops between neighbouring chains, and every hop keeps the 1.0 lockup rule.
