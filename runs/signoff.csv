@@ -14,3 +14,18 @@ levee_rnk,setup_slack_ns,0.012528
 levee_rnk,synth_cells,35699
 levee_rnk,timed_endpoints,52966
 levee_rnk,wire_length_um,425322
+levee_rnk_eco1,bench_batch_cycles,15777
+levee_rnk_eco1,bench_mbist_cycles,3837
+levee_rnk_eco1,cell_area_um2,5627.73
+levee_rnk_eco1,core_area_um2,32194
+levee_rnk_eco1,die_area_um2,33794.1
+levee_rnk_eco1,excepted_endpoints,4840
+levee_rnk_eco1,exceptions,36
+levee_rnk_eco1,hold_slack_ns,0.011889
+levee_rnk_eco1,max_delays_ns,17.2092
+levee_rnk_eco1,period_ns,0.7092
+levee_rnk_eco1,power_mw,138.374
+levee_rnk_eco1,setup_slack_ns,0.008804
+levee_rnk_eco1,synth_cells,36393
+levee_rnk_eco1,timed_endpoints,54426
+levee_rnk_eco1,wire_length_um,436426
