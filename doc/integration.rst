@@ -4,11 +4,17 @@ Levee-RNK integration notes
 Levee-RNK is one of the 32 scoring slices of the search ranking accelerator, built as one flat
 ASAP7 block with ``DOCS`` = 16, 24 SRAM macros, 16 scan chains, memory BIST and an IEEE 1149.1
 TAP. The chip places it against its slice buffer, on the register ring and under the bump
-array. Positions come from the routed layout of release 1.0 (``build/levee_rnk/final.def``),
-which the signing run signoff-6 rebuilt byte for byte as the layout of route-4, and the figures
-from signoff-6, which equal those of signoff-4 and signoff-5, unless a row names another run.
-The ports, formats, registers and sequences are specified in the interface document, and we
-repeat here only what the chip has to wire or budget.
+array. These notes describe release 1.1, which adds the read-only register ``BATCH_CYCLES`` and
+raises the version fields of ``ID`` and ``IDCODE`` as an all-layer ECO on the signed-off layout
+of release 1.0. Positions come from the routed layout of release 1.1 (``build/eco1/final.def``)
+as the signing run signoff-7 built it from commit ``7970600``, and the figures from signoff-7,
+unless a row names another run. The ports, formats, registers and sequences are specified in
+the interface document, and we repeat here only what the chip has to wire or budget.
+
+The ECO leaves the block's edges as they were. The final DEF of release 1.1 has the same
+outline, pins, macro placement and supply nets as that of release 1.0, so a chip floorplan made
+for release 1.0 needs no change. The chip must still take up the new views, the new ``IDCODE``
+and the new chain lengths.
 
 Outline
 -------
@@ -227,9 +233,11 @@ period.
 
 The uncertainty is what the block was signed off with, so the jitter of the chip's clocks must
 fit inside it. The port budgets below count from the mean clock arrival at the block's
-registers, not from the clock pin. In route-4 the ``clk`` tree reaches the registers 258 to
-303 ps after the pin at SS (without derates), and the chip must time the slice buffer's flops
-against that arrival.
+registers, not from the clock pin. In route-4 of release 1.0 the ``clk`` tree reached the
+registers 258 to 303 ps after the pin at SS (without derates), and the chip must time the slice
+buffer's flops against that arrival. The ECO added sinks to the tree but left its buffers as
+they were, and the latency files of the 1.1 views give the arrival at each reference register
+(Views).
 
 With ``test_mode`` at 1 one clock mux per domain passes ``tck`` to the core tree and to the ring
 tree, and the core and ring capture enables of ``SCAN_CTRL`` gate ``tck`` ahead of each mux. Each
@@ -328,10 +336,28 @@ Times are in ps.
 
 The chip must hold ``scan_in`` static in func and mbist, because its bound there assumes it.
 
-In signoff-4 every mode met setup and hold at SS, TT and FF on extracted wires with 5% OCV. The
-least setup slack was +12.5 ps (func and mbist at SS) on the south input ``mdl_valid`` into the
-ingest register, so the 285 ps outside budget of the south ports leaves no room to give away. The
-least hold slack was +12.8 ps (shift and capture at FF).
+The whole sign-off of the 1.1 layout did not run to its end in signoff-7, so these notes give no
+sign-off slack of release 1.1. In signoff-7 the project's route check of the 1.1 layout met setup
+and hold in every mode at SS and FF on extracted wires with 5% OCV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0
+   * - Least setup slack, func and mbist at SS
+     - +3.2 ps, route check, signoff-7
+     - +12.5 ps, sign-off, signoff-7
+   * - Least hold slack, shift and capture at FF
+     - +11.2 ps, route check, signoff-7
+     - +12.8 ps, sign-off, signoff-7
+
+The least setup slack of release 1.1 lies inside the block, on the increment of ``BATCH_COUNT``
+(``u_regs.batch_count[1]`` to ``batch_count[30]``), whose 1.0 flops now also drive the new read
+multiplexer. In release 1.0 it was the south input ``mdl_valid`` into the ingest register, and
+the 1.1 views still give ``mdl_valid`` the least input setup margin of any port (Views). The
+285 ps outside budget of the south ports therefore leaves no room to give away.
 
 A link between two ring stops holds when each side meets its budget. The two inside budgets and
 the uncertainty take 1,880 + 1,880 + 120 = 3,880 ps of the 4,000 ps period, which leaves 120 ps
@@ -393,15 +419,21 @@ the block:
 
 That is 8 VDD and 7 VSS bumps. The drop analysis feeds each bump into every M9 strap of its own
 net under its pad, at four points 4 um apart, 412 points on VDD and 364 on VSS. The points are
-listed under ``[power]`` in ``signoff/levee_rnk.toml``. The chip's bump connection must therefore
-reach every strap of the bump's net under the pad, and the chip must place each slice so that its
-bumps land exactly on these positions. A slice pitch of a whole number of bump pitches in each
-direction keeps every slice on the same offsets. Any other bump position needs a new table and a
-new drop analysis.
+listed under ``[power]`` in ``signoff/levee_rnk.toml``, and the sign-off configuration of the
+ECO (``signoff/levee_rnk_eco1.toml``) lists the same points. The chip's bump connection must
+therefore reach every strap of the bump's net under the pad, and the chip must place each slice
+so that its bumps land exactly on these positions. A slice pitch of a whole number of bump
+pitches in each direction keeps every slice on the same offsets. Any other bump position needs a
+new table and a new drop analysis.
 
 The limit of the block implementation specification is 3% per rail at 1.25 times the workload's
 power. Static drop is linear in current, so the block was held to 2.4% (16.8 mV) at the workload's
 power, with the supplies taken as ideal at the feed points.
+
+The drop analysis belongs to the whole sign-off, which did not run to its end on the 1.1 layout
+in signoff-7. The figures below are therefore those of the 1.0 layout, which has the same grid,
+bumps and macros. The 1.1 netlist has 1,236 more logic cells (42,986 against 41,750 in the views
+checks of signoff-7), and its drop is not recorded here.
 
 .. list-table::
    :header-rows: 1
@@ -409,9 +441,9 @@ power, with the supplies taken as ideal at the feed points.
    * - Figure
      - Value
      - Run
-   * - Worst static drop, worse rail (VSS)
+   * - Worst static drop of release 1.0, worse rail (VSS)
      - 13.4 mV, 1.91%
-     - signoff-4
+     - signoff-7
    * - The same at 1.25 times the power
      - 16.7 mV, 2.39%
      - derived
@@ -431,21 +463,24 @@ a new drop analysis of the block.
 Power
 -----
 
+As for the drop, signoff-7 did not reach the power analysis of the 1.1 layout, and the figures
+below are those of release 1.0.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
      - Run
-   * - Power on the sustained-scoring workload (``power_mw``)
+   * - Power of release 1.0 on the sustained-scoring workload (``power_mw``)
      - 138.1 mW
-     - signoff-4
+     - signoff-7
    * - Corner, mode and activity
      - TT, func, the testbench's ``workload`` run at the signed-off periods
-     - signoff-4
+     - signoff-7
    * - Power in the macros
      - 125 mW
-     - route-1, ir-1
+     - signoff-7
    * - The 16 bank macros, in the bank tier strip (y 19.4 to 53.0)
      - 5.9 mW each, 95 mW in all
      - route-1, ir-1
@@ -483,50 +518,77 @@ Each slice has its own TAP and scan ports on the north edge, with the memory BIS
 TAP. ``tdo`` changes on the falling edge of ``tck`` and drives 0 outside Shift-IR and Shift-DR,
 with no high-impedance state, so the TAPs of several slices can be chained from ``tdo`` to
 ``tdi`` but cannot share a wire.
-``IDCODE`` captures 0x14C5_2001, with the manufacturer field (bits 11 to 1) at 0 until chip
-integration assigns one. That value is in the frozen RTL, so assigning it needs an RTL change.
+``IDCODE`` captures 0x24C5_2001 in release 1.1, with the manufacturer field (bits 11 to 1) at 0
+until chip integration assigns one. Release 1.0 captured 0x14C5_2001, and the two differ only in
+the version field (bits 31 to 28), so a chip test program that checks the whole ``IDCODE`` must
+be told which release it meets. The value is a constant of the RTL, so assigning a manufacturer
+needs an RTL change.
 
-The 16 chains of 295 to 296 flops (4,725 in all, with 10 lockup latches) run from ``scan_in[i]``
-to ``scan_out[i]`` on ``tck`` with ``test_mode`` at 1. Every flop stores the complement of its
-scan input, and ``build/levee_rnk/scan_chains.txt`` gives the order and inversion of each element.
-The memory test of all 24 macros through the TAP took 3,837 core cycles on the final netlist.
-The sequences are in the interface document (Test access port, Memory test, Scan).
+The 16 chains of 304 to 307 flops (4,890 in all, with 45 lockup latches) run from
+``scan_in[i]`` to ``scan_out[i]`` on ``tck`` with ``test_mode`` at 1. Every flop stores the
+complement of its scan input, and ``build/eco1/scan_chains.txt`` gives the order and inversion
+of each element. Release 1.0 had 295 to 296 flops a chain (4,725 in all) with 10 lockup latches,
+so a tester must shift 307 cycles a pattern in place of 296 and must load the 1.1 chain list.
+The chains enter and leave the block at the same pins as before.
+
+The memory test is unchanged by design. In signoff-7 the vector replay of the 1.1 final netlist
+took 2,589 core cycles from the start of the test of all 24 macros to its done bits, as the
+replay of the 1.0 netlist did in the same run. The sequences are in the interface document
+(Test access port, Memory test, Scan) and in the test procedures (Levee-RNK test procedures).
 
 Known limitations
 -----------------
 
 - The macros have a typical-only Liberty view. Timing takes their delays with a 10% derate, and
   every figure that rests on them (macro paths, power, IR drop) is an estimate.
-- ``signoff/pending`` lists one item, ``scan-capture``. No capture simulation or fault grading has
-  covered the macro mask, address and enable paths through the test-mode bypass (review finding
-  R17), which is the only path by which scan observes 1,360 of the 3,408 macro inputs. The scan
-  shift simulation of every chain passes.
-- The shift simulation ran without cell delays, and capture was not simulated. The TAP flops and
-  the reset synchronizers are outside the chains.
-- The equivalence proof of the final netlist holds ``scan_en`` and ``test_mode`` at 0 and does
+- The whole sign-off of the 1.1 layout (``signoff/levee_rnk_eco1.toml``) did not run to its end
+  in signoff-7. Only its lock and rebuilt checks finished. The timing at three corners, power,
+  drop, DRC, LVS, equivalence and frozen checks of release 1.1 are therefore not recorded in
+  these notes, and the power and drop tables give the figures of release 1.0. The project's own
+  checks of the 1.1 layout (cells, chains and hops, scan wire, clocks, bumps, route check) and
+  its netlist tests passed in signoff-7.
+- ``signoff/pending`` lists one item, ``scan-hops-1.0``. The 1.0 layout has 43 hops within one
+  clock tree that are longer than the 50 um lockup distance and have no lockup (the longest is
+  113.6 um, in chain 7), and shift-mode hold is met at each of them. This is not a limitation of
+  release 1.1, which has a lockup on every long hop. In signoff-7 the scan check of the 1.1
+  layout passed on all 4,829 hops without a lockup, and it failed as it must on a copy with one
+  new flop moved 80 um away (a hop of 83.1 um in chain 5).
+- The shift and capture simulations and the vector replay ran without cell delays. The TAP flops
+  and the reset synchronizers are outside the chains.
+- Capture sees eight fewer pin faults of the macro write masks in release 1.1 than in 1.0,
+  because the ECO's hold repair put a buffer in front of four mask pins. The memory-test grading
+  of release 1.1 ran on a sample that did not include them (Levee-RNK test procedures, Netlist
+  tests).
+- The equivalence proofs of the final netlists hold ``scan_en`` and ``test_mode`` at 0 and do
   not check the clock crossings or glitches on clocks and resets.
-- ``make signoff`` from a clean checkout, which would sign the block off, has not run. Route-4
-  was built by the same make targets stage by stage.
-- The kit's DRC deck ran on 74 of the die's 368 windows. Its spacing rules for long M8 and M9
-  edges are among those that stock blocks break, and the sign-off does not judge them.
+- In the 1.0 sign-off of signoff-7 the kit's DRC deck ran on 74 of the die's 368 windows. Its
+  spacing rules for long M8 and M9 edges are among those that stock blocks break, and the
+  sign-off does not judge them.
 - The kit has no layout of the memory macros, so they are empty cells in the GDS.
 - The drop analysis is static only. Current density is not judged, since the kit's LEF states no
   limit, and the power activity comes from a simulation without cell delays, so glitch power is
   left out.
-- Six mutants survive within the mutant bars (27 of 30 and 17 of 20 caught). The sign-off runs
-  record gives each one and why no port shows it.
+- In the 1.0 sign-off of signoff-7 the mutants caught 30 of 30 and 19 of 20 control mutants. The
+  one survivor inverts the value that clears ``u_regs.ring_seen``. The mutants of the patched RTL
+  did not run in signoff-7.
 - The slice buffer's own pin positions and timing were not available to us, so the south edge
   is matched to it only by the frozen order and the 285 ps budget.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block into ``build/levee_rnk/views/`` from
-``final.odb``, ``final.gds`` and committed files alone, and ``make check-views`` holds them to each
-other and to the flow's files. The target first copies the routed database, so that a flow run
-meanwhile cannot mix two layouts, and lists the checksums of its inputs in ``inputs.sha256``.
-Every view is written by the router in a session of its own, four at a time, in about 1.5
-minutes. The views are built, never committed.
+``make views`` writes the hand-off views of a routed build from its ``final.odb``, ``final.gds``
+and committed files alone, and ``make check-views`` holds them to each other and to the flow's
+files. For release 1.1 both run on the ECO build (``BUILD=build/eco1``) with the ECO's design
+description and sign-off configuration, as the ECO's netlist tests (``make eco1-tests``) run
+them. The views then go into ``build/eco1/views/`` and the work files and the check report
+into ``build/eco1/views_work/``. The top is still ``levee_rnk``, so the file names are those of
+the table below, the same as for release 1.0, whose views stay in ``build/levee_rnk/views/``.
+
+The target first copies the routed database, so that a flow run meanwhile cannot mix two
+layouts, and lists the checksums of its inputs in ``inputs.sha256``. Every view is written by
+the router in a session of its own, four at a time. In signoff-7 the views of the 1.1 layout
+took 49 s. The views are built, never committed.
 
 .. list-table::
    :header-rows: 1
@@ -541,7 +603,8 @@ minutes. The views are built, never committed.
      - the chip's floorplan and router
      - from the routed database. The signal pins are the pin shapes of the DEF on M4 (west, east)
        and M5 (south, north), VDD and VSS are the 653 straps on M8 and M9, and M1 to M7 are
-       blocked over the whole block
+       blocked over the whole block. The abstract of release 1.1 equals that of release 1.0 in
+       pins, supplies and blockages
    * - ``levee_rnk.v``
      - simulation and the chip's netlist
      - from the routed database, with scan, without supply pins and without fill, decap and tap
@@ -593,8 +656,10 @@ The chip must take three things into account when it times the block from the mo
   their setup and hold checks with them. The chip must put 0.95 early and 1.05 late on the
   models' delays.
 - The port delays of the SDC count from a reference register inside the block, whose arrival is
-  in the latency file. In func at SS the ``clk`` reference is reached 229.1 to 269.8 ps after the
-  pin.
+  in the latency file. In the 1.1 views of signoff-7 the ``clk`` reference in func at SS is
+  ``u_core.u_extract.stage_step[34]``, reached 230.0 ps early and 271.6 ps late after the pin.
+  The 1.0 views of the same run took the clock pin of macro ``g_bank_e[0]`` as the reference,
+  reached 229.1 and 269.8 ps after the pin.
 - The ``set_driving_cell`` lines of the SDC views name the SS library, and the models leave out
   the crossing bounds written with ``-to``.
 
@@ -611,7 +676,29 @@ The chip must take three things into account when it times the block from the mo
   uncertainty. Outputs are compared the same way against their output delays.
 - The FF model is faster than the SS model in every clock-to-output and clock tree table.
 
-On the layout of route-4, which signoff-5 rebuilt byte for byte, every check passed. The least
-margins were 9.4 ps for setup (``mdl_valid``, func at SS, read at 20 ps data slew) and 10.7 ps
-for hold (``scan_in[13]``, shift at FF). No chip design has read the views yet, and the supply
-netlist has not been compared with the GDS by LVS.
+In signoff-7 every check passed on the views of the 1.1 layout, with the 16 chains of 304 to 307
+flops and the 45 lockups traced in the netlist and the 503 signal pins on their edges. The least
+margins against the port budgets are below, with those of the 1.0 views in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Release 1.1
+     - Release 1.0
+   * - Input setup, func and mbist at SS
+     - 17.5 ps (``mdl_valid``)
+     - 9.4 ps (``mdl_valid``)
+   * - Input hold, shift and capture at FF
+     - 10.1 ps (``lv_data[57]``)
+     - 10.7 ps (``scan_in[13]``)
+   * - Output setup, func and mbist at SS
+     - 22.4 ps (``score_valid``)
+     - 32.4 ps (``score_valid``)
+   * - Minimum period of ``clk`` in the models, func and mbist at SS
+     - 3.0 ps
+     - 11.5 ps
+
+The 3.0 ps margin on the minimum period of ``clk`` in the 1.1 models leaves the chip no room to
+run ``clk`` faster than 0.7092 ns. No chip design has read the views yet, and the supply netlist
+has not been compared with the GDS by LVS.

@@ -205,10 +205,11 @@ A start while a test runs is ignored, although its select is still written. The 
 cycles after the last engine finishes. After a memory test ``CTRL.run`` is 0, so the register
 ring must set it before the next batch (Levee-RNK interface, Streams).
 
-We measured the test on the final netlist of release 1.0 in the replay of the vector file, with
-``clk`` at 0.7092 ns and ``tck`` at 10 ns (run record Test vectors). Release 1.1 leaves the
-memory test as it was. The core cycles count from the ``tck`` edge that toggles the start to the
-core edge that ends the test and sets the done bits.
+We measured the test in the replay of the vector file on the final netlist of release 1.1, with
+``clk`` at 0.7092 ns and ``tck`` at 10 ns, in the signing run signoff-7. The replay of the
+release 1.0 netlist in the same run gave the same figures, because the ECO leaves the memory
+test as it was. The core cycles count from the ``tck`` edge that toggles the start to the core
+edge that ends the test and sets the done bits.
 
 .. list-table::
    :header-rows: 1
@@ -217,23 +218,29 @@ core edge that ends the test and sets the done bits.
      - Start to running (core cycles)
      - Start to done (core cycles)
      - Start to done at 1.41 GHz
+     - Run
    * - macro 14 (bitvector)
      - 4
      - 1,821
      - 1.29 us
+     - signoff-7, releases 1.1 and 1.0
    * - macro 3 (store)
      - 4
      - 2,589
      - 1.84 us
+     - release 1.0 only, replayed by hand (run record Test vectors)
    * - all 24 macros
      - 4
      - 2,589
      - 1.84 us
+     - signoff-7, releases 1.1 and 1.0
 
 The done bit then takes up to 3 ``tck`` edges to reach Capture-DR. The testbench run ``mbist``,
 which polls ``MBIST_STATUS`` until every done bit is set, took 3,837 core cycles for all 24
-macros from the start of its first IR scan to the end of the read that showed them done (RTL,
-figure ``bench_mbist_cycles``).
+macros from the start of its first IR scan to the end of the read that showed them done, on
+the RTL of release 1.0 in signoff-7 (figure ``bench_mbist_cycles``). On the patched RTL of
+release 1.1 signoff-7 ran only the three reset runs of the testbench in four states, so this
+figure was not measured there.
 
 Clock ratio
 ~~~~~~~~~~~
@@ -252,8 +259,11 @@ cycles in place of 4,894), which is valid only down to that ratio.
 Vector file
 ~~~~~~~~~~~
 
-``make test-vectors`` runs ``tests/vectors/make_vectors.py`` and writes
-``build/levee_rnk/vectors/levee_rnk_tap.vec``, which is not committed. The file holds one line a
+``make test-vectors`` runs ``tests/vectors/make_vectors.py``, which reads the expected
+``IDCODE`` from the TAP RTL of the run's file list. On its own the target writes the file of
+release 1.0 into ``build/levee_rnk/vectors/levee_rnk_tap.vec``. The ECO's netlist tests
+(``make eco1-tests``) write the file of release 1.1 from the patched RTL into
+``build/eco1/vectors/levee_rnk_tap.vec``. Neither file is committed. The file holds one line a
 ``tck`` cycle with five fields separated by spaces:
 
 .. list-table::
@@ -328,7 +338,8 @@ file of release 1.0 differs only in its two ``IDCODE`` reads, which expect 0x14C
    * - Target
      - What it does
    * - ``test-vectors``
-     - writes the vector file into ``VECTORS_DIR`` (``build/levee_rnk/vectors``)
+     - writes the vector file into ``VECTORS_DIR`` (``build/levee_rnk/vectors``, and
+       ``build/eco1/vectors`` in the ECO's netlist tests)
    * - ``test-vectors-replay``
      - replays the file on the final netlist (``VECTORS_NETLIST``) with ``clk`` at 0.7092 ns,
        and again with ``clk`` slowed to the lowest ratio. Each run passes on exit 0 with
@@ -397,9 +408,9 @@ chains, because with ``scan_en`` at 0 every ``tck`` edge is a capture.
 Shift and capture
 ~~~~~~~~~~~~~~~~~
 
-1. Shift as many ``tck`` cycles as the longest chain has flops (296 in release 1.0) with
-   ``scan_en`` at 1, applying ``scan_in`` at each falling edge and strobing ``scan_out`` before
-   the next.
+1. Shift as many ``tck`` cycles as the longest chain has flops (307 in release 1.1, 296 in
+   release 1.0) with ``scan_en`` at 1, applying ``scan_in`` at each falling edge and strobing
+   ``scan_out`` before the next.
 2. At a falling edge set ``scan_en`` to 0. The next rising edge is the capture.
 3. At the following falling edge set ``scan_en`` to 1 again.
 4. Shift the next pattern in while the captured state comes out.
@@ -417,27 +428,44 @@ pattern that uses them sets them while ``tck`` is low.
      - Lockup latches
      - Clock trees
      - ``scan_out``
-   * - 0 to 4
-     - 296
+   * - 0, 14, 15
+     - 304
      - 0
      - core
      - as shifted in
-   * - 5 to 9
-     - 295
-     - 2
-     - core and ring
-     - inverted
-   * - 10 to 15
-     - 295
+   * - 1
+     - 306
+     - 0
+     - core
+     - as shifted in
+   * - 2, 3
+     - 307
      - 0
      - core
      - inverted
+   * - 4
+     - 307
+     - 1
+     - core
+     - inverted
+   * - 5, 6, 7, 8, 9
+     - 307
+     - 15, 6, 3, 4, 3
+     - core and ring
+     - inverted
+   * - 10, 11, 12, 13
+     - 304
+     - 2, 5, 5, 1
+     - core
+     - as shifted in
 
-The table is that of the release 1.0 layout. Its 16 chains hold 4,598 flops on the core tree and
-127 on the ring tree, 4,725 in all, and the ten lockup latches sit where chains 5 to 9 enter and
-leave the ring tree. Release 1.1 adds the flops of the batch latency register to the core-tree
-parts of the chains, so the chain list of its layout gives other lengths and may hold more
-lockup latches. The entry and exit of every chain stay as they were.
+The table is that of the release 1.1 layout, whose chain list is ``build/eco1/scan_chains.txt``.
+Its 16 chains hold 4,763 flops on the core tree and 127 on the ring tree, 4,890 in all, with 45
+lockup latches. Ten of the latches sit where chains 5 to 9 enter and leave the ring tree, as in
+release 1.0. The other 35 were added by the ECO on hops within one tree that are longer than
+50 um, so every such hop of release 1.1 has a lockup. The entry and exit of every chain are
+those of release 1.0, where the chains held 295 or 296 flops (4,725 in all) with the ten
+crossing latches only.
 
 Leaving scan mode
 ~~~~~~~~~~~~~~~~~
@@ -453,9 +481,10 @@ used or a memory test is started.
 Chain list
 ~~~~~~~~~~
 
-The layout flow writes the chains to ``build/levee_rnk/scan_chains.txt``, a tab-separated text
-file. Lines that begin with ``#`` are comments, the first other line names the columns, and each
-further line is one element of a chain:
+The ECO's scan stage writes the chains of release 1.1 to ``build/eco1/scan_chains.txt``, in the
+same form as the chain list of release 1.0 (``build/levee_rnk/scan_chains.txt``). It is a
+tab-separated text file. Lines that begin with ``#`` are comments, the first other line names
+the columns, and each further line is one element of a chain:
 
 .. list-table::
    :header-rows: 1
@@ -479,18 +508,80 @@ Every scan flop passes its state on ``QN``, so the inversion alternates from flo
 ``inverted`` value of the ``scan_out`` row says whether the chain end is the complement of
 ``scan_in``.
 
+Netlist tests
+-------------
+
+The signing run signoff-7 ran the netlist tests on the final netlist of release 1.1 against the
+patched RTL (``make eco1-tests``), and every one passed. It ran the same scan and vector tests on
+the release 1.0 netlist too. The full shift-out and the memory-test grading of release 1.0
+come from the run records Scan capture simulation and Memory test fault grading.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Release 1.1, signoff-7
+     - Release 1.0
+   * - Scan shift of all 16 chains
+     - 630 ``tck`` cycles, 323 to 326 bits compared a chain, 0 mismatches
+     - 608 cycles, 312 or 313 bits a chain, 0 mismatches (signoff-7)
+   * - Scan capture, 10 patterns
+     - 48,900 bits compared with the RTL response, 0 mismatches
+     - 47,250 bits, 0 mismatches (signoff-7)
+   * - Macro input values observed in the RTL capture
+     - 2,656 of 2,720, the 64 others not observable (bank mask bits 0 and 32)
+     - the same (signoff-7)
+   * - Capture grading of the macro pin faults
+     - 1,184 of 2,720 (43.5 %)
+     - 1,192 of 2,720 (43.8 %) (signoff-7)
+   * - Capture grading of the branch faults
+     - 1,472 of 1,472
+     - 1,464 of 1,464 (signoff-7)
+   * - Full shift-out sample
+     - 244 faults, 158 detected, every verdict as in the fast grading
+     - the same figures (run record)
+   * - Vector replay at ``clk`` 0.7092 ns
+     - 4,894 ``tck`` cycles, 4,884 compared, 0 mismatches
+     - the same (signoff-7)
+   * - Vector replay at f_clk / f_tck of 1
+     - 0 mismatches in 4,895 core cycles
+     - passed (signoff-7)
+   * - Replay with the last done bit inverted
+     - fails at cycle 4,814, as it must
+     - the same (signoff-7)
+   * - Memory-test grading of the pin faults that capture leaves
+     - default sample, 133 of 136 detected (97.8 %) out of a list of 1,536
+     - all 1,528 faults of the list, 1,525 detected (99.8 %) (run record)
+   * - Pin faults detected by capture or the memory test
+     - about 2,717 of 2,720 (99.9 %), scaled from the sample class by class
+     - 2,717 of 2,720 (99.9 %) (run record)
+
+In both releases the memory test misses the same three faults: 137 (``lv_o0`` ``we_in`` stuck
+at 1) and 959 and 1439 (``wen_in`` of ``bank_e4`` and ``bank_e7`` stuck at 1). The control fault
+286 was detected in the 1.1 grading as in 1.0.
+
+Release 1.1 has eight more pin faults that capture cannot see. The ECO's hold repair put a
+``BUFx2`` in front of four bank write-mask pins (``wmask_in[23]`` of ``bank_e0``, ``[59]`` of
+``bank_e4``, ``[61]`` of ``bank_e5`` and ``[33]`` of ``bank_o7``), and each buffer now drives its
+pin alone. The bypass reads the net before the buffer, so these pin faults moved to the list of
+the memory test and their branch faults were detected instead.
+
 Not covered
 -----------
 
 - The vector replay runs without cell delays. It shows the sequence and the expected ``tdo`` of
   the final netlist, not its timing, which belongs to the timing runs of the ``mbist`` mode.
-- Neither the vector replay nor the shift simulation exercises scan capture. The shift
-  simulation covers the chain order, length and inversion only.
-- The replay covers one single-macro test (macro 14 by default, and macro 3 once by hand) and the
-  test of all 24. The other single-macro selects are not in the vector file, and the testbench
-  run ``mbist`` tests each of them.
+- The shift and capture simulations also run without cell delays. Capture was simulated with
+  ``SCAN_CTRL`` at 0b111 only, and only the chain flops are compared.
+- The replay covers one single-macro test (macro 14 by default, and macro 3 once by hand on the
+  release 1.0 netlist) and the test of all 24. The other single-macro selects are not in the
+  vector file, and the testbench run ``mbist`` tests each of them.
 - The default file of release 1.0 was replayed on its final netlist at f_clk / f_tck of 0.97,
-  1, 2, 5, 14.1 and 24. Above 24 the done bit may no longer trail the fail bit by a ``tck``
-  period, which matters only for a failing macro and was not simulated.
-- Every measured figure in this document comes from the release 1.0 netlist. The vector replay
-  and the scan shift and capture simulations of the release 1.1 netlist are not recorded here.
+  1, 2, 5, 14.1 and 24. The file of release 1.1 was replayed at 14.1 and 1 only. Above 24 the
+  done bit may no longer trail the fail bit by a ``tck`` period, which matters only for a
+  failing macro and was not simulated.
+- The memory-test grading of release 1.1 ran on the default sample of 136 of its 1,536 faults,
+  and the combined figure is scaled from it. The sample held none of the eight write-mask
+  faults that release 1.1 added to the list, so the memory test has not been shown to detect
+  them on the 1.1 netlist. On the 1.0 netlist it detected all 998 write-mask faults of that kind
+  (run record Memory test fault grading).

@@ -145,6 +145,73 @@ the synthesized cell count is given for each.
      - 21,383
      - ``signoff.rst``
 
+   * - eco1-1
+     - 36,500
+     - ECO with start stamps, new cells in the nearest free sites, incremental detailed route
+     -
+     -
+     -
+     -
+     - 5,347
+     -
+     - ``eco1.rst``
+   * - eco1-2
+     - 36,500
+     - as eco1-1, new cells spread into 5 um bins up to 55%
+     - -1,222.9
+     - -111,473.1
+     - +9.0
+     -
+     - 0
+     -
+     - ``eco1.rst``
+   * - eco1-3
+     - 36,417
+     - as eco1-2 with age counts in the RTL
+     - -744.1
+     - -73,803.5
+     - +9.7
+     -
+     - 0
+     -
+     - ``eco1.rst``
+   * - eco1-4
+     - 36,417
+     - as eco1-3, new cells by incremental global placement
+     - -391.0
+     - -32,951.0
+     - +10.4
+     -
+     - 0
+     -
+     - ``eco1.rst``
+   * - eco1-5
+     - 36,417
+     - as eco1-4 with repair on global routes, scan stitching, routed repair, fill, GDS
+     - +3.2
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 21,546
+     - ``eco1.rst``
+   * - signoff-7
+     - 35,699 and 36,417
+     - ``make signoff`` from a clean checkout of ``7970600``: the 1.0 layout as in signoff-6 and
+       the ECO layout as in eco1-5, own checks of both, 1.0 sign-off (SIGNOFF PASS), stopped
+       before the ECO sign-off for want of its record
+     - +3.2
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 21,546
+     - ``signoff.rst``, ``eco1.rst``
+
+The eco1 runs start from the 1.0 final layout. Their slacks are at SS on extracted wires after
+the incremental detailed route and before any routed repair, those of eco1-5 and later by the
+route check of the final ECO layout, hold at FF.
+
 place-0 had no channel reserve. place-1 and place-2 run the current flow, place-2 on the
 latest RTL with buffers on the two case-analysis ports. The limit for this stage is a worst
 slack of -35 ps, 5% of the 709.2 ps period. route-0 was the first detailed route, before the

@@ -1,9 +1,9 @@
 Sign-off runs
 =============
 
-The sign-off command ran four times on routed layouts of the full block, three times whole and once
-on the checks that the second run failed. Each run read the layout that the flow had just written
-under ``build/levee_rnk/``.
+The sign-off command ran on routed layouts of the full block, of release 1.0 under
+``build/levee_rnk/`` and, from signoff-7 on, of the release 1.1 ECO under ``build/eco1/``. Each
+run read the layout that the flow had just written.
 
 signoff-1, whole run on route-2
 -------------------------------
@@ -324,3 +324,50 @@ nothing allowed open, and gave the same verdict in 35 min (00:09 to 00:45 UTC):
 ``make views`` and ``make check-views`` ran again on that build and passed, and ``make picture``
 drew the routed picture of the README byte for byte as committed; the placement picture was
 drawn anew from it.
+
+signoff-7, the first make signoff with the ECO
+----------------------------------------------
+
+``make signoff`` ran on a fresh clone of ``7970600`` placed beside the working checkout, with an
+empty build folder, so that the lock check ran inside the whole run. The 1.0 part rebuilt the
+layout of signoff-6 (the same DEF and netlist), passed every own script and gave SIGNOFF PASS,
+now with the lock compared:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1434 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS levee_rnk: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The ECO part then built the ECO layout with the same DEF at every stage as the development build,
+and passed its own scripts: the layout checks, the route check in four modes, the hop rule and
+its failing copy, the reset runs in four states and ``eco1-tests`` (scan shift, scan capture with
+its grading and full runs, vectors with their failing copy, memory-test grading, views and their
+check). We stopped it before its ECO sign-off, because ``runs/signoff.csv`` had no row for
+``levee_rnk_eco1`` yet, and the record check fails on that:
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for levee_rnk_eco1: run once with --record, and commit it
+
+The run took 63 min 16 s up to that point, with the CI timing beside it, and no process held
+more than 6.7 GB.
+
+The ECO record
+~~~~~~~~~~~~~~
+
+On the working checkout, whose ECO layout has the same DEF, netlist and SPEF as signoff-7's, the
+ECO configuration ran with ``--record`` on the checks that give the main figures (bench,
+placement, size, slack, power, routing, constrained, exceptions) in 30 min 42 s, and wrote the 15
+rows of ``levee_rnk_eco1`` into ``runs/signoff.csv`` (commit ``7e0d27e``):
+
+.. code-block:: text
+
+   PASS  slack        90 of 90 items passed, 747 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_batch_cycles=15777 bench_mbist_cycles=3837 synth_cells=36393 die_area_um2=33794
+     core_area_um2=32194 cell_area_um2=5627.7 wire_length_um=4.3643e+05 power_mw=138.37
+     period_ns=0.7092 setup_slack_ns=0.008804 hold_slack_ns=0.011889 timed_endpoints=54426
+     exceptions=36 excepted_endpoints=4840 max_delays_ns=17.209
