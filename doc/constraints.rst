@@ -223,4 +223,11 @@ Design rules that the constraints rely on
   bounded as an asynchronous input to one core cycle (``scan_idle.tcl``).
 - The chain hops through lockup latches between the core and ring trees are timed in func and
   mbist like any crossing, and get its one-cycle bound (``crossings.tcl``).
+  The hold false path from every lockup also covers, in the 1.1 layout, lockups on long hops
+  within one tree, where it is a false path inside one clock. Its proof is
+  ``scripts/check_lockup_paths.py`` (``make eco1-check-lockups``, on the 1.0 and 1.1 final
+  netlists): every lockup reaches only scan inputs, through buffers and inverters, of flops whose
+  Liberty next state ignores that input while the scan enable is 0, and each such enable is
+  ``scan_en`` through buffers and an even number of inverters, which func and mbist hold at 0 by
+  case analysis.
 - No chain ends on the first stage of a synchronizer.

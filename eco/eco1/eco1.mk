@@ -223,9 +223,38 @@ eco1-check-scan-fail: $(ECO1)/final.odb
 	  echo "[eco1-check-scan-fail] the scan check failed on the moved flop $$flop, as it must"; \
 	else echo "[eco1-check-scan-fail] the scan check passed a layout with a long hop"; exit 1; fi
 
+# PROOF OF THE LOCKUP HOLD FALSE PATH
+# constraints/crossings.tcl sets a hold false path from every scan lockup to
+# clk and rr_clk in func and mbist. Where a hop's lockup and flop are on one
+# tree (the ECO's lockups on long hops), that is a false path inside one
+# clock, so each netlist gets the proof that no lockup reaches a register
+# except through a scan input that scan_en at 0 deselects. It must fail on
+# two bad copies of the ECO netlist: one flop's scan enable taken from its
+# data net, and one lockup fed into a flop's data input.
+LOCKUP_CHECK = python3 scripts/check_lockup_paths.py $(addprefix --lib ,$(ECO1_CELL_LIBS))
+.PHONY: eco1-check-lockups
+eco1-check-lockups: $(ECO1)/final.odb $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/reports $(ECO1)/reports
+	@for netlist in $(BUILD) $(ECO1); do \
+	  $(LOCKUP_CHECK) --netlist $$netlist/final.v --report $$netlist/reports/check_lockup_paths.rpt > /dev/null; status=$$?; \
+	  grep -v '^PASS scan' $$netlist/reports/check_lockup_paths.rpt | grep -v '^#' | cut -c1-160 | sed "s|^|[lockup paths] |"; \
+	  [ $$status -eq 0 ] || { echo "[lockup paths] not proved on $$netlist/final.v"; exit 1; }; \
+	done
+	@flop=$$(sed -n 's|^PASS scan[^:]*: \(.*\)/SI .*|\1|p' $(ECO1)/reports/check_lockup_paths.rpt | head -1); \
+	test -n "$$flop" || { echo "[lockup paths] no flop in the report to plant a fault on"; exit 1; }; \
+	for fault in "SE D" "D SI"; do \
+	  set -- $$fault; bad=$(ECO1)/reports/lockup_bad_$$1.v; \
+	  python3 tests/faults/reconnect_pin.py $(ECO1)/final.v "$$flop" --pin $$1 --to-pin $$2 -o $$bad | sed 's|^|[lockup paths] |'; \
+	  if $(LOCKUP_CHECK) --netlist $$bad --report $$bad.rpt > /dev/null; then \
+	    echo "[lockup paths] the proof passed a netlist with $$flop/$$1 on the net of $$2"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $$bad.rpt | cut -c1-200 | sed 's|^|[lockup paths] |'; \
+	  echo "[lockup paths] failed on $$flop/$$1 on the net of $$2, as it must"; rm -f $$bad; \
+	done
+
 # CI AND SIGN-OFF
 .PHONY: eco1-check eco1-check-function eco1-check-frozen eco1-check-equiv eco1-signoff
-eco1-check: eco1-check-function eco1-check-route eco1-check-frozen eco1-check-equiv
+eco1-check: eco1-check-function eco1-check-route eco1-check-lockups eco1-check-frozen eco1-check-equiv
 
 eco1-check-function: $(ECO1_SRC)/patched
 	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_eco1_function
@@ -240,7 +269,7 @@ eco1-check-equiv: $(ECO1)/final.odb
 # The ECO's own scripts on its layout and netlist, then its whole sign-off.
 eco1-signoff:
 	$(MAKE) --no-print-directory eco1-gds $(ECO1)/levee_rnk_eco1_except.toml
-	$(MAKE) --no-print-directory eco1-checks eco1-check-route eco1-check-scan-fail eco1-four-state eco1-tests
+	$(MAKE) --no-print-directory eco1-checks eco1-check-route eco1-check-scan-fail eco1-check-lockups eco1-four-state eco1-tests
 	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco1
 
 # PICTURE
