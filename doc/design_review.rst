@@ -193,9 +193,9 @@ built: the interface, the register and TAP RTL, and the scan chain record.
      - An age count for each batch in flight, four in all, started on a batch-start strobe
        brought out of ingest and retired in order at each completion. A memory test drops them
        all. An RTL assertion holds the number in flight to the four counts.
-     - bench: ``BATCH_CYCLES`` checked after every batch of every run against the testbench's
-       own count, the back-to-back batches of ``workload`` included, and across a memory test
-       started in mid-batch with batches in flight
+     - bench and gate simulation of signoff-9: ``BATCH_CYCLES`` checked after every batch of
+       every run against the testbench's own count, the back-to-back batches of ``workload``
+       included (15,777 each), and across memory tests started with batches in flight
    * - E2
      - serious
      - Placed beside ``u_regs`` and stitched four to each of the 16 strip chains, the new flops
@@ -206,9 +206,9 @@ built: the interface, the register and TAP RTL, and the scan chain record.
      - New flops join only chains that pass near them, and only on core-clock segments. The
        chains are balanced again by moving boundary flops between neighbouring chains. The
        1.0 lockup rule holds for every hop, and the scan check also checks hop lengths.
-     - scan check on the ECO layout (hop lengths, lockup latches, lengths within 1%), which
-       must be seen to fail once on a long hop; scan shift and capture simulations of the ECO
-       netlist
+     - scan check on the ECO layout in signoff-9 (no hop over 50 um without a lockup, 304 to
+       307 flops), failing on a copy with one flop moved 80 um (``make eco1-check-scan-fail``);
+       scan shift and capture simulations of the ECO netlist (runs/eco1.rst)
    * - E3
      - serious
      - The frozen exceptions named only the cells of the changed cones. The new flops add sinks
@@ -219,14 +219,15 @@ built: the interface, the register and TAP RTL, and the scan chain record.
        is removed before placement and laid again at the end. The sign-off's frozen check
        counted no fill cell among the placement changes (all 84 were swept gates), so no
        filler needed an exception.
-     - frozen check of the ECO sign-off run
+     - frozen check of the ECO sign-off run signoff-9 (84 placement changes and 200 clock-tree
+       changes, all excepted)
    * - E4
      - minor
      - A saturating 32-bit count reaches its limit only after 2^32 cycles (about 3 s at
        1.41 GHz), so no bench run can show the saturation and its mutants would survive.
      - ``BATCH_CYCLES`` is defined modulo 2^32, with no saturation.
-     - mutant check of the ECO sign-off run, with any survivor on the top bits of a stamp
-       argued in the ECO's run record
+     - mutant check of the ECO sign-off run signoff-9, which drew no mutant in the new logic;
+       stuck bits at 2^20 and above are argued in the ECO's run record
    * - E5
      - minor
      - Added to the 1.0 CI of 25 min 57 s, the ECO's checks bring CI to over 42 minutes before
@@ -234,4 +235,4 @@ built: the interface, the register and TAP RTL, and the scan chain record.
      - CI builds the 1.0 database as the ECO's start and runs the ECO's checks. The 1.0 checks
        whose inputs the lock fixes (coverage, mutants, route checks, netlist test runs) leave
        CI, and the lock check stays. ``make signoff`` still runs everything.
-     - CI time on a fresh clone, part by part, in the run record CI run time
+     - CI time on a fresh clone, part by part, in the run record CI run time: 30 min 8 s

@@ -7,8 +7,9 @@ TAP. The chip places it against its slice buffer, on the register ring and under
 array. These notes describe release 1.1, which adds the read-only register ``BATCH_CYCLES`` and
 raises the version fields of ``ID`` and ``IDCODE`` as an all-layer ECO on the signed-off layout
 of release 1.0. Positions come from the routed layout of release 1.1 (``build/eco1/final.def``)
-as the signing run signoff-7 built it from commit ``7970600``, and the figures from signoff-7,
-unless a row names another run. The ports, formats, registers and sequences are specified in
+as the signing runs signoff-7 and signoff-9 built it from commit ``7970600`` (signoff-9 from
+``abbb39d``, which adds the ECO's record and run records), and the figures from signoff-7, or
+signoff-9 where a row names it. The ports, formats, registers and sequences are specified in
 the interface document, and we repeat here only what the chip has to wire or budget.
 
 The ECO leaves the block's edges as they were. The final DEF of release 1.1 has the same
@@ -336,9 +337,8 @@ Times are in ps.
 
 The chip must hold ``scan_in`` static in func and mbist, because its bound there assumes it.
 
-The whole sign-off of the 1.1 layout did not run to its end in signoff-7, so these notes give no
-sign-off slack of release 1.1. In signoff-7 the project's route check of the 1.1 layout met setup
-and hold in every mode at SS and FF on extracted wires with 5% OCV:
+In signoff-9 the sign-off of the 1.1 layout met setup and hold in every mode at SS, TT and FF on
+extracted wires with 5% OCV, and the project's route check of signoff-7 agrees:
 
 .. list-table::
    :header-rows: 1
@@ -346,12 +346,18 @@ and hold in every mode at SS and FF on extracted wires with 5% OCV:
    * - Figure
      - Release 1.1
      - Release 1.0
-   * - Least setup slack, func and mbist at SS
-     - +3.2 ps, route check, signoff-7
-     - +12.5 ps, sign-off, signoff-7
-   * - Least hold slack, shift and capture at FF
-     - +11.2 ps, route check, signoff-7
-     - +12.8 ps, sign-off, signoff-7
+   * - Least setup slack, sign-off
+     - +8.8 ps, signoff-9
+     - +12.5 ps, signoff-7
+   * - Least hold slack, sign-off
+     - +11.9 ps, signoff-9
+     - +12.8 ps, signoff-7
+   * - Least setup slack, func and mbist at SS, route check
+     - +3.2 ps, signoff-7
+     - +6.3 ps, signoff-7
+   * - Least hold slack, shift and capture at FF, route check
+     - +11.2 ps, signoff-7
+     - +11.9 ps, signoff-7
 
 The least setup slack of release 1.1 lies inside the block, on the increment of ``BATCH_COUNT``
 (``u_regs.batch_count[1]`` to ``batch_count[30]``), whose 1.0 flops now also drive the new read
@@ -430,10 +436,8 @@ The limit of the block implementation specification is 3% per rail at 1.25 times
 power. Static drop is linear in current, so the block was held to 2.4% (16.8 mV) at the workload's
 power, with the supplies taken as ideal at the feed points.
 
-The drop analysis belongs to the whole sign-off, which did not run to its end on the 1.1 layout
-in signoff-7. The figures below are therefore those of the 1.0 layout, which has the same grid,
-bumps and macros. The 1.1 netlist has 1,236 more logic cells (42,986 against 41,750 in the views
-checks of signoff-7), and its drop is not recorded here.
+The 1.1 layout has the grid, bumps and macros of 1.0 and 1,236 more logic cells (42,986 against
+41,750 in the views checks of signoff-7). Its drop in signoff-9 is that of 1.0 to 0.1 mV.
 
 .. list-table::
    :header-rows: 1
@@ -441,9 +445,9 @@ checks of signoff-7), and its drop is not recorded here.
    * - Figure
      - Value
      - Run
-   * - Worst static drop of release 1.0, worse rail (VSS)
-     - 13.4 mV, 1.91%
-     - signoff-7
+   * - Worst static drop, worse rail (VSS), 1.1 and 1.0
+     - 13.4 mV, 1.91%, in both
+     - signoff-9, signoff-7
    * - The same at 1.25 times the power
      - 16.7 mV, 2.39%
      - derived
@@ -463,18 +467,15 @@ a new drop analysis of the block.
 Power
 -----
 
-As for the drop, signoff-7 did not reach the power analysis of the 1.1 layout, and the figures
-below are those of release 1.0.
-
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
      - Run
-   * - Power of release 1.0 on the sustained-scoring workload (``power_mw``)
-     - 138.1 mW
-     - signoff-7
+   * - Power on the sustained-scoring workload (``power_mw``), 1.1 and 1.0
+     - 138.4 mW and 138.1 mW
+     - signoff-9, signoff-7
    * - Corner, mode and activity
      - TT, func, the testbench's ``workload`` run at the signed-off periods
      - signoff-7
@@ -541,12 +542,8 @@ Known limitations
 
 - The macros have a typical-only Liberty view. Timing takes their delays with a 10% derate, and
   every figure that rests on them (macro paths, power, IR drop) is an estimate.
-- The whole sign-off of the 1.1 layout (``signoff/levee_rnk_eco1.toml``) did not run to its end
-  in signoff-7. Only its lock and rebuilt checks finished. The timing at three corners, power,
-  drop, DRC, LVS, equivalence and frozen checks of release 1.1 are therefore not recorded in
-  these notes, and the power and drop tables give the figures of release 1.0. The project's own
-  checks of the 1.1 layout (cells, chains and hops, scan wire, clocks, bumps, route check) and
-  its netlist tests passed in signoff-7.
+- The ECO spent 3.7 ps of the 1.0 setup margin inside the block, on the 1.0 ``BATCH_COUNT``
+  increment (runs/eco1.rst). The port budgets are those of 1.0.
 - ``signoff/pending`` lists one item, ``scan-hops-1.0``. The 1.0 layout has 43 hops within one
   clock tree that are longer than the 50 um lockup distance and have no lockup (the longest is
   113.6 um, in chain 7), and shift-mode hold is met at each of them. This is not a limitation of
@@ -557,8 +554,8 @@ Known limitations
   and the reset synchronizers are outside the chains.
 - Capture sees eight fewer pin faults of the macro write masks in release 1.1 than in 1.0,
   because the ECO's hold repair put a buffer in front of four mask pins. The memory-test grading
-  of release 1.1 ran on a sample that did not include them (Levee-RNK test procedures, Netlist
-  tests).
+  of release 1.1 ran on a sample that did not include them; graded on their own, all eight are
+  detected by the memory test (runs/eco1.rst).
 - The equivalence proofs of the final netlists hold ``scan_en`` and ``test_mode`` at 0 and do
   not check the clock crossings or glitches on clocks and resets.
 - In the 1.0 sign-off of signoff-7 the kit's DRC deck ran on 74 of the die's 368 windows. Its
@@ -568,9 +565,9 @@ Known limitations
 - The drop analysis is static only. Current density is not judged, since the kit's LEF states no
   limit, and the power activity comes from a simulation without cell delays, so glitch power is
   left out.
-- In the 1.0 sign-off of signoff-7 the mutants caught 30 of 30 and 19 of 20 control mutants. The
-  one survivor inverts the value that clears ``u_regs.ring_seen``. The mutants of the patched RTL
-  did not run in signoff-7.
+- The mutants caught 30 of 30 and 19 of 20 control mutants, in the 1.0 sign-off of signoff-7 and
+  in the 1.1 sign-off of signoff-9. The one survivor inverts the value that clears
+  ``u_regs.ring_seen``.
 - The slice buffer's own pin positions and timing were not available to us, so the south edge
   is matched to it only by the frozen order and the 285 ps budget.
 

@@ -582,6 +582,7 @@ Not covered
   failing macro and was not simulated.
 - The memory-test grading of release 1.1 ran on the default sample of 136 of its 1,536 faults,
   and the combined figure is scaled from it. The sample held none of the eight write-mask
-  faults that release 1.1 added to the list, so the memory test has not been shown to detect
-  them on the 1.1 netlist. On the 1.0 netlist it detected all 998 write-mask faults of that kind
-  (run record Memory test fault grading).
+  faults that release 1.1 added to the list; graded on their own on the netlist of signoff-7,
+  all eight are detected, four of them only through an unknown fail bit (run record ECO 1:
+  batch latency register). On the 1.0 netlist the memory test detected all 998 write-mask
+  faults of that kind (run record Memory test fault grading).

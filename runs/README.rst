@@ -207,6 +207,29 @@ the synthesized cell count is given for each.
      - 0
      - 21,546
      - ``signoff.rst``, ``eco1.rst``
+   * - signoff-8
+     - 35,699 and 36,417
+     - ``make signoff`` from a clean checkout of ``7e0d27e``: both layouts and own checks as in
+       signoff-7, 1.0 sign-off (SIGNOFF PASS); the machine was shut down during the ECO sign-off,
+       which gave no verdict
+     - +3.2
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 21,546
+     - ``signoff.rst``
+   * - signoff-9
+     - 35,699 and 36,417
+     - ``make signoff`` from a clean checkout of ``abbb39d`` on a new machine: both layouts and own
+       checks, SIGNOFF PASS on both configurations; release run on its build
+     - +3.2
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 21,546
+     - ``signoff.rst``, ``eco1.rst``
 
 The eco1 runs start from the 1.0 final layout. Their slacks are at SS on extracted wires after
 the incremental detailed route and before any routed repair, those of eco1-5 and later by the

@@ -371,3 +371,79 @@ rows of ``levee_rnk_eco1`` into ``runs/signoff.csv`` (commit ``7e0d27e``):
      core_area_um2=32194 cell_area_um2=5627.7 wire_length_um=4.3643e+05 power_mw=138.37
      period_ns=0.7092 setup_slack_ns=0.008804 hold_slack_ns=0.011889 timed_endpoints=54426
      exceptions=36 excepted_endpoints=4840 max_delays_ns=17.209
+
+signoff-8, cut off
+------------------
+
+``make signoff`` ran again on a fresh clone of ``7e0d27e``, which adds the ECO's record to
+``7970600``, beside the working checkout and with an empty build folder, from 05:30. Its 1.0 part
+gave SIGNOFF PASS on ``levee_rnk`` (30 passed, the lock compared), and its ECO part passed every
+own script (layout checks, route check, the hop rule's failing copy, the four-state reset runs,
+``eco1-tests``). The ECO sign-off started at 06:54; read at 07:49, every check that had ended had
+passed, ``ir`` (2,717 s) and ``mutants`` (2,685 s) among them, and ``faults`` and ``record`` were
+still running. The machine it ran on was then shut down, and its build folder and log went with
+it, so signoff-8 gave no verdict on the ECO configuration, and no line of it is quoted here.
+
+signoff-9, the signing run of release 1.1
+-----------------------------------------
+
+``make signoff`` ran on a fresh clone of ``abbb39d``, which adds run records to ``7e0d27e`` and
+changes nothing that the build reads, on a new machine, beside the working checkout and with an
+empty build folder. It rebuilt the 1.0 layout and the ECO layout
+with the same figures as signoff-7, passed every own script on both, and gave SIGNOFF PASS on both
+configurations, the lock compared in both, in 71 min 24 s of wall time (09:15 to 10:26 UTC, ``-j 8``)
+with 6.6 GB peak:
+
+.. code-block:: text
+
+   SIGNOFF PASS levee_rnk: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  frozen       7 of 7 items passed, 101 s
+           note: placement: frozen.except allows 84 changes
+           note: clock_tree: frozen.except allows 200 changes
+   PASS  slack        90 of 90 items passed, 805 s
+   PASS  exceptions   3 of 3 items passed, 1397 s
+           note: not proved here, and so in need of the project's proof or assertion: the multicycle paths, or false paths inside one clock, at constraints/crossings.tcl:61
+   PASS  mutants      2 of 2 items passed, 1456 s
+           note: survivor 101 (control): .../eco1/src/rtl/lr_regs.sv:80: u_regs.ring_seen inverted in 'ring_seen <= 1'b0;'
+   PASS  faults       2 of 2 items passed, 476 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_batch_cycles=15777 bench_mbist_cycles=3837 synth_cells=36393 die_area_um2=33794
+     core_area_um2=32194 cell_area_um2=5627.7 wire_length_um=4.3643e+05 power_mw=138.37
+     period_ns=0.7092 setup_slack_ns=0.008804 hold_slack_ns=0.011889 timed_endpoints=54426
+     exceptions=36 excepted_endpoints=4840 max_delays_ns=17.209
+   SIGNOFF PASS levee_rnk_eco1: 32 passed; not applicable: antenna, levels
+
+The note of the exceptions check is new with the ECO: its lockups on long hops sit on the same
+tree as the flops they feed, so the hold false path from every lockup in func and mbist
+(``crossings.tcl``) is, for them, a false path inside one clock. ``make eco1-check-lockups``
+(``scripts/check_lockup_paths.py``) is its proof, added after signoff-9 and run on signoff-9's
+build: on both final netlists every lockup reaches only the scan input of a scan flop, through
+buffers alone, whose next state ignores that input while its scan enable, driven from
+``scan_en`` through buffers with no inversion, is 0, which the func and mbist SDC set (10 of 10
+lockups in 1.0, 45 of 45 in 1.1); it failed, as it must, on a copy with one flop's scan enable
+on its data net and on a copy with a lockup fed into a data input. The whole ``make signoff``
+has not run again with it.
+
+The release bars
+~~~~~~~~~~~~~~~~
+
+``signoff run --release`` on the ECO configuration (``-j 8``) then ran on signoff-9's build, with
+nothing allowed open, and gave the same verdict in 30 min 1 s (11:16 to 11:46 UTC, 6.9 GB peak),
+with the same figures and notes:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 86 s
+   PASS  slack        90 of 90 items passed, 504 s
+   PASS  drc          3 of 3 items passed, 1224 s
+           note: the deck ran on 74 of the die's 368 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1317 s
+   PASS  faults       2 of 2 items passed, 476 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS levee_rnk_eco1: 32 passed; not applicable: antenna, levels
+
+An earlier release run (``-j 4``, 96 min 14 s) on the working build of the machine that signoff-8
+ran on had given the same verdict; that build and its log went with the machine.
+
+The frozen figures of the run: 1,320 cells added, 84 removed, 0 resized, 0 moved and 2,056 nets
+routed again. Static drop 13.4 mV (1.91%) on VSS and 12.8 mV (1.83%) on VDD.
