@@ -246,3 +246,5 @@ include tools/scan.mk
 include tools/vectors.mk
 include tools/views.mk
 include eco/eco1/eco1.mk
+-include eco/spares/spares.mk
+include eco/eco2/eco2.mk

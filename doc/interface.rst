@@ -350,8 +350,8 @@ The registers live in the core domain, at word addresses.
    * - 0x00
      - ``ID``
      - RO
-     - 0x4C52_0210
-     - ``[31:16]`` 0x4C52, ``[15:8]`` version 2, ``[7:0]`` D
+     - 0x4C52_0310
+     - ``[31:16]`` 0x4C52, ``[15:8]`` version 3, ``[7:0]`` D
    * - 0x01
      - ``CTRL``
      - RW
@@ -430,7 +430,7 @@ Shift-DR. Data registers shift least significant bit first.
    * - 0x1
      - ``IDCODE``
      - 32
-     - 0x24C5_2001
+     - 0x34C5_2001
      -
    * - 0x8
      - ``MBIST_CTRL``
@@ -486,9 +486,8 @@ ended, and each fail bit reads 1 if a read of its macro differed. The bits are r
 through ``tms`` does not abort a running test, and ``trst_n`` does. Either one sets the
 ``MBIST_CTRL`` select to 0 and ``SCAN_CTRL`` to its reset value.
 
-A test of all 24 macros lasts 2,589 core cycles from the start to done (the longest, a store's
-test, sets the length). With its TAP accesses and status polls, the testbench's memory test run
-takes 3,837 core cycles. The status read after a test must come later than done. A test
+A test of all 24 macros lasts 2,845 core cycles from the start to done (the longest, a store's
+test, sets the length). The status read after a test must come later than done. A test
 sequence that waits a fixed number of ``tck`` cycles holds for a ratio of ``clk`` to ``tck``
 frequency from 1 up to the ratio that it was written for, and the vector file of the test
 procedures document states its own.
@@ -496,7 +495,9 @@ procedures document states its own.
 Each macro runs March C- on the checkerboard background (bit i of a word holds i mod 2), and
 each bank macro adds two elements that write under a mask (mask bit 1 writes its data bit). The
 elements follow one another with one operation a core cycle and no gap, and every macro gets
-exactly these reads and writes:
+exactly these reads and writes. During a read the macro's write data is the complement of the
+word that the read expects, so that a write enable stuck at 1 changes the word, and the second
+read of element 5 shows it.
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +522,7 @@ exactly these reads and writes:
      - read inverse, write checkerboard
    * - 5
      - up
-     - read checkerboard
+     - read checkerboard, read checkerboard
    * - 6, bank macros only
      - up
      - write inverse under the checkerboard mask, read 0
@@ -529,8 +530,15 @@ exactly these reads and writes:
      - up
      - write ones under the inverse mask, read inverse
 
-Writes of elements 0 to 4 have every mask bit at 1. The test of a store has 2,560 operations and
-that of a bank macro 1,792, so a test of all 24 macros lasts as long as a store's.
+Writes of elements 0 to 4 have every mask bit at 1. The test of a store has 11 operations a word
+(2,816) and that of a bank macro 15 (1,920), so a test of all 24 macros lasts as long as a
+store's.
+
+Two faults of a write enable stay outside the memory test. A bank's write enable stuck at 1
+behind its write clock gate makes no write, because the gate clocks the macro only when the
+enable ahead of it is 1, so the fault is redundant. A store's write enable stuck at 1 ahead of
+the branch to its comparator also stops every compare (a store compares only while it does not
+write), so the memory test cannot see it, and only scan capture covers it.
 
 The timing of a test, in rising edges of ``clk`` counted from the last one before the ``tck``
 edge that leaves Update-DR with ``start`` set, in a simulation without delays (the start
@@ -635,6 +643,37 @@ access to the core registers on the first ``rr_clk`` edge after ``rst_n`` rises.
 access that reaches the core while it is in reset, or in its first 3 core cycles after the
 release, gets an error reply. After ``rst_n`` or a memory test, the senders restart every
 stream at a batch boundary, with feature row 0 and the first beat of leaf block 0.
+
+Changes since release 1.1
+-------------------------
+
+Release 1.2 closes an escape of the memory test and raises the version numbers. It is a
+metal-only change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Memory test, write data during a read
+     - the expected word
+     - its complement
+   * - Memory test, element 5
+     - reads each word once
+     - reads each word twice in a row
+   * - Memory test length
+     - store 10, bank 14 operations a word (2,589 core cycles for all 24)
+     - store 11, bank 15 (2,845)
+   * - ``ID`` ``[15:8]`` version
+     - 2 (0x4C52_0210)
+     - 3 (0x4C52_0310)
+   * - TAP ``IDCODE`` ``[31:28]`` version
+     - 0x2 (0x24C5_2001)
+     - 0x3 (0x34C5_2001)
+
+Nothing else changes: ports, pin order, port budgets, modes, scan chains and the register map
+are those of release 1.1.
 
 Changes since release 1.0
 -------------------------
