@@ -9,6 +9,9 @@ VECTORS_CLK_NS ?= 0.7092
 VECTORS_TCK_NS ?= 10.0
 VECTORS_THREADS ?= 2
 VECTORS_SIM := poppy sim
+# The generator, whose memory-test lengths follow the release (a patched copy
+# for release 1.2).
+VECTORS_GENERATOR ?= tests/vectors/make_vectors.py
 
 # The expected IDCODE is read from the TAP RTL of the run's file list, so
 # that each release's vectors carry its own. VECTORS_IDCODE overrides it.
@@ -25,7 +28,7 @@ VECTORS_MACRO_MODELS ?= $(SCAN_MACRO_MODELS)
 test-vectors:
 	@test -n "$(VECTORS_IDCODE)$(strip $(VECTORS_RTL))" || { echo "test-vectors: no RTL files to read the IDCODE from"; exit 1; }
 	@mkdir -p $(dir $(VECTORS_FILE))
-	@python3 tests/vectors/make_vectors.py -o $(VECTORS_FILE) --macro $(VECTORS_MACRO) --ratio $(VECTORS_RATIO) \
+	@python3 $(VECTORS_GENERATOR) -o $(VECTORS_FILE) --macro $(VECTORS_MACRO) --ratio $(VECTORS_RATIO) \
 	  $(VECTORS_IDCODE_ARGS) | sed 's/^/[test-vectors] /'; exit $${PIPESTATUS[0]}
 
 # One replay: $(1) run name, $(2) vector file, $(3) clk period in ns. It leaves
@@ -115,7 +118,7 @@ mbist-grade:
 	  $(addprefix $$run/in/,$(notdir $(VECTORS_MACRO_MODELS))) $$run/in/netlist.v $(abspath tests/vectors/vectors_tb.sv) \
 	  > $$run/vectors.f; \
 	for macro in $$(seq 0 23); do \
-	  python3 tests/vectors/make_vectors.py -o $$run/vectors/macro$$macro.vec --macro $$macro --ratio $(MBIST_GRADE_RATIO) \
+	  python3 $(VECTORS_GENERATOR) -o $$run/vectors/macro$$macro.vec --macro $$macro --ratio $(MBIST_GRADE_RATIO) \
 	    $(VECTORS_IDCODE_ARGS) > /dev/null; done; \
 	sed -n '/^# IDCODE/{s/^# /[mbist-grade] vectors: /p;q}' $$run/vectors/macro0.vec; \
 	start=$$(date +%s); \
