@@ -67,7 +67,10 @@ proc serves_scan {iterm} {
   if {[string match scan_chain*_lockup* $name] && $pin eq "D"} { return 1 }
   if {[string match scan_chain*_out_gate $name] && $pin eq "A"} { return 1 }
   if {[is_buffer $inst] && $pin eq "A"} {
-    return [net_serves_scan [[$inst findITerm Y] getNet]]
+    # A spare inverter or buffer has its output open and serves nothing.
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} { return 0 }
+    return [net_serves_scan $output]
   }
   return 0
 }
