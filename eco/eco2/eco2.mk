@@ -181,7 +181,7 @@ $(ECO2)/reports/eco2_masks.rpt: $(ECO2)/final.odb $(SPARES)/final.odb scripts/ch
 .PHONY: eco2-spare-list
 eco2-spare-list: $(ECO2)/spare_list.txt
 $(ECO2)/spare_list.txt: $(ECO2)/final.odb scripts/spare_list.py
-	python3 scripts/spare_list.py --def $(ECO2)/final.def -o $@
+	python3 scripts/spare_list.py --def $(ECO2)/final.def $(addprefix --lef ,$(SPARES_LEFS)) -o $@
 
 # PICTURE
 ECO2_PICTURE := runs/levee_rnk_eco2_route.png
@@ -190,3 +190,19 @@ eco2-picture: $(ECO2_PICTURE)
 $(ECO2_PICTURE): $(ECO2)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_DEF=$(ECO2)/final.def PICTURE_WIDTH=700 openroad -no_init -exit flow/picture.tcl > $(ECO2)/logs/picture.log 2>&1 < /dev/null
 	@test -s $@
+-include eco/eco2/netlist.mk
+
+# CI AND SIGN-OFF
+.PHONY: eco2-check-function eco2-check-early eco2-signoff
+eco2-check-function: $(ECO2_SRC)/patched
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_eco2_function
+
+eco2-check-early: $(ECO2)/final.odb
+	signoff run $(ECO2_SIGNOFF_CONFIG) --early $(ECO2)/final.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_eco2_early
+
+# The own scripts on the 1.2 layout and netlist, then its whole sign-off.
+eco2-signoff:
+	$(MAKE) --no-print-directory eco2-gds
+	$(MAKE) --no-print-directory eco2-verify-fail eco2-checks eco2-check-route eco2-check-lockups eco2-check-equiv \
+	  eco2-masks eco2-spare-list eco2-four-state eco2-netlist-tests
+	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco2

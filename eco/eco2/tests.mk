@@ -12,7 +12,7 @@
 #   eco2-tests       all of these with eco2-bench and eco2-four-state, each run even
 #                    after another failed
 ECO2_WE_MACRO ?= 3
-ECO2_VECTORS_NETLIST ?= $(ECO2)/synth.v
+ECO2_VECTORS_NETLIST ?= $(ECO2)/final.v
 ECO2_GENERATOR := $(ECO2_SRC)/tests/vectors/make_vectors.py
 ECO2_WE_NETLIST11 ?= $(ECO1)/final.v
 ECO2_WE_RATIO ?= 14
