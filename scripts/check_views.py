@@ -1111,9 +1111,12 @@ def check_netlists(report, args, netlist, power_netlist):
         report.fail("netlist", "the ports differ from the flow's netlist")
     physical = {name for name, (cell, pins) in flow.instances.items() if not any(pins.values())}
     logic = {name: value for name, value in flow.instances.items() if name not in physical}
-    if logic != netlist.instances:
-        differ = sorted(set(logic) ^ set(netlist.instances))
-        changed = sorted(name for name in set(logic) & set(netlist.instances) if logic[name] != netlist.instances[name])
+    # A cell with no pin connected (a spare tie cell with its output open)
+    # counts as physical on both sides.
+    netlist_logic = {name: value for name, value in netlist.instances.items() if any(value[1].values())}
+    if logic != netlist_logic:
+        differ = sorted(set(logic) ^ set(netlist_logic))
+        changed = sorted(name for name in set(logic) & set(netlist_logic) if logic[name] != netlist_logic[name])
         report.fail("netlist", f"the instances differ from the flow's netlist: {len(differ)} only on one side, "
                                f"{len(changed)} connected otherwise ({' '.join((differ + changed)[:3])})")
     power_logic = {}
@@ -1124,7 +1127,7 @@ def check_netlists(report, args, netlist, power_netlist):
                 report.fail("netlist", f"{name}/{pin} is not on the net {pin} in the netlist with supplies")
         if any(signal_pins.values()):
             power_logic[name] = (cell, signal_pins)
-    if power_logic != netlist.instances:
+    if power_logic != netlist_logic:
         report.fail("netlist", "the netlist with supplies holds other logic cells than the netlist")
     if set(power_netlist.instances) != set(flow.instances):
         report.fail("netlist", "the netlist with supplies does not hold every cell of the flow's netlist")
@@ -1306,11 +1309,18 @@ def check_chains(report, args, views, top, netlist, directions):
             report.fail("chains", f"chain {chain} differs from the chain list of the scan stitching")
 
     # EVERY SCAN FLOP AND LOCKUP
-    scan_flops = [name for name, (cell, _) in netlist.instances.items() if cell.startswith("SDFH")]
+    # Spare flops of the scan type stand in no chain until a metal fix uses them.
+    spare_flops = [name for name, (cell, _) in netlist.instances.items()
+                   if cell.startswith("SDFH") and name.startswith("spare_")]
+    scan_flops = [name for name, (cell, _) in netlist.instances.items()
+                  if cell.startswith("SDFH") and not name.startswith("spare_")]
     lockups = [name for name, (cell, _) in netlist.instances.items() if cell.startswith("DLL")]
     astray = [name for name in scan_flops + lockups if in_chains.get(name, 0) != 1]
     if astray:
         report.fail("chains", f"{len(astray)} scan flops and lockups are not in exactly one chain, such as {astray[0]}")
+    chained_spares = [name for name in spare_flops if in_chains.get(name, 0)]
+    if chained_spares:
+        report.fail("chains", f"{len(chained_spares)} spare flops stand in a chain, such as {chained_spares[0]}")
     unshifted = []
     for name in scan_flops:
         source, inversions = graph.source(graph.input_net(name, "SE"))
@@ -1321,8 +1331,8 @@ def check_chains(report, args, views, top, netlist, directions):
     lengths = [sum(kind == "flop" for _, kind, *_ in entry["elements"]) for entry in listed.values()]
     report.note("chains", f"{len(listed)} chains of {min(lengths)} to {max(lengths)} flops and "
                           f"{sum(entry['lockups'] for entry in listed.values())} lockups listed, traced in the netlist "
-                          f"from scan_out to scan_in; {len(scan_flops)} scan flops and {len(lockups)} latches "
-                          f"in the netlist")
+                          f"from scan_out to scan_in; {len(scan_flops)} scan flops, {len(lockups)} latches "
+                          f"and {len(spare_flops)} spare flops in no chain in the netlist")
 
 
 # PORT BUDGETS
