@@ -305,3 +305,79 @@ are placed with every 1.0 cell locked, and the fill is laid again. The new flops
 nearest leaves of the ungated core-clock tree, at most six to a leaf, and scan chains that
 pass near them on their core-clock segments. The chains are balanced again by moving boundary
 flops between neighbouring chains, and every hop keeps the 1.0 lockup rule.
+
+Spare cells (release 1.2 base)
+------------------------------
+
+Release 1.2 starts from a base: the release 1.1 final layout with spare cells in free sites,
+so that later fixes can be made in metal only. The base changes no function, no cell of 1.1
+and no clock tree. The stages ``flow/spares_*.tcl`` build it from a copy of the 1.1 final
+database (``make spares-flow``), and ``signoff/levee_rnk_spares.toml`` signs it off against the
+1.1 final layout (runs/spares.rst).
+
+When the plan was made, the escape of the memory test on the write enables of 1.1 was known
+(two bank write enables and one store write enable stuck at 1, runs/mbist_grade.rst). The plan
+does not aim at it: it follows a generic rule by area, so that any later metal fix, that one
+or another, finds spares near the logic it changes.
+
+- Share: about 1 to 1.5% of the placed logic cells of 1.1, counted in the 1.1 final DEF
+  without fill, decap, tap cells and macros (42,962 cells).
+- A full cluster holds 2 inverters, 2 buffers, 2 NAND2, 2 NOR2, one each of NAND3, NOR3,
+  AND2, OR2, AOI21, OAI21, AOI22, OAI22, AO22, XOR2 and XNOR2, 2 scan flops of the chains'
+  type (SDFHx1, as 4,743 of the 4,890 chain flops), and one TIELO and one TIEHI: 23 cells. All
+  are RVT at x1 or x2 (``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``NAND3x1``, ``NOR3x1``,
+  ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1``,
+  ``XOR2x1``, ``XNOR2x1``, ``SDFHx1``, ``TIELOx1``, ``TIEHIx1``, each ``_ASAP7_75t_R``). The mix
+  covers the gates that a small fix most often needs (inversion, buffering, two- and
+  three-input functions, the and-or forms of the mux and the enable, parity) and a register.
+- About two thirds of the full clusters stand on a regular grid of 30 um over the
+  standard-cell rows, outside the macro halos: a grid point half a pitch in from the core
+  corner gets a cluster if free sites lie within 5 um of it; a point in a macro gets none.
+- About one third stand in the control logic, one at the middle of the narrow registers (at
+  most 8 bits) of each unit: the ring stop and the registers (``u_ring``, ``u_regs``), the TAP
+  (``u_tap``), the two March sequencers of the memory test (``u_mbist.u_march_ram`` and
+  ``u_mbist.u_march_rf``), and the control of ingest, extraction and score output.
+- A small cluster of 6 gates (INV, BUF, NAND2, NOR2, AOI21, OAI21) and a tie pair stands in
+  each of the 12 pin channels where two macros face each other (8 bank channels, 4 store
+  channels), beside the macro wrappers.
+- No cluster stands in a placement bin of 10 um that holds a cell of the 1.1 worst setup paths
+  (the 10 paths under 20 ps in ``build/eco1/reports/final_slow_setup.rpt``: the
+  ``BATCH_COUNT`` and ``split_count`` increments, extraction's restart into ``sums``,
+  ``mdl_valid`` and bank E6's compare), and clusters stand at least 10 um apart.
+- Each cluster takes the smallest square window (6 to 12 um) around its place whose fill and
+  decap cells take the cluster with two free sites on either side of each spare, and whose
+  cells with the cluster stay at 60% of its rows' area. In the crowded ``u_regs`` region
+  ``cregs`` keeps 50%, because at 60% the route left two shorts there; ``ctap``, ``cmram`` and
+  ``cscore`` may fill theirs to 75%, so that they stand nearer their units. Only the fill and decap cells wholly inside a window are taken out;
+  every 1.1 cell is locked while the detailed placer puts the spares in, each spare from a
+  target of its own spread over the window.
+- Every spare input, the flops' CLK, SE, SI and D too, is tied to its cluster's TIELO on the
+  net ``spare_<cluster>_lo``; every output and the TIEHI's output are open. The spare flops are
+  in no chain: the chain list of the base names them as spares, and the scan check holds them
+  so. Spares and tie nets are dont_touch, so that no repair removes them.
+- Names are ``spare_<cluster>_<kind>_<n>`` (``spare_g3_nand2_1``). Clusters are ``g1`` to
+  ``g11`` on the grid, ``cregs``, ``ctap``, ``cmram``, ``cmrf``, ``cing``, ``cext`` and
+  ``cscore`` in the control logic, ``pb0`` to ``pb7`` in the bank channels and ``ps0`` to
+  ``ps3`` in the store channels.
+
+``scripts/spare_plan.py`` computes the plan from the 1.1 final DEF and timing report, and
+``scripts/spare_list.py`` writes the hand-off list of the spares (name, master, cluster,
+place, free or used) from a DEF, again after every metal change (``make spares-list``).
+
+.. list-table:: The plan on the 1.1 final layout
+   :header-rows: 1
+
+   * - Clusters
+     - Cells
+     - Of the logic cells
+   * - 11 full on the grid, 7 full in control logic (61% and 39% of the full clusters),
+       12 small in pin channels
+     - 510: 450 gates and flops (48 each of INV, BUF, NAND2, NOR2; 30 each of AOI21, OAI21;
+       18 each of NAND3, NOR3, AND2, OR2, AOI22, OAI22, AO22, XOR2, XNOR2; 36 SDFHx1) and
+       30 TIELO and 30 TIEHI
+     - 1.19%
+
+A later metal fix is expected to use NAND3, NAND2, XOR2 and OR2 gates near the two March
+sequencers and near ``u_regs`` and ``u_tap``: the clusters ``cmram``, ``cmrf``, ``cregs`` and
+``ctap`` hold 2 NAND2 and one each of NAND3, XOR2 and OR2, and the grid and channel clusters
+around them more.

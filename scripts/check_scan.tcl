@@ -90,8 +90,24 @@ proc center_of {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# Spare flops stand in the chain list as comment lines
+# '# spare<TAB>INSTANCE<TAB>CLUSTER<TAB>TIE NET', which other readers pass over.
+proc read_spares {file} {
+  set spares {}
+  set list_file [open $file]
+  foreach line [split [read $list_file] \n] {
+    if {[string match "# spare\t*" $line]} {
+      lassign [split $line \t] - name cluster tie
+      dict set spares $name [list $cluster $tie]
+    }
+  }
+  close $list_file
+  return $spares
+}
+
 # CHAIN LIST
 set chains [read_chains $::env(CHECK_CHAINS)]
+set spares [read_spares $::env(CHECK_CHAINS)]
 if {[dict size $chains] != $scan_chain_count} {
   fail "[dict size $chains] chains listed, $scan_chain_count expected"
 }
@@ -148,6 +164,7 @@ dict for {chain elements} $chains {
     if {$expected != $inverted} {
       fail "chain $chain position $position: inversion $inverted listed, $expected found"
     }
+    if {[dict exists $spares $name]} { fail "chain $chain position $position: the spare flop $name is in a chain" }
     if {$kind eq "flop"} {
       if {![string match SDFH* $master]} { fail "chain $chain: $name is a $master" }
       if {[matches_any $name $scan_keep_out]} { fail "chain $chain: $name is kept out of scan" }
@@ -172,15 +189,55 @@ dict for {chain elements} $chains {
 }
 
 # EVERY SCAN FLOP ONCE
+# A spare flop is in no chain, and every input of it (CLK, SE, SI and D) is on
+# its cluster's tie net, driven by a TIELO with no inversion on the way.
 set scan_flops 0
+set spare_flops 0
+set spare_failures [llength $failures]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
-  incr scan_flops
   set name [$inst getName]
-  if {![dict exists $listed $name]} {
+  if {[dict exists $spares $name]} {
+    incr spare_flops
+    if {[dict exists $listed $name]} { continue }
+    lassign [dict get $spares $name] cluster tie
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} { continue }
+      set pin [$mterm getName]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { fail "spare flop $name: $pin is open, not tied low"; continue }
+      lassign [net_source $net] source inversions
+      set tie_inst [expr {[lindex $source 0] eq "pin" ? [$block findInst [lindex $source 1]] : "NULL"}]
+      if {$tie_inst eq "NULL" || ![string match TIELO* [[$tie_inst getMaster] getName]] || $inversions % 2} {
+        fail "spare flop $name: $pin is on [$net getName], not tied low"
+      } elseif {[$net getName] ne $tie} {
+        fail "spare flop $name: $pin is on [$net getName], not on its cluster's tie net $tie"
+      }
+    }
+    continue
+  }
+  incr scan_flops
+  if {[string match spare_* $name]} {
+    fail "$name is named as a spare but is not listed as a spare flop"
+  } elseif {![dict exists $listed $name]} {
     fail "$name is in no chain"
   } elseif {[dict get $listed $name] > 1} {
     fail "$name is listed [dict get $listed $name] times"
+  }
+}
+dict for {name fields} $spares {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+    fail "spare flop $name of the chain list is no scan flop of the layout"
+  }
+}
+if {[dict size $spares] > 0} {
+  set spare_failures [expr {[llength $failures] - $spare_failures}]
+  if {$spare_failures == 0} {
+    puts "$spare_flops spare flops, in no chain, all inputs tied low"
+  } else {
+    puts "$spare_flops spare flops, $spare_failures faults among them"
   }
 }
 
