@@ -18,7 +18,7 @@ export STAGE_SDC := $(FUNC_SDC)
 export RTL_FILES
 
 .PHONY: flow synth floorplan scan place report cts route eco final gds picture checks check-floorplan check-layout check-route \
-  check check-function check-equiv check-test check-early signoff clean FORCE
+  check check-function check-equiv check-test check-early signoff signoff-1.0 signoff-1.1 clean FORCE
 flow: report $(BUILD)/eco_func.odb
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/scan_swap.odb
@@ -205,11 +205,25 @@ SIGNOFF_JOBS := 8
 SIGNOFF_OUT := build/signoff
 
 # CI
-# The parts run in this order and without -j, so that one sign-off run goes at
-# a time. CI builds the 1.0 layout as the start of the ECO and runs the ECO's
-# checks. The lock fixes the inputs of the 1.0 coverage, mutants, route check
-# and netlist test runs, so those run in make signoff alone.
-check: model-test check-function check-layout check-equiv check-early eco1-check
+# CI builds 1.0, 1.1, the base with spare cells and 1.2 through the
+# incremental route, and checks the release: the lock and the function checks
+# of the 1.2 patched design run beside the layout chain, then the early run
+# and the route check of the 1.2 layout and the frozen and equivalence checks
+# of the base and of 1.2. The lock fixes the inputs of 1.0 and 1.1, whose
+# sign-offs run in make signoff-1.0 and make signoff-1.1.
+check: model-test
+	$(MAKE) --no-print-directory eco1-src eco2-src
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+
+.PHONY: ci-function ci-layout
+ci-function:
+	$(MAKE) --no-print-directory eco2-check-function
+
+ci-layout:
+	$(MAKE) --no-print-directory check-layout
+	$(MAKE) --no-print-directory eco2-gds
+	$(MAKE) --no-print-directory spares-check-route spares-check-frozen spares-check-equiv
+	$(MAKE) --no-print-directory eco2-verify-fail eco2-check-early eco2-check-route eco2-check-frozen eco2-check-equiv
 
 # The test runs on the final netlist: scan capture with its fault grading, the
 # vector replay and its failing copy, and the hand-off views with their check.
@@ -225,16 +239,23 @@ check-equiv: $(BUILD)/final.odb
 check-early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_early
 
-# Everything again from an empty build folder: the 1.0 GDS, its own checks,
-# the reset runs in four states, the scan shift and capture of the final
-# netlist and the whole sign-off; then the ECO on the rebuilt 1.0 layout with
-# the same scripts and its own sign-off.
+# Everything again from an empty build folder: 1.0 and 1.1 as the starts,
+# then the base with spare cells and 1.2, each with its own scripts and its
+# whole sign-off. signoff-1.0 and signoff-1.1 sign off the earlier releases.
 signoff:
-	rm -rf $(BUILD) $(SIM_DIR) $(ECO1)
+	rm -rf $(BUILD) $(SIM_DIR) $(ECO1) $(SPARES) $(ECO2)
+	$(MAKE) --no-print-directory gds eco1-gds
+	$(MAKE) --no-print-directory spares-signoff
+	$(MAKE) --no-print-directory eco2-signoff
+
+.PHONY: signoff-1.0 signoff-1.1
+signoff-1.0:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory check-floorplan checks check-route four-state scan-shift scan-capture test-vectors-fail
 	$(MAKE) --no-print-directory views check-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
+
+signoff-1.1:
 	$(MAKE) --no-print-directory eco1-signoff
 
 clean:
