@@ -82,7 +82,8 @@
       "+test=tap",
       "+test=mbist +macro_fault=14",
       "+test=mbist +mbist_edges +watchdog_us=400",
-      "+test=mbist +store_we_stuck=3"
+      "+test=mbist +store_we_stuck=3",
+      "+test=batches"
     ]
   },
   "spec": "doc/interface.rst",

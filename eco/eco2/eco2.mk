@@ -49,6 +49,7 @@ $(ECO2)/synth.v: $(ECO2)/synth.inputs
 	  || { tail -20 $(ECO2)/logs/synth.log; echo "[eco2 synth] failed, see $(ECO2)/logs/synth.log"; exit 1; }
 
 -include eco/eco2/tests.mk
+-include eco/eco2/batches.mk
 
 # PATCH POINTS
 # The base is the 1.1 layout with spare cells (eco/spares/spares.mk).
