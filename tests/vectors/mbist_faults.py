@@ -27,12 +27,16 @@ MODEL_ERROR = re.compile(r"^.*March element.*$", re.M)
 STATUS_TITLE = re.compile(r"^MBIST_STATUS (while|after) (all 24 macros|macro \d+).*: done 0x([0-9A-F]+), fail 0$")
 
 # Undetected faults whose cause is known from the March elements and the
-# macro wrappers. Any other undetected fault is listed without a reason.
+# macro wrappers, by pin, stuck value and whether the net has other loads.
+# Any other undetected fault is listed without a reason.
 REASONS = {
-    ("wen_in", 1): "the write clock is gated by the enable before the last buffer, so a 1 at the pin "
-                   "adds no write edge",
-    ("we_in", 1): "a read of the March then also writes the store word, with the data the read "
-                  "expects, so the word does not change",
+    ("wen_in", 1, "alone"): "redundant: the write clock is gated by the enable before the last buffer, "
+                            "so a 1 at the pin adds no write edge",
+    ("we_in", 1, "alone"): "up to release 1.1 a read drives the word it expects as write data, so the "
+                           "word does not change; from release 1.2 a read drives the complement, and a "
+                           "miss has no known reason",
+    ("we_in", 1, "shared"): "the net also holds the store's compare off (a store compares only while "
+                            "mem_we is 0), so no read is compared; capture detects it",
 }
 
 
@@ -201,14 +205,20 @@ def table(rows, key):
     return counts
 
 
+def reason(fault):
+    return REASONS.get((fault["pin"], int(fault["stuck"]), fault["net loads"]), "no reason known")
+
+
 def report(rows, controls, good, args, list_faults, capture_pins, capture_detected, seconds):
     lines = [f"netlist {args.netlist} sha256 {args.netlist_sha}",
              f"faults of the list graded: {len(rows)} of {len(list_faults)} ({args.faults})",
              f"fault-free replays: {len(good)} vector files, all VECTORS PASS with 0 mismatches", ""]
     for row in controls:
         fault = row["fault"]
+        expected = "missed" if row["expect"] == "missed" else "detected"
         lines.append(f"control fault {fault['fault']} ({fault['macro']} {fault['pin']}[{fault['bit']}] stuck at "
-                     f"{fault['stuck']}, detected by capture): {row['verdict']}, {row['detail']}")
+                     f"{fault['stuck']}, net {fault['net loads']}, detected by capture, must be {expected}): "
+                     f"{row['verdict']}{', ' + row['detail'] if row['detail'] else ''}")
     lines += ["", "class\tfaults\tdetected\tthrough x only"]
     for name, (total, detected) in sorted(table(rows, lambda row: pin_class(row["fault"])).items()):
         x_only = sum(1 for row in rows if pin_class(row["fault"]) == name and row["detail"].endswith("tdo x"))
@@ -242,9 +252,8 @@ def report(rows, controls, good, args, list_faults, capture_pins, capture_detect
     for row in rows:
         if row["verdict"] != "detected":
             fault = row["fault"]
-            reason = REASONS.get((fault["pin"], int(fault["stuck"])), "no reason known")
             lines.append(f"{fault['fault']}\t{fault['macro']}\t{fault['pin']}\t{fault['bit']}\t{fault['stuck']}\t"
-                         f"{fault['net']}\t{reason}")
+                         f"{fault['net']}\t{reason(fault)}")
     runs = [row["seconds"] for row in rows]
     lines += ["", f"{len(rows)} fault replays, {sum(runs) / len(runs):.1f} s each on average, "
                   f"{max(runs):.1f} s at most, {seconds:.0f} s wall with {args.jobs} jobs"]
@@ -267,7 +276,9 @@ def main():
     parser.add_argument("--tck-ns", type=float, default=10.0)
     parser.add_argument("--faults", default="sample", help="sample, all, or fault numbers separated by commas")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--control", default="", help="capture fault numbers that must be detected")
+    parser.add_argument("--control", default="",
+                        help="capture fault numbers that must be detected; a number written N:missed must be missed")
+    parser.add_argument("--control-missed", default="", help="capture fault numbers that must be missed")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=float, default=120.0, help="seconds a replay")
     parser.add_argument("--work", required=True)
@@ -293,12 +304,27 @@ def main():
     for number, fault in list_faults.items():
         if fault["net"] != capture_faults[number]["net"] or fault["macro"] not in NUMBER:
             fail(f"fault {number} differs from the capture fault list")
-    controls = [int(number) for number in args.control.split(",") if number]
+    # CONTROLS
+    # The make target passes one list, so a control that the memory test must
+    # miss can also be given there as N:missed.
+    expect = {}
+    for entry in [("", item) for item in args.control.split(",")] + \
+                 [("missed", item) for item in args.control_missed.split(",")]:
+        kind, item = entry[0], entry[1].strip()
+        if not item:
+            continue
+        number, _, suffix = item.partition(":")
+        if suffix not in ("", "missed") or not number.isdigit():
+            fail(f"control '{item}' is not a fault number, nor one followed by :missed")
+        kind = kind or ("missed" if suffix else "detected")
+        if expect.setdefault(int(number), kind) != kind:
+            fail(f"control fault {number} is declared both detected and missed")
+    controls = list(expect)
     for number in controls:
         if number not in capture_faults or grade.get(str(number)) in (None, "-"):
             fail(f"control fault {number} is not a fault that capture detects")
 
-    chosen = [list_faults[number] for number in select(list_faults, args.faults, args.seed)]
+    chosen = [capture_faults[number] for number in select(list_faults, args.faults, args.seed)]
     planted = chosen + [capture_faults[number] for number in controls]
     macros = sorted({NUMBER[fault["macro"]] for fault in planted})
     reads = {macro: status_reads(args.vectors.format(macro=macro), macro) for macro in macros}
@@ -324,6 +350,8 @@ def main():
         rows = list(pool.map(lambda fault: run_fault(args, text, spans, fault, reads), planted))
     control_rows = rows[len(chosen):]
     rows = rows[:len(chosen)]
+    for row in control_rows:
+        row["expect"] = expect[int(row["fault"]["fault"])]
 
     output = Path(args.output)
     output.mkdir(parents=True, exist_ok=True)
@@ -337,14 +365,17 @@ def main():
         for row in errors[:10]:
             print(f"fault {row['fault']['fault']}: {row['detail']}, see {work}/fault{row['fault']['fault']}")
         fail(f"{len(errors)} replays without a valid verdict")
-    undetected_controls = [row["fault"]["fault"] for row in control_rows if row["verdict"] != "detected"]
-    if undetected_controls:
-        fail(f"control faults {' '.join(undetected_controls)} were not detected")
-
+    # The summary is written before a control fails the grading, so that the
+    # verdicts of a failing run can be read.
+    wrong = [f"control fault {row['fault']['fault']} must be {row['expect']}, it was {row['verdict']}"
+             for row in control_rows if (row["verdict"] == "detected") != (row["expect"] == "detected")]
     capture_detected = len(pins) - len(missed)
     lines = report(rows, control_rows, good, args, list_faults, len(pins), capture_detected, time.time() - start)
+    lines += [f"FAIL: {message}" for message in wrong]
     (output / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(line for line in lines if line))
+    if wrong:
+        fail("; ".join(wrong))
 
 
 if __name__ == "__main__":
