@@ -236,3 +236,96 @@ built: the interface, the register and TAP RTL, and the scan chain record.
        whose inputs the lock fixes (coverage, mutants, route checks, netlist test runs) leave
        CI, and the lock check stays. ``make signoff`` still runs everything.
      - CI time on a fresh clone, part by part, in the run record CI run time: 30 min 8 s
+
+Release 1.2 spare cells and ECO 2
+---------------------------------
+
+Release 1.2 adds spare cells to the 1.1 layout and fixes the memory test's write-enable escape
+in metal. The plan was read against the 1.1 design as built (March sequencer, macro wrappers
+and models, TAP vector generator, memory-test grading, ECO 1 record, CI record). The detection
+was worked cycle by cycle for both sequencers: the first read of element 5 lets a stuck enable
+write the complement, and the second read returns it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - serious
+     - The macro models count 256 and 128 operations in element 5, with word equal to the
+       count, so the second read of word 0 is a departure from the March in every macro. The
+       vector generator waits for 10 and 14 operations a word, so its last status read of the
+       all-24 test comes about 123 core cycles before done at a ratio of 1.
+     - ``eco/eco2/tests.patch`` patches the models and the generator in the copy, and the 1.2
+       bench, vector and grading targets use the patched copies. The 1.0 and 1.1 targets keep
+       theirs.
+     - 1.2 bench with no model report and the vector replays of the 1.2 final netlist at ratio
+       1 and 14 (run records ECO 2 memory test and versions, ECO 2 netlist tests); the 1.1
+       generator's file fails the slow replay of 1.2 at ratio 1, as it must
+   * - M2
+     - serious
+     - A store model with its write enable stuck everywhere corrupts every functional run in 1.1
+       and 1.2 alike, and fault 319 is detected by capture, so a grading of what capture misses
+       never plants it.
+     - ``+store_we_stuck=N`` sticks one store's enable in its write only. Faults 286 and 319 are
+       required controls of the 1.2 grading.
+     - bench run ``+test=mbist +store_we_stuck=3``: fail bit 3 alone on 1.2, none on 1.1 (run
+       record ECO 2 memory test and versions); ``make eco2-netlist-tests`` grading
+   * - M3
+     - serious
+     - Importing the cones of the 25 registers whose next state changes needs the address
+       increment's XOR and 21-type gates, far more than the spares near the memory test.
+     - A gate-level hand patch at points found by function, built from spares, proved by
+       equivalence. The first try missed the store sequencer's end-of-test term, which the
+       exhaustive comparison before routing now catches.
+     - ``make eco2-verify`` and ``eco2-verify-fail``, ``make eco2-check-equiv``, and equiv and
+       rtl of the 1.2 sign-off (runs/eco2.rst)
+   * - M4
+     - serious
+     - A 1.2 CI without the routed-layout check passes an ECO that misses setup or a tie net
+       left unrouted in the base.
+     - CI keeps the early run and the route check of the 1.2 layout and runs the function
+       checks beside the layout chain.
+     - CI record, part by part
+   * - M5
+     - serious
+     - A store compares only while ``mem_we`` is 0, so ``mem_we`` stuck at 1 ahead of the
+       comparator branch blocks every compare and the memory test passes.
+     - The interface states it as covered by capture only. The grading takes it as a control
+       that must be missed.
+     - control line of fault 17 in the 1.2 grading, and the capture grading (run record ECO 2
+       netlist tests)
+   * - M6
+     - minor
+     - Plain spare flops with the clock tied leave a later fix outside full scan.
+     - The spare flops are of the chains' scan type with every input tied.
+     - scan check on the base and on 1.2 (36 spare flops in no chain, all inputs tied low), and
+       its failing copy with a spare's SI on a chain net
+   * - M7
+     - minor
+     - Clusters kept out of the pin channels put the nearest spare about 40 um from a wrapper.
+     - A small cluster in each of the 12 pin channels.
+     - spare list with positions (``make spares-list``)
+   * - M8
+     - minor
+     - Clusters in ``u_regs`` sit by the 1.1 worst path.
+     - Clusters are kept out of the bins of the ten worst 1.1 setup paths, and the base's slack
+       is reported against 1.1.
+     - route checks of 1.1, the base and 1.2 (runs/eco2.rst, Timing) and the base sign-off
+   * - M9
+     - minor
+     - 30 clusters of 19 cells make about 1.3% of the logic cells, and a goal typed by hand
+       drifts.
+     - 1 to 1.5% (1.19%); the cells_added goal is generated from the spare list and compared by
+       the sign-off's rebuilt check.
+     - frozen and goals of the base sign-off
+   * - M10
+     - minor
+     - A spare list not written after ECO 2 shows the used spares as free.
+     - The list is written from each layout's DEF and marks used spares.
+     - ``make eco2-spare-list``: 9 used, 501 free
