@@ -4,18 +4,17 @@ Levee-RNK integration notes
 Levee-RNK is one of the 32 scoring slices of the search ranking accelerator, built as one flat
 ASAP7 block with ``DOCS`` = 16, 24 SRAM macros, 16 scan chains, memory BIST and an IEEE 1149.1
 TAP. The chip places it against its slice buffer, on the register ring and under the bump
-array. These notes describe release 1.1, which adds the read-only register ``BATCH_CYCLES`` and
-raises the version fields of ``ID`` and ``IDCODE`` as an all-layer ECO on the signed-off layout
-of release 1.0. Positions come from the routed layout of release 1.1 (``build/eco1/final.def``)
-as the signing runs signoff-7 and signoff-9 built it from commit ``7970600`` (signoff-9 from
-``abbb39d``, which adds the ECO's record and run records), and the figures from signoff-7, or
-signoff-9 where a row names it. The ports, formats, registers and sequences are specified in
-the interface document, and we repeat here only what the chip has to wire or budget.
+array. These notes describe release 1.2, the layout of release 1.1 with 510 spare cells (the
+base) and a metal-only change of the memory test and the version fields (ECO 2). Positions come
+from the routed layout of release 1.2 (``build/eco2/final.def``) as the signing run signoff-10
+built it, and the figures from signoff-10 unless a row names an earlier run. The ports,
+formats, registers and sequences are specified in the interface document, and we repeat here
+only what the chip has to wire or budget.
 
-The ECO leaves the block's edges as they were. The final DEF of release 1.1 has the same
-outline, pins, macro placement and supply nets as that of release 1.0, so a chip floorplan made
-for release 1.0 needs no change. The chip must still take up the new views, the new ``IDCODE``
-and the new chain lengths.
+Neither step moves the block's edges. The final DEF of release 1.2 has the outline, pins, macro
+placement and supply nets of releases 1.0 and 1.1, so a chip floorplan made for release 1.0
+needs no change. The chip must take up the new views and the new ``IDCODE`` (0x34C5_2001).
+Release 1.2 changes masks M1 to M6 and V1 to V5 against the base, and none of the cell layers.
 
 Outline
 -------
@@ -537,13 +536,38 @@ took 2,589 core cycles from the start of the test of all 24 macros to its done b
 replay of the 1.0 netlist did in the same run. The sequences are in the interface document
 (Test access port, Memory test, Scan) and in the test procedures (Levee-RNK test procedures).
 
+Spare cells
+-----------
+
+The base holds 510 spare cells in 30 clusters (doc/plan.rst, Spare cells): 11 full clusters on a
+30 um grid, 7 in the control logic and a small cluster in each of the 12 pin channels beside the
+macro wrappers. A full cluster holds two each of INV, BUF, NAND2, NOR2 and scan flops, one each of
+NAND3, NOR3, AND2, OR2, AOI21, OAI21, AOI22, OAI22, AO22, XOR2 and XNOR2, all RVT at x1 or x2,
+and a TIELO and a TIEHI. Every spare input is on its cluster's TIELO net and every output is
+open, so no spare toggles or loads a clock tree. The 36 spare flops stand in no chain.
+
+The spare list (``make eco2-spare-list``, ``build/eco2/spare_list.txt``, written by
+``scripts/spare_list.py`` from the DEF) gives each spare's name, master, cluster, position and
+whether it is used. It is a hand-off view and is written again after every metal change. In
+release 1.2, 9 spares are used and 501 are free.
+
+A later fix in metal takes the nearest free spares of the types it needs, moves their inputs
+off the tie onto the nets of the fix, connects their outputs, and leaves a replaced gate in
+place with its output open, as ``flow/eco2_patch.tcl`` does. It routes only the changed nets, on
+M2 to M7. A fix that uses a spare flop connects its clock to a leaf net of the tree (a new clock
+sink, which its frozen check must list) and stitches it into a chain in metal.
+
 Known limitations
 -----------------
 
 - The macros have a typical-only Liberty view. Timing takes their delays with a 10% derate, and
   every figure that rests on them (macro paths, power, IR drop) is an estimate.
-- The ECO spent 3.7 ps of the 1.0 setup margin inside the block, on the 1.0 ``BATCH_COUNT``
-  increment (runs/eco1.rst). The port budgets are those of 1.0.
+- The ECO of release 1.1 spent 3.7 ps of the 1.0 setup margin inside the block, on the 1.0
+  ``BATCH_COUNT`` increment (runs/eco1.rst). Neither the spares nor ECO 2 touch that path. The
+  port budgets are those of 1.0.
+- A store's write enable stuck at 1 ahead of the branch to its comparator stops every compare,
+  so only scan capture detects it. A bank's write enable stuck at 1 behind its write clock gate
+  makes no write and is redundant (interface, Memory test).
 - ``signoff/pending`` lists one item, ``scan-hops-1.0``. The 1.0 layout has 43 hops within one
   clock tree that are longer than the 50 um lockup distance and have no lockup (the longest is
   113.6 um, in chain 7), and shift-mode hold is met at each of them. This is not a limitation of

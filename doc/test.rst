@@ -124,7 +124,7 @@ and Shift-DR.
      - Reset
    * - ``IDCODE``
      - ``[31:0]``
-     - 0x24C5_2001
+     - 0x34C5_2001
      - none
      - constant
    * - ``MBIST_CTRL``
@@ -161,7 +161,7 @@ running test, whose done bits then stay 0.
      - Value
    * - ``[31:28]``
      - version
-     - 0x2
+     - 0x3
    * - ``[27:12]``
      - part number
      - 0x4C52
@@ -172,8 +172,8 @@ running test, whose done bits then stay 0.
      - fixed by IEEE 1149.1
      - 1
 
-This is the ``IDCODE`` of release 1.1, 0x24C5_2001. Release 1.0 had version 0x1 and
-``IDCODE`` 0x14C5_2001, with the same part number and manufacturer fields.
+This is the ``IDCODE`` of release 1.2, 0x34C5_2001. Release 1.1 had version 0x2 (0x24C5_2001)
+and release 1.0 version 0x1 (0x14C5_2001), with the same part number and manufacturer fields.
 
 From Run-Test/Idle an IR scan takes 10 ``tck`` cycles (``tms`` 1, 1, 0, 0, four bits with
 ``tms`` 1 on the last, then 1, 0). A DR scan of n bits takes n + 5 cycles (``tms`` 1, 0, 0, n
@@ -185,10 +185,16 @@ Memory test
 
 Macros 0 to 3 are the feature stores, 4 to 7 the leaf-value stores, 8 to 15 bitvector bank E and
 16 to 23 bank O. Select 0 to 23 tests one macro, and 24 to 31 tests all of them at once. A store
-takes the March C- test of 256 words at 10 operations a word. A bitvector macro takes March C- on
-128 words and two masked-write elements, 14 operations a word. One operation runs each core
-cycle, and the stores and the banks have an engine each, so a test lasts as long as its longest
-engine.
+takes a March C- test of 256 words at 11 operations a word. A bitvector macro takes the same
+March on 128 words and two masked-write elements, 15 operations a word. Element 5 reads each
+word twice in a row, and during every read the write data is the complement of the expected
+word, so a write enable stuck at 1 that reaches a write changes the word and the next read
+fails. One operation runs each core cycle, and the stores and the banks have an engine each, so
+a test lasts as long as its longest engine.
+
+Release 1.2 introduced the second read and the complemented write data. Up to release 1.1 a
+store took 10 operations a word and a bitvector macro 14, and the write data during a read was
+the expected word itself.
 
 To test one macro, or all 24:
 
@@ -205,11 +211,10 @@ A start while a test runs is ignored, although its select is still written. The 
 cycles after the last engine finishes. After a memory test ``CTRL.run`` is 0, so the register
 ring must set it before the next batch (Levee-RNK interface, Streams).
 
-We measured the test in the replay of the vector file on the final netlist of release 1.1, with
-``clk`` at 0.7092 ns and ``tck`` at 10 ns, in the signing run signoff-7. The replay of the
-release 1.0 netlist in the same run gave the same figures, because the ECO leaves the memory
-test as it was. The core cycles count from the ``tck`` edge that toggles the start to the core
-edge that ends the test and sets the done bits.
+We measured the test in the replays of the vector files on the final netlist of release 1.2,
+with ``clk`` at 0.7092 ns and ``tck`` at 10 ns, in run eco2-netlist-tests of 2026-12-22 (run
+record Release 1.2 netlist tests). The core cycles count from the ``tck`` edge that toggles the
+start to the core edge that ends the test and sets the done bits.
 
 .. list-table::
    :header-rows: 1
@@ -219,28 +224,36 @@ edge that ends the test and sets the done bits.
      - Start to done (core cycles)
      - Start to done at 1.41 GHz
      - Run
-   * - macro 14 (bitvector)
+   * - each bitvector macro alone (8 to 23)
      - 4
-     - 1,821
-     - 1.29 us
-     - signoff-7, releases 1.1 and 1.0
-   * - macro 3 (store)
+     - 1,949
+     - 1.38 us
+     - the vector replays at ratios 1 and 14 (macro 14) and the fault-free replays of the
+       memory-test grading (each macro), eco2-netlist-tests of 2026-12-22
+   * - each store alone (0 to 7)
      - 4
-     - 2,589
-     - 1.84 us
-     - release 1.0 only, replayed by hand (run record Test vectors)
+     - 2,845
+     - 2.02 us
+     - the fault-free replays of the memory-test grading, eco2-netlist-tests of 2026-12-22
    * - all 24 macros
      - 4
-     - 2,589
-     - 1.84 us
-     - signoff-7, releases 1.1 and 1.0
+     - 2,845
+     - 2.02 us
+     - every replay of eco2-netlist-tests of 2026-12-22
+
+In release 1.1 the same counts were 1,821 core cycles for macro 14 and 2,589 for all 24, in the
+replay of the 1.1 final netlist in the signing run signoff-7, and 2,589 for store 3 on the 1.0
+netlist, replayed by hand (run record Test vectors). The 1.2 test is one operation a word
+longer: 128 cycles for a bank and 256 for a store.
 
 The done bit then takes up to 3 ``tck`` edges to reach Capture-DR. The testbench run ``mbist``,
-which polls ``MBIST_STATUS`` until every done bit is set, took 3,837 core cycles for all 24
-macros from the start of its first IR scan to the end of the read that showed them done, on
-the RTL of release 1.0 in signoff-7 (figure ``bench_mbist_cycles``). On the patched RTL of
-release 1.1 signoff-7 ran only the three reset runs of the testbench in four states, so this
-figure was not measured there.
+which polls ``MBIST_STATUS`` until every done bit is set, took 4,584 core cycles for all 24 macros
+from the start of its first IR scan to the end of the read that showed them done, on the RTL of
+release 1.2 in the bench run of 2026-12-22 (``make eco2-bench``, run record Release 1.2 tests:
+memory test with a read that writes the complement). The same figure was 3,837 on the RTL of
+release 1.0 in signoff-7, and on that of release 1.1 in the same record. A status read takes 53
+``tck`` cycles, so this figure is coarse, and the bench's run ``+mbist_edges`` checks the exact
+lengths above.
 
 Clock ratio
 ~~~~~~~~~~~
@@ -253,18 +266,21 @@ the generator's model with 5% added, divided by that ratio, plus the 3 synchroni
 period, so f_clk must also stay below 24 times f_tck. At the nominal 1.41 GHz and 100 MHz the
 ratio is 14.1.
 
-``make test-vectors VECTORS_RATIO=14`` writes a short file for the nominal clocks (588 ``tck``
-cycles in place of 4,894), which is valid only down to that ratio.
+``make test-vectors VECTORS_RATIO=14`` writes a short file for the nominal clocks (617 ``tck``
+cycles in place of 5,297 for release 1.2, and 588 in place of 4,894 for release 1.1), which is
+valid only down to that ratio.
 
 Vector file
 ~~~~~~~~~~~
 
 ``make test-vectors`` runs ``tests/vectors/make_vectors.py``, which reads the expected
 ``IDCODE`` from the TAP RTL of the run's file list. On its own the target writes the file of
-release 1.0 into ``build/levee_rnk/vectors/levee_rnk_tap.vec``. The ECO's netlist tests
-(``make eco1-tests``) write the file of release 1.1 from the patched RTL into
-``build/eco1/vectors/levee_rnk_tap.vec``. Neither file is committed. The file holds one line a
-``tck`` cycle with five fields separated by spaces:
+release 1.0 into ``build/levee_rnk/vectors/levee_rnk_tap.vec``. Release 1.2 takes the patched
+generator (``VECTORS_GENERATOR``), whose waits follow the longer March. Its netlist tests
+(``make eco2-netlist-tests``) write the files of release 1.2 from the patched RTL into
+``build/eco2/tests_netlist/vectors_r1`` and ``vectors_r14``, and the netlist tests of release
+1.1 (``make eco1-tests``) write theirs into ``build/eco1/vectors``. No vector file is committed.
+The file holds one line a ``tck`` cycle with five fields separated by spaces:
 
 .. list-table::
    :header-rows: 1
@@ -284,8 +300,8 @@ release 1.0 into ``build/levee_rnk/vectors/levee_rnk_tap.vec``. The ECO's netlis
 
 Lines that begin with ``#`` are comments. The header repeats the format, the conditions before
 cycle 0 and the cycle count, and a comment line opens each step. The file starts right after the
-power-up sequence above, with ``trst_n`` at 1 and ``tck`` running throughout. With the defaults
-(macro 14, ratio 1) it holds these steps:
+power-up sequence above, with ``trst_n`` at 1 and ``tck`` running throughout. The file of
+release 1.2 with the defaults (macro 14, ratio 1) holds these steps:
 
 .. list-table::
    :header-rows: 1
@@ -298,39 +314,44 @@ power-up sequence above, with ``trst_n`` at 1 and ``tck`` running throughout. Wi
      - masked in cycles 0 to 4, where the TAP state may be unknown
    * - 6 to 50
      - DR scan of 40 bits with ``IDCODE`` selected by the reset
-     - 0x24C5_2001, then the 8 marker bits shifted in first, which shows the length
+     - 0x34C5_2001, then the 8 marker bits shifted in first, which shows the length
    * - 51 to 73
      - ``MBIST_CTRL`` = 0x2E, start of macro 14 at cycle 73
      - select 0, running 0
    * - 74 to 136
      - ``MBIST_STATUS``
      - done 0, fail 0
-   * - 137 to 1,989
-     - wait of 1,853 cycles
+   * - 137 to 2,123
+     - wait of 1,987 cycles
      - 0
-   * - 1,990 to 2,042
-     - ``MBIST_STATUS``, captured at cycle 1,992
+   * - 2,124 to 2,176
+     - ``MBIST_STATUS``, captured at cycle 2,126
      - done 0x00_4000, fail 0
-   * - 2,043 to 2,065
-     - ``MBIST_CTRL`` = 0x38, start of all 24 at cycle 2,065
+   * - 2,177 to 2,199
+     - ``MBIST_CTRL`` = 0x38, start of all 24 at cycle 2,199
      - select 14, running 0
-   * - 2,066 to 2,128
+   * - 2,200 to 2,262
      - ``MBIST_STATUS``
      - done 0, fail 0
-   * - 2,129 to 4,787
-     - wait of 2,659 cycles
+   * - 2,263 to 5,190
+     - wait of 2,928 cycles
      - 0
-   * - 4,788 to 4,840
-     - ``MBIST_STATUS``, captured at cycle 4,790
+   * - 5,191 to 5,243
+     - ``MBIST_STATUS``, captured at cycle 5,193
      - done 0xFF_FFFF, fail 0
-   * - 4,841 to 4,893
+   * - 5,244 to 5,296
      - ``IDCODE`` by IR, then TAP reset
-     - 0x24C5_2001
+     - 0x34C5_2001
 
-The whole file is 4,894 ``tck`` cycles (48.9 us, 69,013 core cycles at the nominal clocks), of
-which 4,884 are compared. The one-macro test takes 1,992 cycles and the test of all 24 takes
-2,798. ``VECTORS_MACRO`` picks another macro and ``VECTORS_RATIO`` another lowest ratio. The
-file of release 1.0 differs only in its two ``IDCODE`` reads, which expect 0x14C5_2001.
+The whole file is 5,297 ``tck`` cycles (53.0 us, 74,695 core cycles at the nominal clocks), of
+which 5,287 are compared. The one-macro test takes 2,126 cycles and the test of all 24 takes
+3,067. With ``VECTORS_RATIO=14`` the file has 617 cycles, of which 607 are compared. These are
+the files of run eco2-netlist-tests of 2026-12-22, replayed there on the final netlist of
+release 1.2. ``VECTORS_MACRO`` picks another macro and ``VECTORS_RATIO`` another lowest ratio.
+
+The default file of release 1.1 had 4,894 cycles (4,884 compared), with the one-macro test in
+1,992 cycles and the test of all 24 in 2,798, and expected 0x24C5_2001. The file of release 1.0
+differs from it only in its two ``IDCODE`` reads, which expect 0x14C5_2001.
 
 .. list-table::
    :header-rows: 1
@@ -338,8 +359,7 @@ file of release 1.0 differs only in its two ``IDCODE`` reads, which expect 0x14C
    * - Target
      - What it does
    * - ``test-vectors``
-     - writes the vector file into ``VECTORS_DIR`` (``build/levee_rnk/vectors``, and
-       ``build/eco1/vectors`` in the ECO's netlist tests)
+     - writes the vector file into ``VECTORS_DIR`` (``build/levee_rnk/vectors`` by default)
    * - ``test-vectors-replay``
      - replays the file on the final netlist (``VECTORS_NETLIST``) with ``clk`` at 0.7092 ns,
        and again with ``clk`` slowed to the lowest ratio. Each run passes on exit 0 with
@@ -349,8 +369,8 @@ file of release 1.0 differs only in its two ``IDCODE`` reads, which expect 0x14C
        which must end with ``VECTORS FAIL`` at that cycle
 
 The replay runs ``tests/vectors/vectors_tb.sv`` in four states on the netlist, with the kit's
-cell models, the macro models of ``tests/models/`` and no cell delays, as the scan shift
-simulation does. It applies the power-up sequence above, drives ``tms`` and ``tdi`` at each
+cell models, the macro models of the release (the patched copies for 1.2) and no cell
+delays, as the scan shift simulation does. It applies the power-up sequence above, drives ``tms`` and ``tdi`` at each
 falling edge of ``tck`` and compares ``tdo`` at the next rising edge wherever the mask is 1. It
 fails on a vector file that cannot be read, on a line that is not a vector of the next cycle and
 on a vector count that differs from the header.
@@ -408,8 +428,8 @@ chains, because with ``scan_en`` at 0 every ``tck`` edge is a capture.
 Shift and capture
 ~~~~~~~~~~~~~~~~~
 
-1. Shift as many ``tck`` cycles as the longest chain has flops (307 in release 1.1, 296 in
-   release 1.0) with ``scan_en`` at 1, applying ``scan_in`` at each falling edge and strobing
+1. Shift as many ``tck`` cycles as the longest chain has flops (307 in releases 1.2 and 1.1,
+   296 in release 1.0) with ``scan_en`` at 1, applying ``scan_in`` at each falling edge and strobing
    ``scan_out`` before the next.
 2. At a falling edge set ``scan_en`` to 0. The next rising edge is the capture.
 3. At the following falling edge set ``scan_en`` to 1 again.
@@ -460,7 +480,8 @@ pattern that uses them sets them while ``tck`` is low.
      - as shifted in
 
 The table is that of the release 1.1 layout, whose chain list is ``build/eco1/scan_chains.txt``.
-Its 16 chains hold 4,763 flops on the core tree and 127 on the ring tree, 4,890 in all, with 45
+Release 1.2 keeps these chains element for element (``build/eco2/scan_chains.txt``), and its 36
+spare flops are in no chain. The 16 chains hold 4,763 flops on the core tree and 127 on the ring tree, 4,890 in all, with 45
 lockup latches. Ten of the latches sit where chains 5 to 9 enter and leave the ring tree, as in
 release 1.0. The other 35 were added by the ECO on hops within one tree that are longer than
 50 um, so every such hop of release 1.1 has a lockup. The entry and exit of every chain are
@@ -482,8 +503,9 @@ Chain list
 ~~~~~~~~~~
 
 The ECO's scan stage writes the chains of release 1.1 to ``build/eco1/scan_chains.txt``, in the
-same form as the chain list of release 1.0 (``build/levee_rnk/scan_chains.txt``). It is a
-tab-separated text file. Lines that begin with ``#`` are comments, the first other line names
+same form as the chain list of release 1.0 (``build/levee_rnk/scan_chains.txt``). Release 1.2
+has the same list in ``build/eco2/scan_chains.txt``, whose comment lines also name the spare
+flops. It is a tab-separated text file. Lines that begin with ``#`` are comments, the first other line names
 the columns, and each further line is one element of a chain:
 
 .. list-table::
@@ -511,60 +533,100 @@ Every scan flop passes its state on ``QN``, so the inversion alternates from flo
 Netlist tests
 -------------
 
-The signing run signoff-7 ran the netlist tests on the final netlist of release 1.1 against the
-patched RTL (``make eco1-tests``), and every one passed. It ran the same scan and vector tests on
-the release 1.0 netlist too. The full shift-out and the memory-test grading of release 1.0
-come from the run records Scan capture simulation and Memory test fault grading.
+The netlist tests of release 1.2 ran on its final netlist and chain list against the patched
+RTL, with the patched macro and cell models and vector generator, in run eco2-netlist-tests of
+2026-12-22 (``make eco2-netlist-tests``, run record Release 1.2 netlist tests), and every one
+passed. The signing run signoff-7 ran the netlist tests of release 1.1 (``make eco1-tests``) and
+the same scan and vector tests on the release 1.0 netlist. The full shift-out and the
+memory-test grading of release 1.0 come from the run records Scan capture simulation and Memory
+test fault grading.
 
 .. list-table::
    :header-rows: 1
 
    * - Test
+     - Release 1.2, eco2-netlist-tests
      - Release 1.1, signoff-7
      - Release 1.0
    * - Scan shift of all 16 chains
      - 630 ``tck`` cycles, 323 to 326 bits compared a chain, 0 mismatches
+     - the same
      - 608 cycles, 312 or 313 bits a chain, 0 mismatches (signoff-7)
    * - Scan capture, 10 patterns
      - 48,900 bits compared with the RTL response, 0 mismatches
+     - the same
      - 47,250 bits, 0 mismatches (signoff-7)
    * - Macro input values observed in the RTL capture
      - 2,656 of 2,720, the 64 others not observable (bank mask bits 0 and 32)
+     - the same
      - the same (signoff-7)
    * - Capture grading of the macro pin faults
      - 1,184 of 2,720 (43.5 %)
+     - the same
      - 1,192 of 2,720 (43.8 %) (signoff-7)
    * - Capture grading of the branch faults
      - 1,472 of 1,472
+     - the same
      - 1,464 of 1,464 (signoff-7)
    * - Full shift-out sample
      - 244 faults, 158 detected, every verdict as in the fast grading
-     - the same figures (run record)
-   * - Vector replay at ``clk`` 0.7092 ns
-     - 4,894 ``tck`` cycles, 4,884 compared, 0 mismatches
-     - the same (signoff-7)
+     - the same
+     - the same (run record)
+   * - Reset runs in four states
+     - 3 passed
+     - 3 passed
+     - 3 passed (signoff-7)
+   * - Vector replay at ``clk`` 0.7092 ns, ratio-1 file
+     - 5,297 ``tck`` cycles, 5,287 compared, 0 mismatches
+     - 4,894 cycles, 4,884 compared, 0 mismatches
+     - the same as 1.1 (signoff-7)
    * - Vector replay at f_clk / f_tck of 1
+     - 0 mismatches in 5,298 core cycles
      - 0 mismatches in 4,895 core cycles
      - passed (signoff-7)
+   * - Ratio-14 file, replayed at 0.7092 ns and at ratio 14
+     - 617 ``tck`` cycles, 607 compared, 0 mismatches in both
+     - not run
+     - not run
    * - Replay with the last done bit inverted
+     - fails at cycle 5,217 (ratio 1) and 537 (ratio 14), as it must
      - fails at cycle 4,814, as it must
-     - the same (signoff-7)
+     - the same as 1.1 (signoff-7)
    * - Memory-test grading of the pin faults that capture leaves
+     - all 1,536 faults of the list, 1,534 detected (99.9 %)
      - default sample, 133 of 136 detected (97.8 %) out of a list of 1,536
      - all 1,528 faults of the list, 1,525 detected (99.8 %) (run record)
    * - Pin faults detected by capture or the memory test
+     - 2,718 of 2,720 (99.9 %)
      - about 2,717 of 2,720 (99.9 %), scaled from the sample class by class
      - 2,717 of 2,720 (99.9 %) (run record)
+   * - Hand-off views and their check
+     - PASS
+     - PASS
+     - PASS (signoff-7)
 
-In both releases the memory test misses the same three faults: 137 (``lv_o0`` ``we_in`` stuck
-at 1) and 959 and 1439 (``wen_in`` of ``bank_e4`` and ``bank_e7`` stuck at 1). The control fault
-286 was detected in the 1.1 grading as in 1.0.
+Release 1.2 keeps the chains, the capture and the list of pin faults that capture misses of
+release 1.1. Its memory test misses two faults of that list, 959 and 1439 (``wen_in`` of
+``bank_e4`` and ``bank_e7`` stuck at 1). They are redundant, because the write clock gate of the
+bank takes its enable before the hold buffer that drives the pin, so a 1 at the pin makes no
+write. Releases 1.0 and 1.1 also missed 137 (``lv_o0`` ``we_in`` stuck at 1), because a read
+wrote back the word it expected. In release 1.2 a read writes the complement, and 137 is
+detected.
 
-Release 1.1 has eight more pin faults that capture cannot see. The ECO's hold repair put a
-``BUFx2`` in front of four bank write-mask pins (``wmask_in[23]`` of ``bank_e0``, ``[59]`` of
-``bank_e4``, ``[61]`` of ``bank_e5`` and ``[33]`` of ``bank_o7``), and each buffer now drives its
-pin alone. The bypass reads the net before the buffer, so these pin faults moved to the list of
-the memory test and their branch faults were detected instead.
+The grading also plants faults that capture detects as controls. 286 (``bank_e0``
+``wmask_in[63]`` stuck at 0) is detected in every release. 319 (``bank_e0`` ``wen_in`` stuck at
+1, on the net that also enables the write clock gate) was missed by the memory test of release
+1.0 and is detected in release 1.2. The ``we_in`` faults at 1 of ``fs_e0`` and ``fs_o1`` (17 and
+77) are seen by capture alone: their nets also feed the store's compare enable, and a store
+compares only while ``mem_we`` is 0, so the fault blocks every compare. The same faults of the
+five other stores that have ``we_in`` nets with other loads are detected.
+
+Release 1.1 has eight more pin faults that capture cannot see than release 1.0. The ECO's hold
+repair put a ``BUFx2`` in front of four bank write-mask pins (``wmask_in[23]`` of ``bank_e0``,
+``[59]`` of ``bank_e4``, ``[61]`` of ``bank_e5`` and ``[33]`` of ``bank_o7``), and each buffer now
+drives its pin alone. The bypass reads the net before the buffer, so these pin faults moved to
+the list of the memory test and their branch faults were detected instead. Release 1.2 keeps
+them, and its memory test detects all eight.
 
 Not covered
 -----------
@@ -573,13 +635,17 @@ Not covered
   the final netlist, not its timing, which belongs to the timing runs of the ``mbist`` mode.
 - The shift and capture simulations also run without cell delays. Capture was simulated with
   ``SCAN_CTRL`` at 0b111 only, and only the chain flops are compared.
-- The replay covers one single-macro test (macro 14 by default, and macro 3 once by hand on the
-  release 1.0 netlist) and the test of all 24. The other single-macro selects are not in the
-  vector file, and the testbench run ``mbist`` tests each of them.
+- The vector file covers one single-macro test (macro 14 by default) and the test of all 24.
+  In release 1.2 the fault-free replays of the memory-test grading test each of the 24 macros
+  alone, at ratio 14 only, and the testbench run ``mbist`` tests each of them on the RTL.
 - The default file of release 1.0 was replayed on its final netlist at f_clk / f_tck of 0.97,
-  1, 2, 5, 14.1 and 24. The file of release 1.1 was replayed at 14.1 and 1 only. Above 24 the
-  done bit may no longer trail the fail bit by a ``tck`` period, which matters only for a
-  failing macro and was not simulated.
+  1, 2, 5, 14.1 and 24. The file of release 1.1 was replayed at 14.1 and 1 only, and the files
+  of release 1.2 at 14.1 and at their lowest ratios, 1 and 14. Above 24 the done bit may no
+  longer trail the fail bit by a ``tck`` period, which matters only for a failing macro and was
+  not simulated.
+- The memory-test grading plants only a few of the pin faults that capture detects (nine in
+  release 1.2), so other faults that capture alone can see are not excluded. In release 1.2,
+  538 of its detections rest on a fail bit that reads x in four states.
 - The memory-test grading of release 1.1 ran on the default sample of 136 of its 1,536 faults,
   and the combined figure is scaled from it. The sample held none of the eight write-mask
   faults that release 1.1 added to the list; graded on their own on the netlist of signoff-7,

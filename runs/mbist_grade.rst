@@ -272,3 +272,67 @@ Not checked
   sample of 136 faults was then run again with the final script and the committed models
   (sha256 above), and gave the same verdicts: 133 detected, and the same three faults
   undetected, in 190 s with 2 jobs.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the March so that element 5 reads each word twice in a row and every read
+drives the complement of the expected word as write data. A write enable stuck at 1 that reaches
+the macro then overwrites the word during the read, and the next read fails. ``make
+eco2-netlist-tests`` graded the whole list of the 1.2 final netlist (sha256 b8d1ea2d9eff) with
+the 1.2 macro models and generator, on 2026-12-22 (run record Release 1.2 netlist tests). The
+fault numbers name the same pins and nets as above.
+
+A control can now be declared as one the memory test must miss (``N:missed`` in
+``MBIST_GRADE_CONTROL``, or ``--control-missed``). The grading fails if such a control is
+detected or if a required one is missed. The run took 286, 319 and the store ``we_in`` faults
+at 1 of ``fs_e1``, ``fs_o0``, ``lv_e0``, ``lv_e1`` and ``lv_o1`` (37, 57, 97, 117, 157) as
+controls that must be detected, and 17 and 77 (``we_in`` of ``fs_e0`` and ``fs_o1`` at 1) as
+controls that must be missed. Those two nets also feed the store's compare enable, and a store
+compares only while ``mem_we`` is 0, so the faults block every compare. Capture detects them.
+
+.. code-block:: text
+
+   [mbist-grade] 1536 of 1536 listed faults and 9 control faults on 24 macros, netlist sha256 b8d1ea2d9eff
+   [mbist-grade] memory test: 1534/1536 (99.9 %) of the graded faults detected
+   [mbist-grade] capture or memory test: 2718/2720 (99.9 %) pin faults detected (1184 by capture, 1534 more by the memory test)
+   [mbist-grade] 1536 fault replays, 1.8 s each on average, 3.0 s at most, 742 s wall with 4 jobs
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 memory test (1.0 netlist, whole list)
+     - 1.2 memory test (1.2 netlist, whole list)
+   * - faults of the list
+     - 1,528
+     - 1,536 (with the eight faults of the four write-mask pins behind the 1.1 hold buffers)
+   * - detected
+     - 1,525 (99.8 %)
+     - 1,534 (99.9 %)
+   * - missed
+     - 137, 959, 1439
+     - 959, 1439
+   * - detected through an x fail bit only
+     - 534
+     - 538
+   * - control 286
+     - detected
+     - detected
+   * - control 319
+     - missed (failing input above)
+     - detected, fail bit 8 read as 1
+   * - controls 37, 57, 97, 117, 157
+     - not planted
+     - detected
+   * - controls 17, 77, which must be missed
+     - not planted
+     - not detected
+   * - pin faults detected by capture or the memory test
+     - 2,717 of 2,720
+     - 2,718 of 2,720
+
+Faults 959 and 1439 are redundant in both releases: the write clock gate of the bank takes its
+enable before the hold buffer that drives the pin, so a 1 at the pin makes no write. Faults 17
+and 77 are capture-only. Only nine of the pin faults that capture detects were planted for the
+memory test, so further capture-only faults are not excluded.
