@@ -34,6 +34,10 @@ $(SPARES)/spare_plan.txt: $(ECO1)/final.odb $(ECO1)/reports/final_slow_setup.rpt
 	  > $(SPARES)/logs/spare_plan.log 2>&1 || { cat $(SPARES)/logs/spare_plan.log; rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
+# The 1.1 final stage writes these beside its database.
+$(ECO1)/reports/final_slow_setup.rpt $(ECO1)/scan_chains.txt: $(ECO1)/final.odb
+	@test -s $@
+
 # STAGES
 SPARES_RUN = STAGE_DIR=$(SPARES) SPARES_PLAN=$(SPARES)/spare_plan.txt SPARES_THREADS=$(SPARES_THREADS) \
   SPARES_START_CHAINS=$(ECO1)/scan_chains.txt $(PNR_RUN)
