@@ -230,6 +230,41 @@ the synthesized cell count is given for each.
      - 0
      - 21,546
      - ``signoff.rst``, ``eco1.rst``
+   * - spares-1
+     - 36,393 (1.1)
+     - the base: 510 spare cells placed in free sites of the 1.1 layout with every 1.1 cell
+       locked, tie nets routed, fill laid again, GDS; the tie nets' route also moved 1,302
+       other nets
+     - +4.6
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 21,601
+     - ``spares.rst``
+   * - eco2-1
+     - 36,393 (1.1)
+     - ECO 2 on an early base with the last-operation terms, write-pattern and version bits
+       patched; 8 spares, 28 nets routed again; the equivalence check against the 1.2 RTL
+       stayed undecided on the store sequencer's ``active``
+     - +2.9
+     - 0
+     - +14.2
+     - 0
+     - 0
+     -
+     - ``eco2.rst``
+   * - eco2-2
+     - 36,393 (1.1)
+     - as eco2-1 with the store sequencer's end-of-test term; 9 spares, 31 nets routed again,
+       11 masks changed, equivalent to the 1.2 RTL
+     - +3.1
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 21,601
+     - ``eco2.rst``
 
 The eco1 runs start from the 1.0 final layout. Their slacks are at SS on extracted wires after
 the incremental detailed route and before any routed repair, those of eco1-5 and later by the

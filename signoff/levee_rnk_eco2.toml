@@ -33,6 +33,16 @@ sdc = ["constraints/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+# EXTRA BENCH RUNS
+# The design check allows twelve runs a bench, and the 1.1 runs take them all.
+# The 1.2 memory-test lengths, the stuck store write enable and the four
+# batches in flight run as a second bench of the same testbench.
+[[extra_bench]]
+top = "levee_rnk_tb"
+files = ["build/eco2/src/tb/levee_rnk_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=mbist +mbist_edges +watchdog_us=400", "+test=mbist +store_we_stuck=3", "+test=batches"]
+
 # SCAN
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]

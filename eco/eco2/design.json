@@ -80,10 +80,7 @@
       "+test=reset_tap",
       "+test=ring",
       "+test=tap",
-      "+test=mbist +macro_fault=14",
-      "+test=mbist +mbist_edges +watchdog_us=400",
-      "+test=mbist +store_we_stuck=3",
-      "+test=batches"
+      "+test=mbist +macro_fault=14"
     ]
   },
   "spec": "doc/interface.rst",

@@ -28,8 +28,13 @@ $(ECO2_SRC)/patched: $(ECO2_PATCHES) $(wildcard rtl/*.sv tb/*.sv tests/models/*.
 	@touch $@
 
 # FUNCTION
+# The runs past the design check's twelve stand in the sign-off configuration
+# as a second bench of the same testbench, and run here after the twelve.
 eco2-bench: $(ECO2_SRC)/patched
 	@$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO2_DESIGN) SIM_DIR=$(ECO2)/sim SIM_MODELS="$(ECO2_MODELS)"
+	@printf '%s +period_ns=0.7092\n' 'test=mbist,mbist_edges,watchdog_us=400|+test=mbist +mbist_edges +watchdog_us=400' \
+	  'test=mbist,store_we_stuck=3|+test=mbist +store_we_stuck=3' 'test=batches|+test=batches' \
+	  | { $(call SIM_RUN_LOOP,$(ECO2)/sim/verilator/Vlevee_rnk_tb,$(ECO2)/sim/runs); }
 
 eco2-four-state: $(ECO2_SRC)/patched
 	@$(MAKE) --no-print-directory four-state DESIGN_JSON=$(ECO2_DESIGN) SIM_DIR=$(ECO2)/sim SIM_MODELS="$(ECO2_MODELS)"
