@@ -1,8 +1,61 @@
 CI run time
 ===========
 
-CI runs ``.ci/run``, which installs what the checks use and then runs ``make check``. Since
-release 1.1, CI builds the 1.0 layout as the start of the ECO and runs the ECO's checks. The
+CI runs ``.ci/run``, which installs what the checks use and then runs ``make check``.
+
+Release 1.2
+-----------
+
+Since release 1.2, CI builds 1.0, 1.1, the base and 1.2 through the incremental route, and runs
+the function checks of the 1.2 patched design (lock, design, bench, coverage, mutants) beside
+that layout chain, as a second make job. The lock fixes the inputs of 1.0 and 1.1, so their
+function checks left CI. The layout chain ends with the comparison of the patched registers on
+the unpatched base (which must fail), the early run and the route check of the 1.2 layout, and
+the frozen and equivalence checks of the base and of 1.2.
+
+We ran ``.ci/run`` on a fresh clone of commit ``29ea243`` with no build folder and an empty
+``HOME``. It passed in 20 min 2 s of wall time (1,202 s). Two partial sign-off runs (the
+recording runs of the base and of 1.2, at 4 jobs each) ran beside it on the same 15 cores, so
+the figure is an upper bound. The times of the parts come from the files that each part wrote
+last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Wall time
+     - What costs most
+   * - ``model-test``, the patched copies of 1.1 and 1.2
+     - about 20 s
+     -
+   * - ``eco2-check-function``, beside the layout chain
+     - 19 min 51 s
+     - the mutant check (1,195 s); the bench check, with its extra bench of three runs, ended at
+       415 s and coverage at 791 s
+   * - ``check-layout``: the 1.0 flow to the final layout, ``check-floorplan``
+     - about 3 min 50 s
+     -
+   * - 1.1, the base and 1.2 to the 1.2 GDS
+     - about 3 min
+     - the GDS streams, about 30 s each
+   * - ``spares-check-route``, ``spares-check-frozen``, ``spares-check-equiv``
+     - about 3 min 15 s
+     - the route check in four modes
+   * - ``eco2-verify-fail``, ``eco2-check-early``, ``eco2-check-route``, ``eco2-check-frozen``,
+       ``eco2-check-equiv``
+     - 6 min 15 s
+     - the early run (3 min 10 s), the route check (2 min)
+
+The layout chain ended at 17 min; the function checks set the length.
+
+An earlier try on commit ``e550619`` failed in 16 min 17 s: the spare plan named the 1.1 setup
+report as a prerequisite with no rule, and the design check refused the 1.2 bench's 15 runs
+(twelve are allowed). Both were fixed before the run above (runs/eco2.rst, CI).
+
+Release 1.1
+-----------
+
+In release 1.1, CI builds the 1.0 layout as the start of the ECO and runs the ECO's checks. The
 lock fixes the inputs of the 1.0 coverage, mutant, route-check and netlist test runs, so those
 run only in ``make signoff``, as does every netlist test of the ECO.
 

@@ -179,6 +179,17 @@ Checks
 - The 1.2 netlist tests (run record ECO 2 netlist tests) and the bench runs (run record ECO 2
   memory test and versions).
 
+CI
+--
+
+The first CI run of the release 1.2 chain failed twice over. The spare plan read the 1.1 setup
+report as a prerequisite that no rule made, so make stopped when the base came before 1.1 was
+built; the report and the 1.1 chain list now follow the 1.1 final database. The design check
+allows twelve bench runs, and the 1.2 design file held fifteen, so the memory-test lengths, the
+stuck store write enable and the four batches in flight now run as an extra bench of the same
+testbench in ``signoff/levee_rnk_eco2.toml`` (an extra bench counts for coverage and mutants,
+but not at a release). The CI record gives the passing run.
+
 Left open
 ---------
 
