@@ -327,15 +327,16 @@ sources.VSS = [
 # FAULTS
 # Each patch plants a fault in the project's bank model, which the memory test
 # run of the bench must catch. The 1.2 bench reads the patched copy of the
-# models, so the copy is made again after the patch.
+# models, so the copy is made again after the patch, which moves the lines
+# that the 1.2 model patch finds.
 [[fault]]
 patch = "tests/faults/regfile_stuck_bit.patch"
-build = "make eco2-src"
+build = "make eco2-src ECO2_PATCH_FLAGS=--no-backup-if-mismatch"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/regfile_write_mask.patch"
-build = "make eco2-src"
+build = "make eco2-src ECO2_PATCH_FLAGS=--no-backup-if-mismatch"
 fails = "bench"
 
 # ECO

@@ -7,6 +7,11 @@ ECO2_SRC := $(ECO2)/src
 ECO2_DESIGN := eco/eco2/design.json
 ECO2_PATCHES := $(ECO1_PATCHES) eco/eco2/rtl.patch $(wildcard eco/eco2/tb.patch eco/eco2/tb_batches.patch eco/eco2/tests.patch)
 ECO2_SIGNOFF_CONFIG := signoff/levee_rnk_eco2.toml
+# A patch that applies with an offset leaves a backup, which the copy
+# refuses. The sign-off's fault builds, which change a model before the
+# copy is made, allow offsets with --no-backup-if-mismatch, and backups that
+# a fault patch leaves beside the sources are not copied.
+ECO2_PATCH_FLAGS ?=
 ECO2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_DESIGN)"))["files"]))')
 ECO2_MODELS := $(ECO2_SRC)/tests/models/asap7_cells.sv $(ECO2_SRC)/tests/models/fakeram_256x128.sv \
   $(ECO2_SRC)/tests/models/fakeregfile_128x64.sv
@@ -21,8 +26,9 @@ $(ECO2_SRC)/patched: $(ECO2_PATCHES) $(wildcard rtl/*.sv tb/*.sv tests/models/*.
 	@mkdir -p $(ECO2_SRC)/tests
 	@cp -r rtl tb $(ECO2_SRC)/
 	@cp -r tests/models tests/vectors $(ECO2_SRC)/tests/
+	@find $(ECO2_SRC) -name '*.orig' -delete
 	@for patch in $(ECO2_PATCHES); do \
-	  patch -p1 --batch --quiet -d $(ECO2_SRC) < $$patch || { echo "eco2: $$patch does not apply"; exit 1; }; \
+	  patch -p1 --batch --quiet $(ECO2_PATCH_FLAGS) -d $(ECO2_SRC) < $$patch || { echo "eco2: $$patch does not apply"; exit 1; }; \
 	done
 	@find $(ECO2_SRC) -name '*.orig' -o -name '*.rej' | grep . && { echo "eco2: patch left rejects"; exit 1; } || true
 	@touch $@
