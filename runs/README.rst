@@ -265,6 +265,18 @@ the synthesized cell count is given for each.
      - 0
      - 21,601
      - ``eco2.rst``
+   * - signoff-10
+     - 36,393 and 36,400
+     - ``make signoff`` from a clean checkout of ``1a11f1f``: 1.0, 1.1, the base and 1.2 with own
+       checks; base SIGNOFF OPEN (frozen, tool rows), 1.2 SIGNOFF FAIL on the fault builds alone;
+       release run of 1.2 at ``00a5614`` on an equal layout: SIGNOFF PASS
+     - +8.7
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 21,601
+     - ``signoff.rst``, ``eco2.rst``
 
 The eco1 runs start from the 1.0 final layout. Their slacks are at SS on extracted wires after
 the incremental detailed route and before any routed repair, those of eco1-5 and later by the

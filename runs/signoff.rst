@@ -447,3 +447,68 @@ ran on had given the same verdict; that build and its log went with the machine.
 
 The frozen figures of the run: 1,320 cells added, 84 removed, 0 resized, 0 moved and 2,056 nets
 routed again. Static drop 13.4 mV (1.91%) on VSS and 12.8 mV (1.83%) on VDD.
+
+signoff-10, the signing run of release 1.2
+------------------------------------------
+
+``make signoff`` ran on a fresh clone of ``1a11f1f`` beside the working checkout, with an empty
+build folder, from 21:32 to 23:20 UTC (1 h 48 min 6 s, ``-j 8``, 7.2 GB peak, exit 2). It rebuilt
+1.0 and 1.1, built the base and 1.2 with the same DEFs and netlists as the development build
+(sha256 of ``final.def`` equal for both), passed every own script on both layouts, the lockup
+proof and the netlist tests with the memory-test grading of every pin fault that capture misses
+included, and gave:
+
+.. code-block:: text
+
+   OPEN  frozen       5 of 7 items passed, 114 s
+           fail clock_tree: 36 changes: spare_cext_sdfh_1 (added), ... [open: tool: ...]
+           fail logic: 36 changes: spare_cext_sdfh_1 (added), ... [open: tool: ...]
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN levee_rnk_spares (not signed off): 31 passed; open: frozen; not applicable: antenna, levels
+   PASS  frozen       9 of 9 items passed, 92 s
+   PASS  slack        90 of 90 items passed, 226 s
+   PASS  coverage     3 of 3 items passed, 1871 s
+   PASS  mutants      2 of 2 items passed, 2069 s
+   ERROR faults       0 of 2 items passed, 5 s
+           error regfile_stuck_bit: the fault's build failed, which is no catch
+   SIGNOFF FAIL levee_rnk_eco2 (not signed off): 30 passed; failed: faults; not applicable: antenna, rebuilt, levels
+
+The base is open only on the two frozen items that signoff/pending lists with reasons that begin
+'tool:': the check counts the 36 spare flops, whose clock is on their cluster's tie, as added
+clock sinks and registers, although its notes exempt spares (runs/spares.rst).
+
+The fault check of 1.2 failed to build both planted faults of the bank model. Each fault patch
+moves the lines that the 1.2 model patch finds, so that patch applied with an offset and kept a
+backup, and the fault patch left a backup beside the sources. The rule that makes the patched
+copy refuses backups, to catch a patch that no longer fits. Commit ``00a5614`` lets the fault
+builds apply with ``--no-backup-if-mismatch`` and leaves backups beside the sources out of the
+copy. Ordinary builds stay strict.
+
+The release bars
+~~~~~~~~~~~~~~~~
+
+``signoff run --release`` on the ECO 2 configuration at ``00a5614`` (``-j 6``, 22:33 to 23:26
+UTC, beside signoff-10) ran on the development build, whose base and 1.2 ``final.def`` and 1.2
+``final.v`` are byte for byte those of signoff-10:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed
+   PASS  slack        90 of 90 items passed
+   PASS  drc          3 of 3 items passed, 2123 s
+           note: the deck ran on 74 of the die's 368 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2212 s
+           note: survivor 101 (control): .../eco2/src/rtl/lr_regs.sv:80: u_regs.ring_seen inverted
+   PASS  faults       2 of 2 items passed
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_batch_cycles=15777 bench_mbist_cycles=4584 synth_cells=36400 die_area_um2=33794
+     core_area_um2=32194 cell_area_um2=5687.3 wire_length_um=4.3841e+05 power_mw=138.38
+     period_ns=0.7092 setup_slack_ns=0.008748 hold_slack_ns=0.011893
+   SIGNOFF PASS levee_rnk_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+A whole ``make signoff`` with the mended fault builds has not run. The frozen figures of 1.2:
+0 cells added, removed, resized or moved, 32 nets routed again. Of the base: 480 cells added (the
+30 tie-high spares have no pin connected and are not counted), none removed, resized or moved,
+1,469 nets routed again. The base and 1.2 were recorded into runs/signoff.csv by partial runs
+with ``--record`` on the development build before signoff-10, whose record check then passed
+on both.

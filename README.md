@@ -7,109 +7,131 @@ block, 8-bit feature bins, 16-bit leaf values and 32-bit scores. It is one flat 
 at 1.41 GHz with 24 SRAM macros, 16 scan chains, memory BIST and an IEEE 1149.1 TAP. The
 interface is specified in doc/interface.rst and the plan in doc/plan.rst.
 
-![Routed Levee-RNK, release 1.1](runs/levee_rnk_eco1_route.png)
+![Routed Levee-RNK, release 1.2](runs/levee_rnk_eco2_route.png)
 
-The routed layout of release 1.1, drawn by `make eco1-picture` from the ECO build of commit
-7970600, whose DEF the signing runs signoff-7 and signoff-9 rebuilt unchanged, with the supply
-nets hidden.
+The routed layout of release 1.2, drawn by `make eco2-picture` from the ECO 2 build of the
+development checkout, whose final DEF is byte for byte that of the signing run signoff-10, with the supply nets hidden.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 adds the read-only register `BATCH_CYCLES` (0x06), the latency of the last batch
-in core cycles, and moves the version fields of `ID` (0x4C52_0210) and `IDCODE`
-(0x24C5_2001). It is an all-layer ECO on the signed-off 1.0 layout (runs/eco1.rst): the patches
-in `eco/eco1/` are applied to a copy of the frozen sources, and the ECO stages
-`flow/eco1_*.tcl` take the patched cones into a copy of the 1.0 final database, place the new
-cells with every 1.0 cell locked, stitch the new flops into the chains, route the changed nets
-incrementally and repair. `signoff/levee_rnk_eco1.toml` signs it off with the same limits and a
-frozen table against the rebuilt 1.0 layout.
+Release 1.2 adds 510 spare cells to the layout of release 1.1 and, in metal only, closes an
+escape of the memory test: a write enable stuck at 1 that reaches a write went unseen, because
+a read drove the expected word as write data. Element 5 of the March test now reads each word
+twice, a read drives the complement of the expected word, and `ID` and `IDCODE` carry version 3
+(0x4C52_0310, 0x34C5_2001; interface, Changes since release 1.1). It is made in two steps on a
+copy of the 1.1 final database:
 
-Release 1.1 is commit abbb39d: the ECO of commit 7970600 with the ECO's sign-off record and
-its run records. `make signoff` on a fresh clone of it beside the working checkout, with an
-empty build folder (run signoff-9), rebuilt the 1.0 layout and gave **SIGNOFF PASS** on `signoff/levee_rnk.toml`,
-then applied the ECO, passed every own script on both layouts and gave **SIGNOFF PASS** on
-`signoff/levee_rnk_eco1.toml`, the lock compared in both, and `make eco1-tests` built the 1.1
-views, chain list and TAP vector file with their checks. `signoff run --release` on the ECO
-configuration on signoff-9's build also gave **SIGNOFF PASS** (32 checks). signoff-9 took 71
-min 24 s with 6.6 GB peak. runs/signoff.rst and runs/eco1.rst record the runs; the
-figures below come from signoff-9 unless a row names another run.
+- The base: the stages `flow/spares_*.tcl` place 30 clusters of spare cells in free sites with
+  every 1.1 cell locked, tie every spare input low and route the tie nets (runs/spares.rst,
+  doc/plan.rst, Spare cells). `signoff/levee_rnk_spares.toml` signs it off against the 1.1
+  layout.
+- ECO 2: the patches in `eco/eco2/` change a copy of the 1.1 sources, and the stages
+  `flow/eco2_*.tcl` rewire 9 spares of the base at patch points found by function, with no cell
+  added, moved or resized, and route the 31 changed nets again (runs/eco2.rst). 11 masks change
+  (M1 to M6, V1 to V5). `signoff/levee_rnk_eco2.toml` signs it off against the base with the
+  base layers and the supply layers frozen.
 
-| Target | Limit | 1.1 (ECO) | 1.0 | Run | State |
-|---|---|---|---|---|---|
-| Batch against a 1,000-tree model | under 17,000 cycles | 15,777 cycles | 15,777 | signoff-9 bench | met |
-| `BATCH_CYCLES` against the testbench's count | equal after every batch | equal in all 12 runs (15,777 in the workload) | | signoff-9 bench, gatesim | met |
-| Setup, all four modes, SS/TT/FF | 0 ps | +8.8 ps worst | +12.5 ps | signoff-9 slack | met |
-| Hold, all four modes, SS/TT/FF | 0 ps | +11.9 ps worst | +12.8 ps | signoff-9 slack | met |
-| SLVT share of cells | 25% | 0.0% | 0.0% | `scripts/check_cells.tcl` in signoff-9 | met |
-| Static IR drop at the workload's power | 2.4% (3% at 1.25x) | 1.91% on the worse rail (13.4 mV) | 1.91% | signoff-9 ir | met (estimate: typical-only macro views) |
-| Power on the workload | | 138.4 mW | 138.1 mW | signoff-9 power | |
-| Scan wiring of routed wirelength | 8% | 6.25% | 5.44% | `scripts/check_scan_wire.tcl` in signoff-9 | met |
-| MBIST of all 24 macros through the TAP | 40,000 core cycles | 3,837 cycles, passing on the final netlist | 3,837 | signoff-9 bench and gatesim | met |
-| Scan chains within 1%, lockup rule on every hop | 1% | 304 to 307 flops (0.98%), 45 lockups, no long hop without one | 295 to 296 (0.34%), 43 long hops | `scripts/check_scan.tcl` in signoff-9 | met (1.0: listed) |
-| Die area at RTL freeze | 33,790 to 33,800 um2 | 33,794 um2 | 33,794 um2 | signoff-9 goals | met |
-| Synthesized cells | 120,000 | 36,393 | 35,699 | signoff-9 size | met |
-| ECO cells added, removed, resized, moved | 1,388, 170, 0, 0 | 1,320, 84, 0, 0 (2,056 nets routed again) | | signoff-9 frozen and goals | met |
-| Coverage, lines and branches | 90% | 99.6% and 97.6% | 99.4% and 97.3% | signoff-9 coverage | met |
-| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | signoff-9 mutants | met |
-| Router DRC, kit DRC deck, LVS trace | 0 | 0, 0 (74 of 368 windows), pass | 0, 0 (74 of 368), pass | signoff-9 | met |
-| Equivalence of the final netlist | proved | proved against the patched RTL and its synthesis | proved | signoff-9 equiv, rtl; `make eco1-check-equiv` | met |
-| Scan capture against the RTL | pass | 48,900 bits, no mismatch | 47,250 bits | `make eco1-tests` in signoff-9 | met |
-| Macro pin faults (mask, address, enable) | | 1,184 by capture; the memory test detects the sample and the 8 new ones | 2,717 of 2,720 | runs/eco1.rst | |
-| CI (`.ci/run` on a fresh clone) | 30 minutes | 30 min 8 s | 25 min 57 s | runs/ci.rst | met |
+Release 1.2 is not yet signed off by one whole run. `make signoff` on a fresh clone of commit 1a11f1f beside the
+working checkout, with an empty build folder (run signoff-10, 21:32 to 23:20 UTC, 1 h 48 min, 7.2 GB peak), rebuilt 1.0 and
+1.1, built the base and 1.2, passed every own script on both (layout checks, route checks, the
+lockup proof, equivalence, the scan check and its failing copy, the netlist tests with the
+memory-test grading, the views), and gave:
+
+- the base: **SIGNOFF OPEN**, 31 checks passed, with only the frozen check open on the two
+  pending rows that begin 'tool:' (below);
+- 1.2: **SIGNOFF FAIL** on the fault check alone (30 checks passed): the two planted bank-model
+  faults failed to build, because the 1.2 model patch applied with an offset over them and the
+  copy refused the backup that patch left.
+
+Commit 00a5614 mends the fault builds. `signoff run --release` on the ECO 2 configuration at that
+commit, on the development build whose base and 1.2 DEFs and netlist are byte for byte those of
+signoff-10, then gave **SIGNOFF PASS levee_rnk_eco2** (31 passed; antenna, rebuilt and levels
+not applicable), the fault check included. A whole `make signoff` with the mended fault builds
+has not run yet, so 1.2 is signed off by the release run on an equal layout, not by one signing
+run. runs/signoff.rst, runs/spares.rst, runs/eco2.rst and the test records hold the runs.
+The figures below come from signoff-10 unless a row names another run.
+
+| Target | Limit | 1.2 | Base | 1.1 | Run | State |
+|---|---|---|---|---|---|---|
+| Batch against a 1,000-tree model | under 17,000 cycles | 15,777 cycles | 15,777 | 15,777 | signoff-10 bench | met |
+| `BATCH_CYCLES` against the testbench's count | equal after every batch | equal in every run, four batches in flight included (27 batches) | | | signoff-10 bench, runs/batches.rst | met |
+| Setup, all four modes, SS/TT/FF | 0 ps | +8.7 ps worst | +8.8 ps | +8.8 ps | signoff-10 slack | met |
+| Hold, all four modes, SS/TT/FF | 0 ps | +11.9 ps worst | +11.9 ps | +11.9 ps | signoff-10 slack | met |
+| SLVT share of cells | 25% | 0.0% | 0.0% | 0.0% | `scripts/check_cells.tcl` in signoff-10 | met |
+| Static IR drop at the workload's power | 2.4% (3% at 1.25x) | 1.91% on the worse rail | 1.91% (13.4 mV) | 1.91% | signoff-10 ir | met (estimate: typical-only macro views) |
+| Power on the workload | | 138.4 mW | 138.4 mW | 138.4 mW | signoff-10 power | |
+| Scan wiring of routed wirelength | 8% | 6.23% | 6.23% | 6.25% | `scripts/check_scan_wire.tcl` in signoff-10 | met |
+| MBIST of all 24 macros through the TAP | 40,000 core cycles | 4,584 in the testbench run (2,845 start to done), passing on the final netlist | 3,837 (2,589) | 3,837 (2,589) | signoff-10 bench, gatesim, netlist tests | met |
+| Write enable stuck at 1 reaching a write | detected | detected: store fail bit alone on 1.2, none on 1.1; grading 1,534 of 1,536, the two left redundant | escapes | escapes | runs/eco2_tests.rst, signoff-10 netlist tests | met |
+| Scan chains within 1%, lockup rule on every hop | 1% | 304 to 307 flops (0.98%), 45 lockups, 36 spare flops in no chain | same | 304 to 307 | `scripts/check_scan.tcl` in signoff-10 | met |
+| Spare cells | about 1 to 1.5% of logic cells | 510 (1.19%), 9 used, 501 free | 510, all free | none | `scripts/spare_list.py` in signoff-10 | met |
+| Die area at RTL freeze | 33,790 to 33,800 um2 | 33,794 um2 | 33,794 um2 | 33,794 um2 | signoff-10 goals | met |
+| Synthesized cells | 120,000 | 36,400 (1.2 synthesis, reference of the checks only) | 36,393 | 36,393 | signoff-10 size | met |
+| Cells added, removed, resized, moved | 1.2: 0, 0, 0, 0; base: the spares, 0, 0, 0 | 0, 0, 0, 0 (32 nets routed again, base layers and M8, V8, M9 unchanged) | 480 counted (510 placed, the 30 TIEHI have no pin connected), 0, 0, 0 (1,469 nets routed again) | | signoff-10 frozen and goals | met |
+| Coverage, lines and branches | 90% | 99.6% and 97.7% | 99.6% and 97.6% | 99.6% and 97.6% | signoff-10 coverage | met |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | signoff-10 mutants | met |
+| Router DRC, kit DRC deck, LVS trace | 0 | 0, 0 (74 of 368 windows), pass | 0, 0, pass | 0, 0, pass | signoff-10 | met |
+| Equivalence of the final netlist | proved | proved against the 1.2 RTL and its synthesis | proved against the 1.1 RTL and its synthesis | proved | signoff-10 equiv, rtl; `make eco2-check-equiv` | met |
+| CI (`.ci/run` on a fresh clone) | 30 minutes | 20 min 2 s | | 30 min 8 s | runs/ci.rst | met |
 
 Every figure that rests on the macros' typical-only Liberty (macro paths, power, IR) is an
 estimate.
 
-Closed: `BATCH_CYCLES` in the RTL and the testbench with the review cases E1 to E5
-(doc/design_review.rst); the ECO stages from the rebuilt 1.0 database to the GDS with the
-frozen check, the equivalence proofs against the patched RTL and its synthesis, and the hop
-rule of the scan check; the own scripts and netlist tests on the ECO layout; the CI record
-with the ECO's checks (runs/ci.rst).
+Closed in 1.2: the spare cells and their list; the memory-test escape, shown by a store write
+enable stuck at 1 in its write that sets exactly that store's fail bit on 1.2 and none on 1.1
+(runs/eco2_tests.rst), and by the grading of the 1.2 final netlist, which detects 1,534 of the
+1,536 pin faults that capture misses, fault 137 among them (runs/eco2_netlist_tests.rst); a
+bench run with four batches in flight and `BATCH_CYCLES` checked on each (runs/batches.rst);
+the hand mutants on the age counts, 12 of 14 caught and 2 argued; the lockup proof inside a
+whole `make signoff`; the review rows M1 to M10 (doc/design_review.rst).
 
 Open:
 
-- The mutant `ring_seen` (lr_regs, 1.0 logic) survives, in 1.0 and in 1.1. runs/signoff.rst
-  argues that no stimulus at the pins can show it, and no test covers it.
-- Three macro pin faults are detected by neither scan capture nor the memory test: two bank
-  write enables and one store write enable stuck at 1, which change nothing a read shows
-  (runs/mbist_grade.rst). The memory-test grading of 1.1 ran on a sample and on the 8 faults
-  that the ECO's hold buffers moved out of reach of capture, not on the whole list.
-- The ECO costs 3.7 ps of the 1.0 setup margin, on the 1.0 `BATCH_COUNT` increment, whose flops
-  may not be sized by the ECO (runs/eco1.rst).
-- The 1.0 layout has 43 scan hops over the lockup distance without a lockup, which the hop rule
-  added in 1.1 finds; signoff/pending lists them for the 1.0 checks (`scan-hops-1.0`). The 1.1
-  layout has a lockup on each.
-- The bench never holds four batches in flight at once, so the fourth age count is exercised
-  only by the assertion's bound.
+- No whole `make signoff` has run since the fault builds were mended (commit 00a5614). The
+  next signing run from a fresh clone should give SIGNOFF PASS on 1.2 in one run.
+- The base is SIGNOFF OPEN, not PASS. The sign-off's frozen check counts the 36 spare flops
+  as added clock-tree sinks and added registers, although no clock net gained a pin and the
+  check's notes say that spares need no entry. signoff/pending lists both items with reasons
+  that begin 'tool:'; the scan check (spare flops in no chain, every input tied low), the spare
+  list and the equivalence proof stand in.
+- Routing the base's tie nets moved 1,302 other nets (1,469 counted as rerouted), so the base
+  did not route only its new nets. Timing and the checks hold (runs/spares.rst).
+- The mutant `ring_seen` (lr_regs, 1.0 logic) survives, in every release. runs/signoff.rst
+  argues that no stimulus at the pins can show it. Of the 14 hand mutants on the batch latency
+  counts, 2 survive with an argument (runs/batches.rst).
+- The interface holds four batches in flight only for models of one block; with two or more
+  blocks a batch takes both bitvector halves, so at most three are in flight
+  (runs/batches.rst). The interface should say so in its next revision.
+- 538 memory-test detections rest on a fail bit that reads unknown in four states, and only 9 of
+  the 1,184 pin faults that capture detects were also planted for the memory test
+  (runs/eco2_netlist_tests.rst).
+- The 1.0 layout has 43 scan hops over the lockup distance without a lockup; signoff/pending
+  lists them for the 1.0 checks (`scan-hops-1.0`). 1.1, the base and 1.2 have a lockup on each.
 - The kit's DRC deck ran on 74 of the die's 368 windows, as the sign-off draws them.
-- The hold false path from the scan lockups in func and mbist is, for the ECO's lockups on long
-  hops, a false path inside one clock. Its proof, `make eco1-check-lockups`, was added after
-  signoff-9 and passed on signoff-9's netlists (and failed on two bad copies); no whole `make
-  signoff` has run with it yet.
 - No chip design has read the hand-off views yet, and the supply netlist has not been compared
   with the GDS by LVS (doc/integration.rst, Views).
 
-### Rebuilding release 1.0
+### Rebuilding releases 1.0 and 1.1
 
-The 1.0 RTL, testbench, constraints and flow are frozen and locked, so `make gds` still
-rebuilds the 1.0 layout in `build/levee_rnk/` as signoff-6 signed it off (commit 968ec06), and
-`make signoff` signs it off again before it applies the ECO. `make eco1-gds` builds 1.1 in
-`build/eco1/` from that layout. runs/signoff.rst records the 1.0 runs.
+The 1.0 and 1.1 sources, patches and stages are locked, so `make gds` still rebuilds the 1.0
+layout in `build/levee_rnk/` as signoff-6 signed it off (commit 968ec06), and `make eco1-gds`
+the 1.1 layout in `build/eco1/` as signoff-9 signed it off (commit abbb39d). `make signoff-1.0`
+and `make signoff-1.1` sign them off again; runs/signoff.rst records their runs.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file; top `levee_rnk` |
-| `tb/` | self-checking top-level testbench (12 runs) |
+| `rtl/` | SystemVerilog RTL of release 1.0, one module per file; top `levee_rnk` |
+| `tb/` | self-checking top-level testbench of release 1.0 (12 runs) |
 | `model/` | Python reference model, model compiler and cycle estimate |
-| `tests/` | generated test cases, the project's macro and cell models, fault patches, the scan shift and capture testbenches, the TAP vector generator and replay |
+| `tests/` | generated test cases, the project's macro and cell models, fault patches, hand mutants, the scan shift and capture testbenches, the TAP vector generator, replay and grading |
 | `constraints/` | SDC for the modes `func`, `shift`, `capture` and `mbist`, by clock and interface |
-| `flow/` | the flow, one Tcl script per stage, in OpenROAD's commands, with the ECO stages `eco1_*` |
-| `eco/` | the 1.1 ECO: RTL and testbench patches against 1.0, its design file and make include |
-| `scripts/` | the project's own checks of the layout (floorplan, chains, cells, scan wire, clocks, bumps, routing) and of the hand-off views, and the path report by class |
+| `flow/` | the flow, one Tcl script per stage, in OpenROAD's commands, with the stages of ECO 1 (`eco1_*`), of the base (`spares_*`) and of ECO 2 (`eco2_*`) |
+| `eco/` | the RTL, testbench and model patches of ECO 1 (1.1) and ECO 2 (1.2), their design files and make includes, and the make include of the base |
+| `scripts/` | the project's own checks of the layout (floorplan, chains, cells, scan wire, clocks, bumps, routing, lockup paths) and of the hand-off views, the spare plan and list, the changed-layer report and the path report by class |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
-| `signoff/` | sign-off configurations of 1.0 and of the ECO, the locked limits, the ECO's generated frozen exceptions and the pending list |
+| `signoff/` | sign-off configurations of 1.0, 1.1, the base and 1.2, the locked limits, the generated includes and the pending list |
 | `doc/` | plan, interface, constraints, test procedures, integration notes and design review |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
 
@@ -122,24 +144,21 @@ rebuilds the 1.0 layout in `build/levee_rnk/` as signoff-6 signed it off (commit
 
 ## Use
 
-`make check` is the test command, and CI runs it through `.ci/run`. It runs the model's
-tests, the sign-off's lock, design and bench checks of 1.0, the 1.0 flow at full size through
-detailed routing with the floorplan checks, the equivalence proof of its last netlist and the
-early sign-off run on the placed design; then, on that layout, the ECO's checks: lock, design,
-bench, coverage and mutants of the patched design, the ECO stages through the incremental
-detailed route to the final layout with the own route check, the frozen check and the
-equivalence proof against the patched RTL. The 1.0 coverage, mutants, route check and netlist
-test runs, whose inputs the lock fixes, run in `make signoff` (runs/ci.rst).
+`make check` is the test command, and CI runs it through `.ci/run`. It runs the model's tests,
+then the lock, design, bench, coverage and mutant checks of the 1.2 patched design beside the
+layout chain: the 1.0 flow at full size through detailed routing with the floorplan checks, 1.1,
+the base and 1.2 through the incremental route, the comparison of the patched registers and its
+failing copy, the early run and the route check of the 1.2 layout, and the frozen and
+equivalence checks of the base and of 1.2 (runs/ci.rst).
 
-`make signoff` rebuilds everything from a clean checkout: the 1.0 GDS with its own scripts
-(layout checks, four-state reset runs, scan shift and capture simulations, vector replay,
-views) and its whole sign-off, then the ECO with the same scripts on its layout, the hop rule
-on a moved flop, `make eco1-tests` and its whole sign-off. `make gds` stops at the 1.0 GDS and
-`make eco1-gds` at the 1.1 GDS. `make bench` and `make eco1-bench` run the testbench alone,
-`make views` writes the hand-off views of 1.0 (doc/integration.rst), `make eco1-tests` those of
-1.1 with the netlist tests, and `make test-vectors` the TAP vector file (doc/test.rst). `make
-mbist-grade` grades the memory test on the macro pin faults that scan capture misses (a
-sample, or all with `MBIST_GRADE_FAULTS=all`).
+`make signoff` rebuilds everything from a clean checkout: 1.0 and 1.1 as the starts, then the
+base with its own scripts, netlist tests and whole sign-off, then 1.2 with its own scripts
+(layout checks, route check, lockup proof, equivalence, masks, spare list, reset runs, the
+netlist tests with the memory-test grading of every pin fault that capture misses, and the
+views) and its whole sign-off. `make signoff-1.0` and `make signoff-1.1` sign off the earlier
+releases. `make eco2-gds` stops at the 1.2 GDS, `make eco2-bench` runs the 1.2 testbench,
+`make eco2-netlist-tests` the netlist tests and views of 1.2, `make eco2-spare-list` writes its
+spare list, and `make eco2-hand-mutants` the hand mutants (runs/batches.rst).
 
 `build/` holds every result. It may be a link to a folder elsewhere, and nothing under it is
 committed.
