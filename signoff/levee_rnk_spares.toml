@@ -332,12 +332,14 @@ fails = "bench"
 # The start is the 1.1 final layout that make rebuilds. Only spares and their
 # ties are added, in free sites: no cell of 1.1 is removed, moved or resized,
 # and the logic and the clock trees stay as they are. The spare flops' clock
-# pins are tied low, so they are no sinks of any tree. The generated include
-# holds the goals: cells_added equal to the count of the spare list.
+# pins are tied low, so they are no sinks of any tree; the check still counts
+# each flop as an added register and clock-tree sink, so the generated include
+# excepts the 36 spare flops by name, beside the goals: cells_added equal to the
+# count of the spare list.
 [frozen]
 start = "build/eco1/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-reason = "the release 1.2 base adds spare gates, flops and tie cells in free sites, every input tied low and every output open, for metal-only fixes"
+reason = "the release 1.2 base adds spare gates, flops and tie cells in free sites, every input tied low and every output open, for metal-only fixes; the spare flops are excepted by name, as the check takes each flop for a register and a clock-tree sink although their clock pins are tied low"
 
 [[rebuilt]]
 committed = "signoff/levee_rnk_spares_goals.toml"
