@@ -7,8 +7,8 @@ and returns one 32-bit score per document for each batch. Everything seen at the
 registers is given here, so that the block can be verified without its RTL. The size
 parameter ``DOCS`` (D) is even, from 8 to 16, and the block is built with D = 16.
 
-This is the interface of release 1.1. Its changes from release 1.0 are listed in the last
-section.
+This is the interface of release 1.2. Its changes from releases 1.1 and 1.0 are listed in the
+last two sections.
 
 Ports
 -----
@@ -399,8 +399,9 @@ later edge sees the new figure. It keeps its value until the next batch complete
 read during a batch gives the figure of the batch before it.
 
 Batches overlap. The first model beat of the next batch can move while the current batch is
-summed and its scores are sent, and up to four batches can be in flight. Each batch in flight
-has its own start, and batches complete in the order in which they started. The count goes on
+summed and its scores are sent. Up to four batches can be in flight with a model of one
+block. A batch of a model with two or more blocks takes both bitvector halves in turn, so at
+most three batches are then in flight. Each batch in flight has its own start, and batches complete in the order in which they started. The count goes on
 in every core cycle, under back-pressure on any stream and while ``CTRL.run`` is 0.
 
 - A memory test drops every batch in flight together with its start, and leaves
@@ -673,7 +674,8 @@ metal-only change.
      - 0x3 (0x34C5_2001)
 
 Nothing else changes: ports, pin order, port budgets, modes, scan chains and the register map
-are those of release 1.1.
+are those of release 1.1. The text on batches in flight (Batch latency) now says that four
+batches are held only with a model of one block. That was already the behaviour of release 1.1.
 
 Changes since release 1.0
 -------------------------

@@ -62,8 +62,8 @@ This holds for models of one block (up to 128 trees) only. With two or more bloc
 both halves in turn, so C's second block takes the half that D needs and at most three batches
 are in flight. The 1.1 runs reached three because the workload, random and degenerate cases have
 two to eight blocks and the runs on the one-block case never held the score stream long enough.
-The fourth count serves one-block models, and the interface text "up to four batches can be in
-flight" should name that condition in its next revision.
+The fourth count serves one-block models. The interface (Batch latency) now names that
+condition: four batches with a model of one block, at most three with more blocks.
 
 The run
 -------
