@@ -193,9 +193,10 @@ but not at a release). The CI record gives the passing run.
 Left open
 ---------
 
-- The spare flops make the frozen check of the base fail on its clock-tree and logic items
-  (signoff/pending, rows that begin 'tool:'). The 1.2 frozen check starts from the base, which
-  already holds them.
+- The spare flops made the frozen check of the base fail on its clock-tree and logic items,
+  first listed as 'tool:' rows in signoff/pending. They are now excepted by name in the base's
+  generated include (run record Spare cells of the release 1.2 base). The 1.2 frozen check
+  starts from the base, which already holds them.
 - The XNOR2 of ``ring_rdata[8]`` stands 20 um from its pins, the farthest spare used, because
   the register cluster's window was kept at half density (run record Spare cells of the release
   1.2 base).

@@ -175,7 +175,7 @@ Checks
    figures: cells_added 480, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 1469
    SIGNOFF FAIL levee_rnk_spares (not signed off): 5 passed; failed: frozen   (first run)
    ...
-   OPEN  frozen       5 of 7 items passed             (with the two tool: rows below)
+   OPEN  frozen       5 of 7 items passed             (with the two tool: rows of that time)
    SIGNOFF PARTIAL levee_rnk_spares (not signed off): 5 passed; open: frozen
 
 .. code-block:: text
@@ -204,21 +204,33 @@ Checks
    figures: power_mw 138.38 (1.1: 138.4), ir_drop 1.91% (13.4 mV, 1.1: 1.91%), drc_violations 0
    SIGNOFF PARTIAL levee_rnk_spares (not signed off): 5 passed
 
-With the two ``tool:`` rows in signoff/pending, ``--only frozen,rebuilt,goals`` gives
-``PASS rebuilt``, ``frozen`` open on the two rows, and the four goals of the generated include
-met (cells_added 480, removed, moved and resized 0); the goals check errs only on the figures of
-checks that the run left out (``bench_batch_cycles``, ``bench_mbist_cycles``,
-``die_area_um2``).
+In this first configuration the frozen check kept ports, pins, pin order, outline and
+placement unchanged and accepted the spare gates under ``logic``, but counted each spare flop as
+an added clock-tree sink and an added register. Its clock tree lists every flop whatever drives
+its clock pin, and its logic comparison takes a register whose inputs are tied low and whose
+output nothing reads as a new end. Its notes say that spares need no entry, so the two items
+were first listed in signoff/pending as ``tool:`` rows, which left the base SIGNOFF OPEN in
+signoff-10.
 
-The frozen check keeps ports, pins, pin order, outline and placement unchanged and accepts the
-spare gates under ``logic``, but counts each spare flop as an added clock-tree sink and an added
-register: its clock tree lists every flop whatever drives its clock pin, and its logic
-comparison takes a register whose inputs are tied low and whose output nothing reads as a new
-end, while its notes say that spares need no entry. These are listed in signoff/pending as
-``tool:`` rows (``levee_rnk_spares:frozen:clock_tree`` and ``:logic``); the scan check and the
-spare list stand in. The check counts 480 cells added: it leaves out cells without a connected
-pin, as it leaves out fill, so the 30 TIEHI, whose output is open, are not counted; the
-generated goal (``signoff/levee_rnk_spares_goals.toml``) is 480.
+The check's ``frozen.except`` takes names with a reason, so ``scripts/spare_goals.py`` now
+writes the 36 spare flops' exact names under it in the generated include, beside the goals, and
+the two pending rows are gone. The check still judges every other cell, and its ``listed`` item
+fails on a name that matches no change. On the development build:
+
+.. code-block:: text
+
+   signoff run signoff/levee_rnk_spares.toml --only frozen,record -v
+   PASS  frozen       8 of 8 items passed, 82 s
+           pass clock_tree: 0 changes
+           pass logic: 0 changes
+           pass listed: 0 frozen.except names that match no change
+           note: clock_tree: frozen.except allows 36 changes
+           note: logic: frozen.except allows 36 changes
+   figures: cells_added=480 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=1469
+
+The generator stops on a spare list without spare flops. The check counts 480 cells added: it
+leaves out cells without a connected pin, as it leaves out fill, so the 30 TIEHI, whose output
+is open, are not counted, and the generated goal is 480.
 
 Own checks on the base:
 
