@@ -277,6 +277,17 @@ the synthesized cell count is given for each.
      - 0
      - 21,601
      - ``signoff.rst``, ``eco2.rst``
+   * - signoff-11
+     - 36,393 and 36,400
+     - ``make signoff`` from a clean checkout of ``c32f664``: 1.0, 1.1, the base and 1.2 with own
+       checks; base SIGNOFF PASS (spare flops under ``frozen.except``), 1.2 SIGNOFF PASS
+     - +8.7
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 21,601
+     - ``signoff.rst``, ``spares.rst``
 
 The eco1 runs start from the 1.0 final layout. Their slacks are at SS on extracted wires after
 the incremental detailed route and before any routed repair, those of eco1-5 and later by the

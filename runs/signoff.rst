@@ -506,9 +506,100 @@ UTC, beside signoff-10) ran on the development build, whose base and 1.2 ``final
      period_ns=0.7092 setup_slack_ns=0.008748 hold_slack_ns=0.011893
    SIGNOFF PASS levee_rnk_eco2: 31 passed; not applicable: antenna, rebuilt, levels
 
-A whole ``make signoff`` with the mended fault builds has not run. The frozen figures of 1.2:
+signoff-11 below is the whole ``make signoff`` with the mended fault builds. The frozen figures of 1.2:
 0 cells added, removed, resized or moved, 32 nets routed again. Of the base: 480 cells added (the
 30 tie-high spares have no pin connected and are not counted), none removed, resized or moved,
 1,469 nets routed again. The base and 1.2 were recorded into runs/signoff.csv by partial runs
 with ``--record`` on the development build before signoff-10, whose record check then passed
 on both.
+
+signoff-11, the signing run of release 1.2
+------------------------------------------
+
+The base's frozen check now takes the 36 spare flops under ``frozen.except``, by exact name from
+the generated include (commit ``c32f664``, run record Spare cells of the release 1.2 base), and
+the two ``tool:`` rows are gone from signoff/pending. ``make signoff`` ran on a fresh clone of
+``c32f664`` beside the working checkout, with an empty build folder, from 23:53 to 02:07 UTC
+(2 h 13 min 54 s, 7.4 GB peak, exit 0). It ran beside a memory-test grading and three extra DRC
+draws, which explains the longer wall time than signoff-10. It rebuilt 1.0 and 1.1, built the
+base and 1.2, and passed every own script on both layouts: the layout, route and scan checks
+with the scan check's failing copy, the lockup proof (45 lockups), equivalence, the netlist tests
+(scan shift and capture, four-state reset, the TAP vector files at ratios 1 and 14 with their
+failing copies, the memory-test grading, the views and their check). The lock was compared.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       8 of 8 items passed, 140 s
+           note: clock_tree: frozen.except allows 36 changes
+           note: logic: frozen.except allows 36 changes
+   PASS  slack        90 of 90 items passed, 762 s
+   PASS  faults       2 of 2 items passed, 507 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_batch_cycles=15777 bench_mbist_cycles=3837 synth_cells=36393 die_area_um2=33794
+     power_mw=138.38 period_ns=0.7092 setup_slack_ns=0.008804 hold_slack_ns=0.011889
+   SIGNOFF PASS levee_rnk_spares: 32 passed; not applicable: antenna, levels
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       9 of 9 items passed, 125 s
+   PASS  mutants      2 of 2 items passed
+           note: survivor 101 (control): .../eco2/src/rtl/lr_regs.sv:80: u_regs.ring_seen inverted
+   PASS  faults       2 of 2 items passed, 683 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_batch_cycles=15777 bench_mbist_cycles=4584 synth_cells=36400 die_area_um2=33794
+     power_mw=138.38 period_ns=0.7092 setup_slack_ns=0.008748 hold_slack_ns=0.011893
+   SIGNOFF PASS levee_rnk_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every figure equals signoff-10's, and the base, 1.2, 1.1 and 1.0 ``final.def`` and the base and
+1.2 ``final.v`` are byte for byte those of the development build. The record check passed on
+both configurations against runs/signoff.csv, whose rows were written with ``--record`` before
+signoff-10, so no row changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - 1.2
+   * - Setup, worst (func and mbist at SS)
+     - +8.8 ps
+     - +8.7 ps
+   * - Hold, worst (shift and capture at FF)
+     - +11.9 ps
+     - +11.9 ps
+   * - Coverage, lines and branches
+     - 99.6% and 97.6%
+     - 99.6% and 97.7%
+   * - Mutants, all and control
+     - 100% and 95%
+     - 100% and 95%
+   * - Static IR drop
+     - 1.91% (13.4 mV)
+     - 1.91% (13.4 mV)
+   * - Cells added, removed, resized, moved; nets routed again
+     - 480, 0, 0, 0; 1,469
+     - 0, 0, 0, 0; 32
+   * - Memory-test grading of the pin faults that capture misses
+     - 1,525 of 1,528
+     - 1,534 of 1,536
+
+Further DRC draws
+~~~~~~~~~~~~~~~~~
+
+The sign-off runs the kit's deck on 74 of the die's 368 windows of 10 um. On the development
+build, whose 1.2 layout is that of signoff-11 (``final.def`` equal, and the drc check's own
+``gds/wires`` and ``gds/cells`` items hold its GDS to that database), ``--only drc`` ran with
+``--seed`` 1, 2 and 3, each another draw of 74 windows:
+
+.. code-block:: text
+
+   signoff run signoff/levee_rnk_eco2.toml --only drc --seed 1 -j 2
+   PASS  drc          3 of 3 items passed, 1058 s
+   signoff run signoff/levee_rnk_eco2.toml --only drc --seed 2 -j 2
+   PASS  drc          3 of 3 items passed, 995 s
+   signoff run signoff/levee_rnk_eco2.toml --only drc --seed 3 -j 2
+   PASS  drc          3 of 3 items passed, 1076 s
+
+The draws overlap, and the windows were not counted, so the share of the die that the deck saw
+in all four runs lies between 74 and 296 of the 368 windows. The whole die has not been
+checked in one run.
