@@ -94,6 +94,9 @@ MBIST_GRADE_FAULTS ?= sample
 MBIST_GRADE_CONTROL ?= 286
 MBIST_GRADE_RATIO ?= 14
 MBIST_GRADE_TIMEOUT ?= 120
+# Plusargs of every replay, the fault-free ones included (+mem_init_seed=N for
+# random macro contents).
+MBIST_GRADE_PLUSARGS ?=
 # A job keeps about two cores busy with one simulation thread. The fault
 # runs take no cache, because every netlist copy differs and the simulator
 # keys its cache by the whole design.
@@ -129,5 +132,6 @@ mbist-grade:
 	  --capture-grade $(MBIST_GRADE_CAPTURE)/grade.txt --capture-inputs $(MBIST_GRADE_CAPTURE)/inputs.sha256 \
 	  --vectors "$$run/vectors/macro{macro}.vec" --clk-ns $(VECTORS_CLK_NS) --tck-ns $(VECTORS_TCK_NS) \
 	  --faults $(MBIST_GRADE_FAULTS) --control "$(MBIST_GRADE_CONTROL)" --jobs $(MBIST_GRADE_JOBS) \
-	  --timeout $(MBIST_GRADE_TIMEOUT) --work $$run/work -o $$run 2>&1 | sed 's/^/[mbist-grade] /'; \
+	  --plusargs "$(MBIST_GRADE_PLUSARGS)" --timeout $(MBIST_GRADE_TIMEOUT) --work $$run/work -o $$run 2>&1 \
+	  | sed 's/^/[mbist-grade] /'; \
 	echo "[mbist-grade] $$(( $$(date +%s) - start )) s, see $$run/summary.txt and $$run/grade.txt"
