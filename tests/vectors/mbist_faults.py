@@ -37,6 +37,10 @@ REASONS = {
                            "miss has no known reason",
     ("we_in", 1, "shared"): "the net also holds the store's compare off (a store compares only while "
                             "mem_we is 0), so no read is compared; capture detects it",
+    ("ce_in", 1, "shared"): "the enable at 1 only adds reads between the March operations, which change no "
+                            "word and whose data no compare takes; capture detects it",
+    ("ren_in", 1, "shared"): "the enable at 1 only adds reads between the March operations, which change no "
+                             "row and whose data no compare takes; capture detects it",
 }
 
 
@@ -101,7 +105,7 @@ def replay(args, command, netlist, vectors, folder):
         listing = folder / "run.f"
         listing.write_text("\n".join(str(netlist) if line == args.netlist else line for line in args.file_lines) + "\n")
     command = shlex.split(command.format(files=listing)) + [
-        f"+vectors={vectors}", f"+clk_period_ns={args.clk_ns}", f"+tck_period_ns={args.tck_ns}"]
+        f"+vectors={vectors}", f"+clk_period_ns={args.clk_ns}", f"+tck_period_ns={args.tck_ns}"] + args.plusargs
     start = time.time()
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
@@ -171,14 +175,18 @@ def run_fault(args, text, spans, fault, reads):
             "model_errors": len(outcome.get("model_errors", []))}
 
 
-def select(faults, choice, seed):
+def select(faults, captured, choice, seed):
     if choice == "all":
         return sorted(faults)
+    if choice == "captured":
+        return sorted(captured)
+    if choice.startswith("@"):
+        choice = ",".join(Path(choice[1:]).read_text().split())
     if choice != "sample":
-        numbers = [int(number) for number in choice.split(",")]
-        missing = [number for number in numbers if number not in faults]
+        numbers = list(dict.fromkeys(int(number) for number in choice.split(",") if number))
+        missing = [number for number in numbers if number not in faults and number not in captured]
         if missing:
-            fail(f"faults {' '.join(map(str, missing))} are not in the list")
+            fail(f"faults {' '.join(map(str, missing))} are neither on the list nor pin faults that capture detects")
         return numbers
     # One bit of every pin class of every macro, with every stuck value the
     # list holds for that bit.
@@ -210,8 +218,12 @@ def reason(fault):
 
 
 def report(rows, controls, good, args, list_faults, capture_pins, capture_detected, seconds):
+    captured_rows = [row for row in rows if int(row["fault"]["fault"]) not in list_faults]
+    rows_of_list = [row for row in rows if int(row["fault"]["fault"]) in list_faults]
     lines = [f"netlist {args.netlist} sha256 {args.netlist_sha}",
-             f"faults of the list graded: {len(rows)} of {len(list_faults)} ({args.faults})",
+             f"faults of the list graded: {len(rows_of_list)} of {len(list_faults)} ({args.faults})",
+             f"pin faults that capture detects graded: {len(captured_rows)} of {capture_detected}",
+             f"plusargs of every replay: {' '.join(args.plusargs) or 'none'}",
              f"fault-free replays: {len(good)} vector files, all VECTORS PASS with 0 mismatches", ""]
     for row in controls:
         fault = row["fault"]
@@ -229,31 +241,38 @@ def report(rows, controls, good, args, list_faults, capture_pins, capture_detect
     lines += ["", "macro\tfaults\tdetected"]
     for name, (total, detected) in sorted(table(rows, lambda row: NUMBER[row["fault"]["macro"]]).items()):
         lines.append(f"{MACROS[name]}\t{total}\t{share(detected, total)}")
-    detected = sum(row["verdict"] == "detected" for row in rows)
-    lines += ["", f"memory test: {share(detected, len(rows))} of the graded faults detected"]
-    if len(rows) == len(list_faults):
+    detected = sum(row["verdict"] == "detected" for row in rows_of_list)
+    lines.append("")
+    if rows_of_list:
+        lines.append(f"memory test: {share(detected, len(rows_of_list))} of the graded faults of the list detected")
+    if captured_rows:
+        hits = sum(row["verdict"] == "detected" for row in captured_rows)
+        lines.append(f"memory test: {share(hits, len(captured_rows))} of the graded pin faults that capture detects "
+                     f"detected, {len(captured_rows) - hits} detected by capture only")
+    if len(rows_of_list) == len(list_faults):
         lines.append(f"capture or memory test: {share(capture_detected + detected, capture_pins)} pin faults detected "
                      f"({capture_detected} by capture, {detected} more by the memory test)")
-    else:
+    elif rows_of_list:
         # Each pin class and stuck value is scaled on its own, because the
         # sample takes far more of the small classes.
         group = lambda fault: (pin_class(fault), fault["stuck"])
         sizes = defaultdict(int)
         for fault in list_faults.values():
             sizes[group(fault)] += 1
-        counts = table(rows, lambda row: group(row["fault"]))
+        counts = table(rows_of_list, lambda row: group(row["fault"]))
         if set(counts) != set(sizes):
             lines.append("capture or memory test: no estimate, the faults graded leave out some classes")
         else:
             estimate = capture_detected + sum(sizes[key] * hits / total for key, (total, hits) in counts.items())
             lines.append(f"capture or memory test, scaled from the sample by class and stuck value: about "
                          f"{estimate:.0f} of {capture_pins} pin faults ({100.0 * estimate / capture_pins:.1f} %)")
-    lines += ["", "undetected\tmacro\tpin\tbit\tstuck\tnet\treason"]
+    lines += ["", "undetected\tmacro\tpin\tbit\tstuck\tnet\tcapture\treason"]
     for row in rows:
         if row["verdict"] != "detected":
             fault = row["fault"]
+            capture = "missed" if int(fault["fault"]) in list_faults else "detected"
             lines.append(f"{fault['fault']}\t{fault['macro']}\t{fault['pin']}\t{fault['bit']}\t{fault['stuck']}\t"
-                         f"{fault['net']}\t{reason(fault)}")
+                         f"{fault['net']}\t{capture}\t{reason(fault)}")
     runs = [row["seconds"] for row in rows]
     lines += ["", f"{len(rows)} fault replays, {sum(runs) / len(runs):.1f} s each on average, "
                   f"{max(runs):.1f} s at most, {seconds:.0f} s wall with {args.jobs} jobs"]
@@ -274,16 +293,22 @@ def main():
     parser.add_argument("--vectors", required=True, help="vector file of one macro, with {macro} for its number")
     parser.add_argument("--clk-ns", type=float, default=0.7092)
     parser.add_argument("--tck-ns", type=float, default=10.0)
-    parser.add_argument("--faults", default="sample", help="sample, all, or fault numbers separated by commas")
+    parser.add_argument("--faults", default="sample",
+                        help="sample, all (the list), captured (pin faults that capture detects), fault numbers "
+                             "separated by commas, or @FILE with fault numbers")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--control", default="",
                         help="capture fault numbers that must be detected; a number written N:missed must be missed")
     parser.add_argument("--control-missed", default="", help="capture fault numbers that must be missed")
+    parser.add_argument("--plusargs", default="", help="plusargs added to every replay, fault-free ones included")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=float, default=120.0, help="seconds a replay")
     parser.add_argument("--work", required=True)
     parser.add_argument("-o", "--output", required=True, help="folder of grade.txt and summary.txt")
     args = parser.parse_args()
+    args.plusargs = shlex.split(args.plusargs)
+    if any(not plusarg.startswith("+") for plusarg in args.plusargs):
+        fail(f"--plusargs '{' '.join(args.plusargs)}' holds more than plusargs")
     start = time.time()
 
     # INPUTS
@@ -324,14 +349,17 @@ def main():
         if number not in capture_faults or grade.get(str(number)) in (None, "-"):
             fail(f"control fault {number} is not a fault that capture detects")
 
-    chosen = [capture_faults[number] for number in select(list_faults, args.faults, args.seed)]
-    planted = chosen + [capture_faults[number] for number in controls]
+    captured = {number for number in pins if number not in missed}
+    chosen = [capture_faults[number] for number in select(list_faults, captured, args.faults, args.seed)]
+    numbers = [int(fault["fault"]) for fault in chosen]
+    planted = chosen + [capture_faults[number] for number in controls if number not in numbers]
     macros = sorted({NUMBER[fault["macro"]] for fault in planted})
     reads = {macro: status_reads(args.vectors.format(macro=macro), macro) for macro in macros}
     text = Path(args.netlist).read_text()
     spans = driver_spans(text, {fault["net"] for fault in planted})
-    print(f"{len(chosen)} of {len(list_faults)} listed faults and {len(controls)} control faults on "
-          f"{len(macros)} macros, netlist sha256 {args.netlist_sha[:12]}", flush=True)
+    listed = sum(number in list_faults for number in numbers)
+    print(f"{listed} of {len(list_faults)} listed faults, {len(chosen) - listed} faults that capture detects and "
+          f"{len(controls)} control faults on {len(macros)} macros, netlist sha256 {args.netlist_sha[:12]}", flush=True)
 
     # FAULT-FREE REPLAYS
     work = Path(args.work)
@@ -346,12 +374,13 @@ def main():
     print(f"fault-free replays: {len(good)} vector files passed", flush=True)
 
     # FAULT REPLAYS
+    # A control that is also graded is planted once.
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        rows = list(pool.map(lambda fault: run_fault(args, text, spans, fault, reads), planted))
-    control_rows = rows[len(chosen):]
-    rows = rows[:len(chosen)]
-    for row in control_rows:
-        row["expect"] = expect[int(row["fault"]["fault"])]
+        results = list(pool.map(lambda fault: run_fault(args, text, spans, fault, reads), planted))
+    by_number = {int(row["fault"]["fault"]): row for row in results}
+    rows = results[:len(chosen)]
+    control_rows = [dict(by_number[number], expect=expect[number]) for number in controls]
+    extra_rows = results[len(chosen):]
 
     output = Path(args.output)
     output.mkdir(parents=True, exist_ok=True)
@@ -359,8 +388,8 @@ def main():
         "fault\tmacro\tpin\tbit\tstuck\tnet\tverdict\tfirst detection\tmodel messages\tseconds\n"
         + "".join(f"{row['fault']['fault']}\t{row['fault']['macro']}\t{row['fault']['pin']}\t{row['fault']['bit']}\t"
                   f"{row['fault']['stuck']}\t{row['fault']['net']}\t{row['verdict']}\t{row['detail']}\t"
-                  f"{row['model_errors']}\t{row['seconds']:.1f}\n" for row in rows + control_rows))
-    errors = [row for row in rows + control_rows if row["verdict"] == "error"]
+                  f"{row['model_errors']}\t{row['seconds']:.1f}\n" for row in rows + extra_rows))
+    errors = [row for row in results if row["verdict"] == "error"]
     if errors:
         for row in errors[:10]:
             print(f"fault {row['fault']['fault']}: {row['detail']}, see {work}/fault{row['fault']['fault']}")
