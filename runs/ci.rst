@@ -48,6 +48,14 @@ last.
 
 The layout chain ended at 17 min; the function checks set the length.
 
+We ran it again on a fresh clone of commit ``807a39d``, which holds the base's frozen
+exceptions and the macro models with random start contents behind a plusarg, with no build
+folder and an empty ``HOME``. It passed in 19 min 5 s (1,145 s). The base's frozen check now
+passes (8 of 8 items) where it was open on the spare flops. A partial sign-off run (gate
+simulation and faults of 1.2, at 4 jobs) and the 1.2 netlist tests ran beside it, so this too
+is an upper bound. The mutant check (1,140 s) set the length again, and the layout chain had
+built the 1.2 GDS at 4 min 40 s.
+
 An earlier try on commit ``e550619`` failed in 16 min 17 s: the spare plan named the 1.1 setup
 report as a prerequisite with no rule, and the design check refused the 1.2 bench's 15 runs
 (twelve are allowed). Both were fixed before the run above (runs/eco2.rst, CI).

@@ -317,7 +317,9 @@ Not run or not checked
   were planted and found. Other faults of that kind, for example on the other store and bank
   enables, are not excluded.
 - 538 detections rest on an x fail bit in four states, as in 1.1. None was confirmed with
-  random macro contents in this run.
+  random macro contents in this run. A later grading with random contents (run record Memory
+  test grading with random macro contents) found all 538 with a definite fail bit, and graded
+  the 1,175 capture-detected faults left out here.
 - The replays run without cell delays, at one ratio (14) for the grading and at ratios 1 and 14
   for the vector files.
 - ``eco/eco2/eco2.mk`` already includes ``eco/eco2/netlist.mk``, so the run used plain

@@ -603,3 +603,45 @@ build, whose 1.2 layout is that of signoff-11 (``final.def`` equal, and the drc 
 The draws overlap, and the windows were not counted, so the share of the die that the deck saw
 in all four runs lies between 74 and 296 of the 368 windows. The whole die has not been
 checked in one run.
+
+The release bars
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/levee_rnk_eco2.toml --release -j 8`` ran in the clone and build of
+signoff-11 after it, from 02:09 to 02:53 UTC:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       9 of 9 items passed, 82 s
+   PASS  slack        90 of 90 items passed, 926 s
+   PASS  drc          3 of 3 items passed, 1491 s
+   PASS  mutants      2 of 2 items passed, 1568 s
+   PASS  faults       2 of 2 items passed, 726 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS levee_rnk_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its figures are those of signoff-11.
+
+Test models after signoff-11
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``807a39d`` gives the macro models random start contents behind ``+mem_init_seed``, off
+by default (run record Memory test grading with random macro contents). No whole ``make
+signoff`` has run on it. On the development build, with the 1.2 sources copied again from that
+commit, these runs read the changed models:
+
+.. code-block:: text
+
+   signoff run signoff/levee_rnk_eco2.toml --only gatesim,faults -j 4
+   PASS  gatesim      24 of 24 items passed, 880 s
+   PASS  faults       2 of 2 items passed, 806 s
+
+   make eco2-netlist-tests
+   scan-shift, scan-capture, scan-capture-full, four-state, vectors at ratios 1 and 14,
+   mbist-grade, views, check-views: pass
+   [mbist-grade] memory test: 1534/1536 (99.9 %) of the graded faults of the list detected
+
+The bench, coverage and mutant checks of 1.2 passed in CI on that commit (runs/ci.rst). The
+grading gives the same 1,534 detections, the same two misses and the same 538 detections
+through an x fail bit as signoff-11, as it runs without the plusarg.

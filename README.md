@@ -10,7 +10,7 @@ interface is specified in doc/interface.rst and the plan in doc/plan.rst.
 ![Routed Levee-RNK, release 1.2](runs/levee_rnk_eco2_route.png)
 
 The routed layout of release 1.2, drawn by `make eco2-picture` from the ECO 2 build of the
-development checkout, whose final DEF is byte for byte that of the signing run signoff-10, with the supply nets hidden.
+development checkout, whose final DEF is byte for byte that of the signing run signoff-11, with the supply nets hidden.
 
 ## Release 1.2
 
@@ -31,48 +31,53 @@ copy of the 1.1 final database:
   (M1 to M6, V1 to V5). `signoff/levee_rnk_eco2.toml` signs it off against the base with the
   base layers and the supply layers frozen.
 
-Release 1.2 is not yet signed off by one whole run. `make signoff` on a fresh clone of commit 1a11f1f beside the
-working checkout, with an empty build folder (run signoff-10, 21:32 to 23:20 UTC, 1 h 48 min, 7.2 GB peak), rebuilt 1.0 and
-1.1, built the base and 1.2, passed every own script on both (layout checks, route checks, the
-lockup proof, equivalence, the scan check and its failing copy, the netlist tests with the
-memory-test grading, the views), and gave:
+Release 1.2 is signed off. `make signoff` on a fresh clone of commit c32f664 beside the working
+checkout, with an empty build folder (run signoff-11, 23:53 to 02:07 UTC, 2 h 14 min, 7.4 GB
+peak, exit 0), rebuilt 1.0 and 1.1, built the base and 1.2, passed every own script on both
+(layout checks, route checks, the lockup proof, equivalence, the scan check and its failing
+copy, the netlist tests with the memory-test grading, the views and their check), compared the
+lock, and gave:
 
-- the base: **SIGNOFF OPEN**, 31 checks passed, with only the frozen check open on the two
-  pending rows that begin 'tool:' (below);
-- 1.2: **SIGNOFF FAIL** on the fault check alone (30 checks passed): the two planted bank-model
-  faults failed to build, because the 1.2 model patch applied with an offset over them and the
-  copy refused the backup that patch left.
+- the base: **SIGNOFF PASS levee_rnk_spares**, 32 checks passed (antenna and levels not
+  applicable);
+- 1.2: **SIGNOFF PASS levee_rnk_eco2**, 31 checks passed (antenna, rebuilt and levels not
+  applicable).
 
-Commit 00a5614 mends the fault builds. `signoff run --release` on the ECO 2 configuration at that
-commit, on the development build whose base and 1.2 DEFs and netlist are byte for byte those of
-signoff-10, then gave **SIGNOFF PASS levee_rnk_eco2** (31 passed; antenna, rebuilt and levels
-not applicable), the fault check included. A whole `make signoff` with the mended fault builds
-has not run yet, so 1.2 is signed off by the release run on an equal layout, not by one signing
-run. runs/signoff.rst, runs/spares.rst, runs/eco2.rst and the test records hold the runs.
-The figures below come from signoff-10 unless a row names another run.
+`signoff run --release` on the ECO 2 configuration in the same clone and build (02:09 to 02:53
+UTC, `-j 8`) then gave **SIGNOFF PASS levee_rnk_eco2** with the release bars, 31 checks passed
+and nothing open. Release 1.2 is commit c32f664 with the records that follow it.
+
+Later commits add test options only. Commit 807a39d gives the macro models random start
+contents behind a plusarg (`+mem_init_seed`), off by default, and the grading script a list of
+the faults that capture detects (runs/mbist_two_state.rst). With the plusarg off the models
+behave as before. The sign-off's gate simulation and fault checks and CI were run again on them
+(runs/signoff.rst, runs/ci.rst), but no whole `make signoff` has run on that commit.
+runs/signoff.rst, runs/spares.rst, runs/eco2.rst and the test records hold the runs. The
+figures below come from signoff-11 unless a row names another run. They equal those of
+signoff-10, the run before the base's frozen exceptions, and both runs built the same DEFs.
 
 | Target | Limit | 1.2 | Base | 1.1 | Run | State |
 |---|---|---|---|---|---|---|
-| Batch against a 1,000-tree model | under 17,000 cycles | 15,777 cycles | 15,777 | 15,777 | signoff-10 bench | met |
-| `BATCH_CYCLES` against the testbench's count | equal after every batch | equal in every run, four batches in flight included (27 batches) | | | signoff-10 bench, runs/batches.rst | met |
-| Setup, all four modes, SS/TT/FF | 0 ps | +8.7 ps worst | +8.8 ps | +8.8 ps | signoff-10 slack | met |
-| Hold, all four modes, SS/TT/FF | 0 ps | +11.9 ps worst | +11.9 ps | +11.9 ps | signoff-10 slack | met |
-| SLVT share of cells | 25% | 0.0% | 0.0% | 0.0% | `scripts/check_cells.tcl` in signoff-10 | met |
-| Static IR drop at the workload's power | 2.4% (3% at 1.25x) | 1.91% on the worse rail | 1.91% (13.4 mV) | 1.91% | signoff-10 ir | met (estimate: typical-only macro views) |
-| Power on the workload | | 138.4 mW | 138.4 mW | 138.4 mW | signoff-10 power | |
-| Scan wiring of routed wirelength | 8% | 6.23% | 6.23% | 6.25% | `scripts/check_scan_wire.tcl` in signoff-10 | met |
-| MBIST of all 24 macros through the TAP | 40,000 core cycles | 4,584 in the testbench run (2,845 start to done), passing on the final netlist | 3,837 (2,589) | 3,837 (2,589) | signoff-10 bench, gatesim, netlist tests | met |
-| Write enable stuck at 1 reaching a write | detected | detected: store fail bit alone on 1.2, none on 1.1; grading 1,534 of 1,536, the two left redundant | escapes | escapes | runs/eco2_tests.rst, signoff-10 netlist tests | met |
-| Scan chains within 1%, lockup rule on every hop | 1% | 304 to 307 flops (0.98%), 45 lockups, 36 spare flops in no chain | same | 304 to 307 | `scripts/check_scan.tcl` in signoff-10 | met |
-| Spare cells | about 1 to 1.5% of logic cells | 510 (1.19%), 9 used, 501 free | 510, all free | none | `scripts/spare_list.py` in signoff-10 | met |
-| Die area at RTL freeze | 33,790 to 33,800 um2 | 33,794 um2 | 33,794 um2 | 33,794 um2 | signoff-10 goals | met |
-| Synthesized cells | 120,000 | 36,400 (1.2 synthesis, reference of the checks only) | 36,393 | 36,393 | signoff-10 size | met |
-| Cells added, removed, resized, moved | 1.2: 0, 0, 0, 0; base: the spares, 0, 0, 0 | 0, 0, 0, 0 (32 nets routed again, base layers and M8, V8, M9 unchanged) | 480 counted (510 placed, the 30 TIEHI have no pin connected), 0, 0, 0 (1,469 nets routed again) | | signoff-10 frozen and goals | met |
-| Coverage, lines and branches | 90% | 99.6% and 97.7% | 99.6% and 97.6% | 99.6% and 97.6% | signoff-10 coverage | met |
-| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | signoff-10 mutants | met |
-| Router DRC, kit DRC deck, LVS trace | 0 | 0, 0 (74 of 368 windows), pass | 0, 0, pass | 0, 0, pass | signoff-10 | met |
-| Equivalence of the final netlist | proved | proved against the 1.2 RTL and its synthesis | proved against the 1.1 RTL and its synthesis | proved | signoff-10 equiv, rtl; `make eco2-check-equiv` | met |
-| CI (`.ci/run` on a fresh clone) | 30 minutes | 20 min 2 s | | 30 min 8 s | runs/ci.rst | met |
+| Batch against a 1,000-tree model | under 17,000 cycles | 15,777 cycles | 15,777 | 15,777 | signoff-11 bench | met |
+| `BATCH_CYCLES` against the testbench's count | equal after every batch | equal in every run, four batches in flight included (27 batches) | | | signoff-11 bench, runs/batches.rst | met |
+| Setup, all four modes, SS/TT/FF | 0 ps | +8.7 ps worst | +8.8 ps | +8.8 ps | signoff-11 slack | met |
+| Hold, all four modes, SS/TT/FF | 0 ps | +11.9 ps worst | +11.9 ps | +11.9 ps | signoff-11 slack | met |
+| SLVT share of cells | 25% | 0.0% | 0.0% | 0.0% | `scripts/check_cells.tcl` in signoff-11 | met |
+| Static IR drop at the workload's power | 2.4% (3% at 1.25x) | 1.91% on the worse rail | 1.91% (13.4 mV) | 1.91% | signoff-11 ir | met (estimate: typical-only macro views) |
+| Power on the workload | | 138.4 mW | 138.4 mW | 138.4 mW | signoff-11 power | |
+| Scan wiring of routed wirelength | 8% | 6.23% | 6.23% | 6.25% | `scripts/check_scan_wire.tcl` in signoff-11 | met |
+| MBIST of all 24 macros through the TAP | 40,000 core cycles | 4,584 in the testbench run (2,845 start to done), passing on the final netlist | 3,837 (2,589) | 3,837 (2,589) | signoff-11 bench, gatesim, netlist tests | met |
+| Write enable stuck at 1 reaching a write | detected | detected: store fail bit alone on 1.2, none on 1.1; grading 1,534 of 1,536, the two left redundant | escapes | escapes | runs/eco2_tests.rst, signoff-11 netlist tests | met |
+| Scan chains within 1%, lockup rule on every hop | 1% | 304 to 307 flops (0.98%), 45 lockups, 36 spare flops in no chain | same | 304 to 307 | `scripts/check_scan.tcl` in signoff-11 | met |
+| Spare cells | about 1 to 1.5% of logic cells | 510 (1.19%), 9 used, 501 free | 510, all free | none | `scripts/spare_list.py` in signoff-11 | met |
+| Die area at RTL freeze | 33,790 to 33,800 um2 | 33,794 um2 | 33,794 um2 | 33,794 um2 | signoff-11 goals | met |
+| Synthesized cells | 120,000 | 36,400 (1.2 synthesis, reference of the checks only) | 36,393 | 36,393 | signoff-11 size | met |
+| Cells added, removed, resized, moved | 1.2: 0, 0, 0, 0; base: the spares, 0, 0, 0 | 0, 0, 0, 0 (32 nets routed again, base layers and M8, V8, M9 unchanged) | 480 counted (510 placed, the 30 TIEHI have no pin connected), 0, 0, 0 (1,469 nets routed again) | | signoff-11 frozen and goals | met |
+| Coverage, lines and branches | 90% | 99.6% and 97.7% | 99.6% and 97.6% | 99.6% and 97.6% | signoff-11 coverage | met |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | signoff-11 mutants | met |
+| Router DRC, kit DRC deck, LVS trace | 0 | 0, 0 (74 of 368 windows), pass | 0, 0, pass | 0, 0, pass | signoff-11 | met |
+| Equivalence of the final netlist | proved | proved against the 1.2 RTL and its synthesis | proved against the 1.1 RTL and its synthesis | proved | signoff-11 equiv, rtl; `make eco2-check-equiv` | met |
+| CI (`.ci/run` on a fresh clone) | 30 minutes | 19 min 5 s (commit 807a39d) | | 30 min 8 s | runs/ci.rst | met |
 
 Every figure that rests on the macros' typical-only Liberty (macro paths, power, IR) is an
 estimate.
@@ -83,17 +88,12 @@ enable stuck at 1 in its write that sets exactly that store's fail bit on 1.2 an
 1,536 pin faults that capture misses, fault 137 among them (runs/eco2_netlist_tests.rst); a
 bench run with four batches in flight and `BATCH_CYCLES` checked on each (runs/batches.rst);
 the hand mutants on the age counts, 12 of 14 caught and 2 argued; the lockup proof inside a
-whole `make signoff`; the review rows M1 to M10 (doc/design_review.rst).
+whole `make signoff`; the review rows M1 to M10 (doc/design_review.rst); the base's frozen
+check, which now takes the 36 spare flops under its exceptions by name, as the check counts every
+flop as a register and a clock-tree sink whatever drives its clock pin (runs/spares.rst).
 
 Open:
 
-- No whole `make signoff` has run since the fault builds were mended (commit 00a5614). The
-  next signing run from a fresh clone should give SIGNOFF PASS on 1.2 in one run.
-- The base is SIGNOFF OPEN, not PASS. The sign-off's frozen check counts the 36 spare flops
-  as added clock-tree sinks and added registers, although no clock net gained a pin and the
-  check's notes say that spares need no entry. signoff/pending lists both items with reasons
-  that begin 'tool:'; the scan check (spare flops in no chain, every input tied low), the spare
-  list and the equivalence proof stand in.
 - Routing the base's tie nets moved 1,302 other nets (1,469 counted as rerouted), so the base
   did not route only its new nets. Timing and the checks hold (runs/spares.rst).
 - The mutant `ring_seen` (lr_regs, 1.0 logic) survives, in every release. runs/signoff.rst
@@ -101,13 +101,18 @@ Open:
   counts, 2 survive with an argument (runs/batches.rst).
 - The interface holds four batches in flight only for models of one block; with two or more
   blocks a batch takes both bitvector halves, so at most three are in flight
-  (runs/batches.rst). The interface should say so in its next revision.
-- 538 memory-test detections rest on a fail bit that reads unknown in four states, and only 9 of
-  the 1,184 pin faults that capture detects were also planted for the memory test
-  (runs/eco2_netlist_tests.rst).
+  (runs/batches.rst). The interface now says so. The fourth age count serves only one-block
+  models, a finding for the next all-layer revision.
+- With random macro contents, all 538 memory-test detections that rested on a fail bit reading
+  unknown hold with a definite fail bit (seeds 1 and 2), and the memory test detects 1,158 of the
+  1,184 pin faults that capture detects. Of all 2,720 pin faults, 26 are found by capture alone
+  (`ce_in` and `ren_in` stuck at 1, two store `we_in` at 1) and two redundant ones by neither
+  (runs/mbist_two_state.rst). The grading inside `make signoff` still runs with x contents.
 - The 1.0 layout has 43 scan hops over the lockup distance without a lockup; signoff/pending
   lists them for the 1.0 checks (`scan-hops-1.0`). 1.1, the base and 1.2 have a lockup on each.
-- The kit's DRC deck ran on 74 of the die's 368 windows, as the sign-off draws them.
+- The kit's DRC deck ran on 74 of the die's 368 windows in signoff-11, as the sign-off draws
+  them. Three more draws (`--seed` 1 to 3, on the development build's equal layout) also
+  passed, but the whole die has not been checked in one run (runs/signoff.rst).
 - No chip design has read the hand-off views yet, and the supply netlist has not been compared
   with the GDS by LVS (doc/integration.rst, Views).
 
