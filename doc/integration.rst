@@ -6,8 +6,9 @@ ASAP7 block with ``DOCS`` = 16, 24 SRAM macros, 16 scan chains, memory BIST and 
 TAP. The chip places it against its slice buffer, on the register ring and under the bump
 array. These notes describe release 1.2, the layout of release 1.1 with 510 spare cells (the
 base) and a metal-only change of the memory test and the version fields (ECO 2). Positions come
-from the routed layout of release 1.2 (``build/eco2/final.def``) as the signing run signoff-10
-built it, and the figures from signoff-10 unless a row names an earlier run. The ports,
+from the routed layout of release 1.2 (``build/eco2/final.def``) as the signing run signoff-11
+built it, and the figures from signoff-11 unless a row names an earlier run. signoff-10 built
+the same layout and gave the same figures. The ports,
 formats, registers and sequences are specified in the interface document, and we repeat here
 only what the chip has to wire or budget.
 
