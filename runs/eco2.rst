@@ -10,7 +10,8 @@ base, doc/plan.rst, Spare cells). ECO 2 then rewires spares of the base in metal
 added, removed, moved or resized, and the fill stays as the base has it.
 
 The figures below come from the development build of commit ``4f0b0a8`` unless a line names
-the signing run. The signing run is recorded in runs/signoff.rst.
+the signing run. The signing run, signoff-11 on commit ``c32f664``, built the same base and 1.2
+DEFs and netlists and gave the same figures; it is recorded in runs/signoff.rst.
 
 The patch
 ---------
