@@ -19,8 +19,8 @@ Inputs
    * - Input
      - Version
    * - work tree
-     - commit c32f664 with the changes below not yet committed (the commits up to 42ca1ff,
-       made during the runs, change documents only)
+     - commit c32f664 with the changes below, which were then committed as 807a39d (the
+       commits up to 42ca1ff, made during the runs, change documents only)
    * - ``build/eco2/final.v``
      - sha256 ``b8d1ea2d9effff5c1e3a65d2d6de2f07a825d7aafb8d35b910a3c45c12d9e4af``
    * - ``tests/models/fakeram_256x128.sv``, ``fakeregfile_128x64.sv``
