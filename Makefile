@@ -269,3 +269,4 @@ include tools/views.mk
 include eco/eco1/eco1.mk
 -include eco/spares/spares.mk
 include eco/eco2/eco2.mk
+include release/digests.mk
