@@ -1,0 +1,149 @@
+Release digests
+===============
+
+Release 1.2 of Levee-RNK is commit c32f664. Its clean build in ``/var/cache/levee_rnk/so11b``
+holds the four layouts that the releases ship: 1.0 (``levee_rnk``), 1.1 (``eco1``), the 1.2 base
+(``spares``) and 1.2 (``eco2``). We hashed their final files and the mode constraints of 1.0 and
+1.2 into ``signoff/release_digests.txt``, so that a later change to the constraints or the flow
+settings cannot move a released layout or its timing unseen. ``make check-digests`` holds the
+current build to that file.
+
+What is hashed
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Layouts
+     - Method
+   * - ``final.def``, ``final.v``
+     - all four
+     - ``file``: SHA-256 of the file as written
+   * - ``final.gds``
+     - all four
+     - ``gds-undated``: SHA-256 of the stream with the date words of every BGNLIB and BGNSTR
+       record set to zero
+   * - ``func``, ``shift``, ``capture``, ``mbist`` SDC
+     - 1.0 and 1.2
+     - ``sdc``: SHA-256 of the SDC that the timing tool writes after ``read_sdc
+       constraints/MODE.sdc``, undated, with the library cell derates sorted
+
+The GDS had to be hashed without its dates. The stream writer stamps the library and every cell
+with the time of the run, so the so11b stream of 1.2 and that of the working build differ from
+byte 16 on, in 203 of 7,268,045 records. With those words zeroed, every byte of the two streams
+is equal, and the DEF and netlist files are equal as they stand.
+
+The SDC is written by ``scripts/write_mode_sdc.tcl`` in one timing session a mode. The session
+reads the corner libraries as ``read_corner_libs`` of ``flow/settings.tcl`` does, the final DEF
+and, at both corners, the final SPEF, and then reads the mode's SDC with the tree marked as
+built, as the final stage and the views do. The port budgets of the constraints count from the
+register nearest the mean clock arrival, so the written file also records which register that is
+for each clock. The session reads the DEF because the router's database has a newer schema than
+the timing tool reads. Each session takes about 95 s and 1.3 GB.
+
+Generation
+----------
+
+The committed file was written with::
+
+   make release-digests DIGESTS_BUILD=/var/cache/levee_rnk/so11b DIGESTS_WORK=/var/cache/levee_rnk/digests/so11b
+
+The generator takes the constraints and ``flow/settings.tcl`` from ``git archive c32f664``, not
+from the checkout, and the layouts from so11b. It ran in 331 s with two sessions at a time. An
+earlier run of the same command, before the description lines of the file were reworded, gave the
+same 20 digests.
+
+Two problems showed in the first comparison, and both are fixed in the generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Written SDC
+     - Two runs on one layout
+   * - as ``write_sdc`` writes it
+     - differ in the date line of the header
+   * - ``write_sdc -no_timestamp``
+     - all 8 digests differ. The files differ only in the order of the library cell derate lines
+       of the macros (checked on four of them)
+   * - ``-no_timestamp``, each run of library cell derates sorted
+     - all 8 equal, in three runs on so11b and one on the working build
+
+The func and mbist SDC of each layout have one digest. Both modes read the same files with the
+same case analysis, so the timing tool writes the same constraints.
+
+Comparison on the released files
+--------------------------------
+
+We compared both builds with the committed file. The constraints and settings came from the
+checkout, in which ``core.tcl``, ``crossings.tcl`` and ``scan_idle.tcl`` already took the core
+period from a grade setting whose default is the released 709.2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layouts
+     - Command
+     - Result
+     - Time
+   * - ``build/`` (the main build)
+     - ``make check-digests``, with ``-o`` on the four ``final.gds``
+     - 20 passed, 0 failed
+     - 340 s
+   * - so11b
+     - ``scripts/release_digests.py check --root /var/cache/levee_rnk/so11b``
+     - 20 passed, 0 failed
+     - 322 s
+   * - ``build/``, files only (``DIGESTS_PART=layout``)
+     - ``scripts/release_digests.py check --part layout``
+     - 12 passed, 0 failed
+     - 18 s
+
+The ``-o`` options kept make from running the flow again in the shared build, whose stage stamps
+list the constraints and settings files that had changed in the checkout. Without them, and in
+CI, make first brings the four layouts up to date through the flow's own rules.
+
+Failing run
+-----------
+
+In a copy of the committed constraints and flow under ``/var/cache/levee_rnk/digests/scratch_period``
+we changed the core period in ``constraints/core.tcl`` from 709.2 to 709.3 ps and compared only the
+SDC, on the main build's layouts::
+
+   python3 scripts/release_digests.py check --digests signoff/release_digests.txt \
+     --checkout /var/cache/levee_rnk/digests/scratch_period --part sdc --root build
+
+It exited with 1 after 313 s and named the four SDC that read ``core.tcl``:
+
+.. code-block:: text
+
+   PASS eco2/capture.sdc
+   FAIL eco2/func.sdc: committed 08b3ccaeddeda48287f5ae1bfaebb2cdbe38933f4f569a466b1a55c98eda64ca, now f664783efec920353684cbeccfb9a570fdc24a90f7c41e0ccd760511e8bda0af
+   FAIL eco2/mbist.sdc: committed 08b3ccaeddeda48287f5ae1bfaebb2cdbe38933f4f569a466b1a55c98eda64ca, now f664783efec920353684cbeccfb9a570fdc24a90f7c41e0ccd760511e8bda0af
+   PASS eco2/shift.sdc
+   PASS levee_rnk/capture.sdc
+   FAIL levee_rnk/func.sdc: committed e2d6e2ebbc5d47d817cc1fa6a4e210356f8b758b5821f7fe5f83f153038a7ceb, now fb4710a0cc65e0e21685f215a5acd554c4744bb3d5b475ac7333c014b95c8a06
+   FAIL levee_rnk/mbist.sdc: committed e2d6e2ebbc5d47d817cc1fa6a4e210356f8b758b5821f7fe5f83f153038a7ceb, now fb4710a0cc65e0e21685f215a5acd554c4744bb3d5b475ac7333c014b95c8a06
+   PASS levee_rnk/shift.sdc
+   release digests: 4 passed, 4 failed
+
+The written func SDC of 1.2 differs from the released one in the clock line alone
+(``create_clock -name clk -period 709.3000``). The shift and capture modes do not read
+``core.tcl`` and passed.
+
+We also ran the failure paths on copies: a digest line in the wrong form, a missing
+``eco1/final.v`` and a checkout without constraints each failed the comparison, the last with
+``SDC not written (exit 1)`` for every mode.
+
+Open points
+-----------
+
+- ``make check`` and ``make signoff`` do not call ``check-digests`` yet. The runs above were made
+  by hand.
+- The SDC digests rest on the timing tool's version. A new version that writes another format,
+  or that places a clock arrival differently and so picks another reference register, fails the
+  check with no change to the design. The digests are then written again only after the changed
+  lines have been read.
+- The digested SDC is not the hand-off views' SDC. That one is written by the place-and-route
+  tool from its own extraction and names another reference register in func on 1.2
+  (``stage_step[34]`` against ``stage_step[36]``).
