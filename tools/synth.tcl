@@ -5,7 +5,7 @@ if {[string trim $::env(RTL_FILES)] eq ""} {
 }
 
 read_libs
-set_dont_use $dont_use
+set_dont_use [concat $dont_use $synth_dont_use]
 set_thread_count $threads
 
 # REGISTERS
