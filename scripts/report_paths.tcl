@@ -6,7 +6,11 @@ foreach name {PATHS_DEF PATHS_SPEF PATHS_SDC PATHS_CORNER PATHS_SIDE PATHS_OUT} 
     exit 1
   }
 }
-foreach file [concat $::env(PATHS_DEF) $::env(PATHS_SPEF) $::env(PATHS_SDC)] {
+# PATHS_SPEF=estimate times a placed layout on wires estimated from placement.
+set estimate [expr {$::env(PATHS_SPEF) eq "estimate"}]
+set inputs [concat $::env(PATHS_DEF) $::env(PATHS_SDC)]
+if {!$estimate} { lappend inputs $::env(PATHS_SPEF) }
+foreach file $inputs {
   if {![file readable $file]} {
     puts "FAIL: cannot read $file"
     exit 1
@@ -36,17 +40,24 @@ foreach macro $macro_masters {
   read_liberty $lib_dir/$macro.lib
 }
 read_def $::env(PATHS_DEF)
-read_spef $::env(PATHS_SPEF)
-set ::clock_tree_built 1
+if {$estimate} {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(PATHS_SPEF)
+}
+# A placed layout has no clock tree yet, so its clocks stay ideal.
+set ::clock_tree_built [expr {!$estimate}]
 foreach sdc $::env(PATHS_SDC) {
   read_sdc $sdc
 }
-set_propagated_clock [all_clocks]
+if {!$estimate} { set_propagated_clock [all_clocks] }
 
 # CLASSES
-# A path belongs to the first class that fits: a port at either end, a macro
-# pin at either end, a crossing (two clocks, or a maximum-delay bound), else
-# register to register.
+# A path belongs to the first class that fits: a flop's scan input at the
+# end, a port at either end, a macro pin at either end, a crossing (two
+# clocks, or a maximum-delay bound), else register to register.
 proc pin_class {pin} {
   if {[$pin is_top_level_port]} { return port }
   set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
@@ -62,7 +73,9 @@ proc path_row {path} {
   set launch_name [expr {$launch eq "NULL" || $launch eq "" ? "-" : [sta::get_full_name $launch]}]
   set capture_name [expr {$capture eq "NULL" || $capture eq "" ? "-" : [sta::get_full_name $capture]}]
   set classes [list [pin_class $start] [pin_class $end]]
-  if {"port" in $classes} {
+  if {[$end is_top_level_port] == 0 && [get_property $end lib_pin_name] in {SI SE}} {
+    set class scan
+  } elseif {"port" in $classes} {
     set class port
   } elseif {"macro" in $classes} {
     set class macro
@@ -86,8 +99,41 @@ if {[llength $rows] == 0} {
   exit 1
 }
 
+# PATHS_LIMIT lists every endpoint under the limit (ps) in place of the
+# worst PATHS_COUNT, and PATHS_CHECKS writes their full paths.
+set limit [expr {[info exists ::env(PATHS_LIMIT)] && $::env(PATHS_LIMIT) ne "" ? $::env(PATHS_LIMIT) : ""}]
+if {$limit ne ""} {
+  set count 0
+  foreach row $rows { if {[lindex $row 0] < $limit} { incr count } }
+  if {$count == [llength $rows]} {
+    puts "FAIL: all [llength $rows] endpoints read lie under $limit ps, so the list may be cut"
+    exit 1
+  }
+  if {[info exists ::env(PATHS_CHECKS)] && $::env(PATHS_CHECKS) ne ""} {
+    set functional {}
+    foreach row [lrange $rows 0 [expr {$count - 1}]] {
+      if {[lindex $row 1] eq "scan"} { continue }
+      set end [lindex $row 3]
+      lappend functional {*}[expr {[llength [get_ports -quiet $end]] ? [get_ports $end] : [get_pins $end]}]
+    }
+    set checks [open $::env(PATHS_CHECKS) w]
+    close $checks
+    if {[llength $functional]} {
+      report_checks -path_delay $side -to $functional -group_path_count 2000 -endpoint_path_count 1 \
+        -digits 1 > $::env(PATHS_CHECKS)
+    }
+  }
+}
+
 set out [open $::env(PATHS_OUT) w]
 puts $out "# [llength $rows] endpoints read, worst first; slack in ps"
+if {$limit ne ""} {
+  puts $out "# $count endpoints under $limit ps"
+  foreach class {port macro crossing register scan} {
+    set found [llength [lsearch -all -index 1 [lrange $rows 0 [expr {$count - 1}]] $class]]
+    puts $out "# $class\t$found"
+  }
+}
 puts $out "# slack\tclass\tstartpoint\tendpoint\tlaunch\tcapture"
 set shown 0
 foreach row $rows {
@@ -96,7 +142,7 @@ foreach row $rows {
   incr shown
 }
 puts $out "# worst of each class"
-foreach class {port macro crossing register} {
+foreach class {port macro crossing register scan} {
   set found [lsearch -inline -index 1 $rows $class]
   if {$found eq ""} {
     puts $out "$class\tnone among the [llength $rows] worst endpoints"
