@@ -143,6 +143,10 @@ def main():
     parser.add_argument("--max-half", type=float, default=6.0, help="largest half-width of a window, um")
     parser.add_argument("--spacing", type=float, default=10.0, help="least distance between clusters, um")
     parser.add_argument("--snap", type=float, default=5.0, help="how far a grid point may move to free sites, um")
+    parser.add_argument("--free-sites", action="store_true",
+                        help="take every empty site as free, for a placed layout that has no fill yet")
+    parser.add_argument("--no-channels", action="store_true",
+                        help="no clusters in the pin channels, which keep their room for the hold buffers to come")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -172,6 +176,26 @@ def main():
     for name, master, x, y, orient in fills:
         if y in row_index:
             fill_rows[row_index[y]].append((x / dbu, x / dbu + sizes[master][0]))
+    if args.free_sites:
+        # Before fill, the free runs are what the placed cells leave of each row.
+        taken_rows = [[] for _ in row_y]
+        for name, master, x, y, orient in comps:
+            if FILL.match(master):
+                continue
+            w, h = sizes[master]
+            x0, y0 = x / dbu, y / dbu
+            for i, ry in enumerate(row_y):
+                if ry / dbu + row_h > y0 + 1e-6 and ry / dbu < y0 + h - 1e-6:
+                    taken_rows[i].append((x0, x0 + w))
+        for r in rows:
+            i = row_index[r[1]]
+            start, end = r[0] / dbu, (r[0] + r[2] * r[3]) / dbu
+            for a, b in sorted(taken_rows[i]):
+                if a > start + 1e-6:
+                    fill_rows[i].append((start, min(a, end)))
+                start = max(start, b)
+            if end > start + 1e-6:
+                fill_rows[i].append((start, end))
     for intervals in fill_rows:
         intervals.sort()
     row_spans = {}
@@ -337,6 +361,8 @@ def main():
                     channels.append((a, b))
     channels.sort(key=lambda ab: (ab[0][3], ab[0][2]))
     bank_n = store_n = 0
+    if args.no_channels:
+        channels = []
     for a, b in channels:
         if a[1].startswith("fakeregfile"):
             name = f"pb{bank_n}"
