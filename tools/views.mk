@@ -22,6 +22,10 @@ VIEWS_FILES = $(VIEW_BASE).gds $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE).pg.v
   $(VIEW_BASE).scan_chains.txt $(foreach mode,$(VIEWS_MODES),$(VIEW_BASE).$(mode).sdc \
   $(foreach corner,ss ff,$(VIEW_BASE).$(mode).$(corner).lib $(VIEW_BASE).$(mode).$(corner).latency.txt))
 VIEWS_SCRIPTS = flow/views.tcl flow/settings.tcl $(wildcard tools/hooks/views_*.tcl)
+# Each mode's SDC is constraints/MODE.sdc unless VIEWS_SDC_MODE names another
+# (a grade's own func and mbist files, say).
+views_sdc = $(or $(VIEWS_SDC_$(1)),constraints/$(1).sdc)
+VIEWS_SDC_PASS = $(foreach mode,$(VIEWS_MODES),$(if $(VIEWS_SDC_$(mode)),VIEWS_SDC_$(mode)=$(VIEWS_SDC_$(mode))))
 
 # The routed database and stream are copied first, with their times, so that
 # a flow run meanwhile cannot mix two layouts. The sessions then run in a
@@ -35,7 +39,7 @@ views:
 	@sha256sum $(VIEWS_INPUTS) > $(VIEWS_DIR)/inputs.sha256
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -f tools/views.mk -j $(VIEWS_JOBS) views-sessions \
-	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_TOP=$(VIEWS_TOP) PNR_RUN="$(PNR_RUN)" || exit 1; \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_TOP=$(VIEWS_TOP) PNR_RUN="$(PNR_RUN)" $(VIEWS_SDC_PASS) || exit 1; \
 	echo "[views] $$(( $$(date +%s) - start )) s in $(VIEWS_DIR)"
 	@$(views_readme) > $(VIEWS_DIR)/README.txt
 
@@ -47,7 +51,7 @@ define views_session
 	@echo "[views] $(strip $(1) $(2) $(3))"
 	@log=$(VIEWS_WORK)/logs/$(subst $(views_space),_,$(strip $(1) $(2) $(3))).log; start=$$(date +%s); \
 	if STAGE_DIR=$(VIEWS_WORK)/in VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_THREADS=1 \
-	  VIEWS_STEP=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) STAGE_SDC=constraints/$(2).sdc \
+	  VIEWS_STEP=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) STAGE_SDC=$(call views_sdc,$(2)) \
 	  $(PNR_RUN) flow/views.tcl > $$log 2>&1; then \
 	  echo "$(strip $(1) $(2) $(3)) $$(( $$(date +%s) - start )) s" > $${log%.log}.time; \
 	else \
@@ -62,7 +66,7 @@ $(VIEW_BASE).spef: $(VIEWS_WORK)/in/final.odb $(VIEWS_SCRIPTS)
 	$(call views_session,parasitics)
 
 $(VIEW_BASE).%.sdc $(VIEWS_WORK)/$(VIEWS_TOP).%.model.sdc: $(VIEW_BASE).spef constraints/%.sdc \
-  $(wildcard constraints/*.tcl) $(VIEWS_SCRIPTS)
+  $(wildcard constraints/*.tcl) $(VIEWS_SCRIPTS) $(foreach mode,$(VIEWS_MODES),$(VIEWS_SDC_$(mode)))
 	$(call views_session,sdc,$*)
 
 $(VIEW_BASE).%.ss.lib $(VIEW_BASE).%.ss.latency.txt: $(VIEWS_WORK)/$(VIEWS_TOP).%.model.sdc $(VIEW_BASE).spef $(VIEWS_SCRIPTS)
