@@ -138,10 +138,11 @@ $(BUILD)/final.odb: $(BUILD)/final.inputs
 # GDS
 # KLayout streams the final DEF with the kit's cell layouts. The memory macros
 # have no layout in the kit and stay empty cells.
+GDS_VTS ?= R L
 GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,R L,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach vt,$(GDS_VTS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
-GDS_CELLS := $(foreach vt,R L,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_CELLS := $(foreach vt,$(GDS_VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
 	@echo "[gds] klayout flow/gds.py"
 	@start=$$(date +%s); \
@@ -270,3 +271,6 @@ include eco/eco1/eco1.mk
 -include eco/spares/spares.mk
 include eco/eco2/eco2.mk
 include release/digests.mk
+include grade/grade.mk
+include grade/checks.mk
+include grade/netlist.mk

@@ -1,0 +1,2 @@
+set levee_grade 1500
+source [file join [file dirname [info script]] mbist.sdc]
