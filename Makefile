@@ -18,7 +18,7 @@ export STAGE_SDC := $(FUNC_SDC)
 export RTL_FILES
 
 .PHONY: flow synth floorplan scan place report cts route eco final gds picture checks check-floorplan check-layout check-route \
-  check check-function check-equiv check-test check-early signoff signoff-1.0 signoff-1.1 clean FORCE
+  check check-function check-equiv check-test check-early signoff signoff-1.0 signoff-1.1 signoff-1.2 clean FORCE
 flow: report $(BUILD)/eco_func.odb
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/scan_swap.odb
@@ -53,6 +53,12 @@ define run_stage
 endef
 
 # STAGES
+# The builds of the later releases and of the grade's back end take their
+# stages from their own make files, so the base's stage rules stay out of a
+# make run whose BUILD is one of them (a test run on their netlists, say).
+# The grade's own runs set LEVEE_GRADE and use these rules.
+OWN_STAGE_BUILDS := build/eco1 build/spares build/eco2 $(if $(LEVEE_GRADE),,build/grade)
+ifeq ($(filter $(BUILD),$(OWN_STAGE_BUILDS)),)
 RUN_synth = $(SYNTH_RUN)
 $(BUILD)/synth.inputs: tools/synth.tcl flow/settings.tcl $(RTL_FILES) $(SDC_FILES) $(wildcard tools/hooks/synth_*.tcl)
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
@@ -151,6 +157,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
 	  -rd allow_empty='fake(ram|regfile)_.*' -rd top=levee_rnk > $(BUILD)/logs/gds.log 2>&1; then \
 	  echo "gds $$(( $$(date +%s) - start )) s" > $(BUILD)/logs/gds.time; \
 	else tail -20 $(BUILD)/logs/gds.log; rm -f $@; exit 1; fi
+endif
 
 # PICTURES
 # Written from the DEF by OpenROAD's own viewer, off screen.
@@ -210,13 +217,18 @@ SIGNOFF_OUT := build/signoff
 # incremental route, and checks the release: the lock and the function checks
 # of the 1.2 patched design run beside the layout chain, then the early run
 # and the route check of the 1.2 layout and the frozen and equivalence checks
-# of the base and of 1.2. The lock fixes the inputs of 1.0 and 1.1, whose
-# sign-offs run in make signoff-1.0 and make signoff-1.1.
+# of the base and of 1.2, and the digests of the released builds. Beside them
+# the 1.5 GHz grade is built at full size to GDS, with its early run, route
+# check and equivalence check, and then, once 1.2 is built, its frozen check
+# against the 1.2 layout. The lock fixes the
+# inputs of 1.0 and 1.1, whose sign-offs run in make signoff-1.0 and make
+# signoff-1.1.
 check: model-test
 	$(MAKE) --no-print-directory eco1-src eco2-src
-	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+	$(MAKE) --no-print-directory -j 3 ci-function ci-layout ci-grade
+	$(MAKE) --no-print-directory grade-check-frozen
 
-.PHONY: ci-function ci-layout
+.PHONY: ci-function ci-layout ci-grade
 ci-function:
 	$(MAKE) --no-print-directory eco2-check-function
 
@@ -225,6 +237,12 @@ ci-layout:
 	$(MAKE) --no-print-directory eco2-gds
 	$(MAKE) --no-print-directory spares-check-route spares-check-frozen spares-check-equiv
 	$(MAKE) --no-print-directory eco2-verify-fail eco2-check-early eco2-check-route eco2-check-frozen eco2-check-equiv
+	$(MAKE) --no-print-directory gds eco1-gds spares-gds
+	$(MAKE) --no-print-directory check-digests
+
+ci-grade:
+	$(MAKE) --no-print-directory grade-flow
+	$(MAKE) --no-print-directory grade-check-early grade-check-route grade-check-equiv
 
 # The test runs on the final netlist: scan capture with its fault grading, the
 # vector replay and its failing copy, and the hand-off views with their check.
@@ -241,13 +259,15 @@ check-early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_early
 
 # Everything again from an empty build folder: 1.0 and 1.1 as the starts,
-# then the base with spare cells and 1.2, each with its own scripts and its
-# whole sign-off. signoff-1.0 and signoff-1.1 sign off the earlier releases.
+# then the base with spare cells and 1.2, whose digests must equal those of
+# the release, and the 1.5 GHz grade with its own scripts and its whole
+# sign-off (grade-signoff). signoff-1.0, signoff-1.1 and signoff-1.2 sign off
+# the earlier releases.
 signoff:
-	rm -rf $(BUILD) $(SIM_DIR) $(ECO1) $(SPARES) $(ECO2)
-	$(MAKE) --no-print-directory gds eco1-gds
-	$(MAKE) --no-print-directory spares-signoff
-	$(MAKE) --no-print-directory eco2-signoff
+	rm -rf $(BUILD) $(SIM_DIR) $(ECO1) $(SPARES) $(ECO2) $(GRADE)
+	$(MAKE) --no-print-directory gds eco1-gds spares-gds eco2-gds
+	$(MAKE) --no-print-directory check-digests
+	$(MAKE) --no-print-directory grade-signoff
 
 .PHONY: signoff-1.0 signoff-1.1
 signoff-1.0:
@@ -258,6 +278,13 @@ signoff-1.0:
 
 signoff-1.1:
 	$(MAKE) --no-print-directory eco1-signoff
+
+# Release 1.2: the base with its own scripts and sign-off, then 1.2.
+.PHONY: signoff-1.2
+signoff-1.2:
+	$(MAKE) --no-print-directory gds eco1-gds
+	$(MAKE) --no-print-directory spares-signoff
+	$(MAKE) --no-print-directory eco2-signoff
 
 clean:
 	rm -rf $(BUILD)
