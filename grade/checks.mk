@@ -117,6 +117,37 @@ grade-paths: $(GRADE)/final.odb
 	  echo "[grade paths] $$mode $$corner $$side: $$(sed -n 's/^# \([0-9]* endpoints under.*\)/\1/p' $$out.txt), $$(grep -E '^# (port|macro|crossing|register|scan)\s' $$out.txt | sed 's/^# //; s/\t/ /' | tr '\n' ' ')"; \
 	done
 
+# PORT CLASS BUDGET
+# The paths from mdl_valid at SS (setup) and FF (hold), stage by stage: on
+# placement with ideal clocks, after the clock tree and after global route on
+# estimated wires with the tree's clocks, and on the final extraction.
+GRADE_PORT_FROM ?= mdl_valid
+GRADE_PORT_STAGES := front/place:estimate:ideal front/spares_tie:estimate:ideal cts:estimate:propagated \
+  global_route:estimate:propagated final:spef:propagated
+.PHONY: grade-port-budget
+grade-port-budget: $(GRADE)/final.odb
+	@table=$(GRADE)/reports/port_budget.txt; \
+	echo "# Paths from $(GRADE_PORT_FROM) in func, by stage: worst setup slack at SS and worst hold slack at FF (ps)" > $$table; \
+	echo "# stage	wires	clocks	SS setup	FF hold	endpoints" >> $$table; \
+	for run in $(GRADE_PORT_STAGES); do \
+	  IFS=: read stage wires clocks <<< "$$run"; \
+	  case $$stage in front/*) def=$(GRADE_FRONT)/$${stage#front/}.def ;; *) def=$(GRADE)/$$stage.def ;; esac; \
+	  spef=$$( [ $$wires = spef ] && echo $(GRADE)/$$stage.spef || echo estimate ); \
+	  row="$$stage	$$wires	$$clocks"; \
+	  for check in SS:max FF:min; do \
+	    IFS=: read corner side <<< "$$check"; out=$(GRADE)/reports/port_$${stage#front/}_$${corner}_$$side; \
+	    PATHS_DEF=$$def PATHS_SPEF=$$spef PATHS_CLOCKS=$$clocks PATHS_SDC=$(GRADE_FUNC_SDC) PATHS_CORNER=$$corner PATHS_SIDE=$$side \
+	      PATHS_FROM=$(GRADE_PORT_FROM) PATHS_OUT=$$out.txt $(GRADE_CHECK) scripts/report_paths.tcl > $$out.log 2>&1 \
+	      || { tail -5 $$out.log; echo "[grade port budget] $$stage $$corner failed, see $$out.log"; exit 1; }; \
+	    worst=$$(grep -v '^#' $$out.txt | head -1 | cut -f1); \
+	    [ -n "$$worst" ] || { echo "[grade port budget] $$stage $$corner: no path in $$out.txt"; exit 1; }; \
+	    row="$$row	$$worst"; \
+	  done; \
+	  endpoints=$$(sed -n 's/^# \([0-9]*\) endpoints read.*/\1/p' $$out.txt); \
+	  echo "$$row	$$endpoints" >> $$table; \
+	done; \
+	sed 's/^/[grade port budget] /' $$table
+
 # SIGN-OFF OF THE GRADE
 # Every own script on the grade's layout and netlist, then its whole sign-off.
 # GRADE_SIGNOFF_ARGS=--record renews runs/signoff.csv.

@@ -48,11 +48,20 @@ if {$estimate} {
   read_spef $::env(PATHS_SPEF)
 }
 # A placed layout has no clock tree yet, so its clocks stay ideal.
-set ::clock_tree_built [expr {!$estimate}]
+# PATHS_CLOCKS=propagated times a layout with its tree on estimated wires.
+set propagated [expr {!$estimate}]
+if {[info exists ::env(PATHS_CLOCKS)] && $::env(PATHS_CLOCKS) ne ""} {
+  if {$::env(PATHS_CLOCKS) ni {ideal propagated}} {
+    puts "FAIL: PATHS_CLOCKS must be ideal or propagated"
+    exit 1
+  }
+  set propagated [expr {$::env(PATHS_CLOCKS) eq "propagated"}]
+}
+set ::clock_tree_built $propagated
 foreach sdc $::env(PATHS_SDC) {
   read_sdc $sdc
 }
-if {!$estimate} { set_propagated_clock [all_clocks] }
+if {$propagated} { set_propagated_clock [all_clocks] }
 
 # CLASSES
 # A path belongs to the first class that fits: a flop's scan input at the
@@ -88,7 +97,17 @@ proc path_row {path} {
     [sta::get_full_name $end] $launch_name $capture_name]
 }
 
-set paths [sta::find_timing_paths -path_delay $side -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+# PATHS_FROM keeps the paths from the ports that it names.
+set from {}
+if {[info exists ::env(PATHS_FROM)] && $::env(PATHS_FROM) ne ""} {
+  set from_ports [get_ports -quiet $::env(PATHS_FROM)]
+  if {[llength $from_ports] == 0} {
+    puts "FAIL: PATHS_FROM names no port: $::env(PATHS_FROM)"
+    exit 1
+  }
+  set from [list -from $from_ports]
+}
+set paths [sta::find_timing_paths {*}$from -path_delay $side -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
 set rows {}
 foreach path $paths {
   lappend rows [path_row $path]
