@@ -2,7 +2,7 @@
 # The scripts of 1.2 on the grade's layout and netlist. Each runs with
 # LEVEE_GRADE=1500, so that the settings read the grade's cell set (SLVT
 # included) and hold the floorplan to the grade's own utilization.
-GRADE_CHECK = STAGE_DIR=$(GRADE) LEVEE_GRADE=1500 $(CHECK)
+GRADE_CHECK = STAGE_DIR=$(GRADE) STAGE_SDC=$(GRADE_FUNC_SDC) LEVEE_GRADE=1500 $(CHECK)
 GRADE_CELL_LIBS := $(foreach vt,RVT LVT SLVT, \
   $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)

@@ -136,3 +136,14 @@ grade-flow: grade-gds
 grade-gds: $(GRADE)/place.odb
 	$(GRADE_MAKE) BUILD=$(GRADE) -o $(GRADE)/place.odb gds
 endif
+
+# PICTURE
+GRADE_PICTURE := runs/levee_rnk_grade_route.png
+.PHONY: grade-picture
+grade-picture: $(GRADE_PICTURE)
+ifndef LEVEE_GRADE
+$(GRADE_PICTURE): $(GRADE)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEE_GRADE=1500 PICTURE=$@ PICTURE_DEF=$(GRADE)/final.def PICTURE_WIDTH=700 \
+	  openroad -no_init -exit flow/picture.tcl > $(GRADE)/logs/picture.log 2>&1 < /dev/null
+	@test -s $@
+endif

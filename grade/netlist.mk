@@ -21,7 +21,8 @@ GRADE_NETLIST_IDCODE := 0x34C52001
 # the seven stores). In 1.2, 17 and 77 (fs_e0 and fs_o1) were capture-only,
 # because their nets also fed the store's compare enable. On the grade's
 # netlist the memory test detects both, and a grading run that required them
-# missed failed on both (runs/grade_tests.rst).
+# missed failed on both (run record Release 1.3: the 1.5 GHz grade,
+# Netlist tests).
 GRADE_NETLIST_GRADE_FAULTS ?= all
 GRADE_NETLIST_CONTROL ?= 286,319,37,57,97,117,157,17,77
 GRADE_NETLIST_GRADE_JOBS ?= 4
@@ -63,9 +64,9 @@ grade-netlist-vectors-r1 grade-netlist-vectors-r15: grade-netlist-vectors-r%:
 	  echo "[grade-netlist-tests] ratio $*: $$file expects IDCODE $(GRADE_NETLIST_IDCODE)"; \
 	else echo "[grade-netlist-tests] ratio $*: $$file does not expect IDCODE $(GRADE_NETLIST_IDCODE)"; exit 1; fi
 
-# The hand-off views of the grade alone, with their check.
+# The hand-off views of release 1.3, with their check, in $(GRADE)/views.
 grade-views: $(GRADE)/final.gds
-	$(MAKE) --no-print-directory views check-views $(GRADE_NETLIST_ARGS)
+	$(MAKE) --no-print-directory views check-views $(GRADE_NETLIST_ARGS) VIEWS_DIR=$(GRADE)/views VIEWS_WORK=$(GRADE)/views_work
 
 # ALL
 grade-netlist-tests: eco2-src

@@ -3,8 +3,8 @@ Release digests
 
 Release 1.2 of Levee-RNK is commit c32f664. Its clean build in ``/var/cache/levee_rnk/so11b``
 holds the four layouts that the releases ship: 1.0 (``levee_rnk``), 1.1 (``eco1``), the 1.2 base
-(``spares``) and 1.2 (``eco2``). We hashed their final files and the mode constraints of 1.0 and
-1.2 into ``signoff/release_digests.txt``, so that a later change to the constraints or the flow
+(``spares``) and 1.2 (``eco2``). Their final files and the mode constraints of 1.0 and
+1.2 are hashed into ``signoff/release_digests.txt``, so that a later change to the constraints or the flow
 settings cannot move a released layout or its timing unseen. ``make check-digests`` holds the
 current build to that file.
 
@@ -75,7 +75,7 @@ same case analysis, so the timing tool writes the same constraints.
 Comparison on the released files
 --------------------------------
 
-We compared both builds with the committed file. The constraints and settings came from the
+Both builds were compared with the committed file. The constraints and settings came from the
 checkout, in which ``core.tcl``, ``crossings.tcl`` and ``scan_idle.tcl`` already took the core
 period from a grade setting whose default is the released 709.2 ps.
 
@@ -107,8 +107,8 @@ Failing run
 -----------
 
 In a copy of the committed constraints and flow under ``/var/cache/levee_rnk/digests/scratch_period``
-we changed the core period in ``constraints/core.tcl`` from 709.2 to 709.3 ps and compared only the
-SDC, on the main build's layouts::
+the core period in ``constraints/core.tcl`` was changed from 709.2 to 709.3 ps and only the SDC
+was compared, on the main build's layouts::
 
    python3 scripts/release_digests.py check --digests signoff/release_digests.txt \
      --checkout /var/cache/levee_rnk/digests/scratch_period --part sdc --root build
@@ -131,7 +131,7 @@ The written func SDC of 1.2 differs from the released one in the clock line alon
 (``create_clock -name clk -period 709.3000``). The shift and capture modes do not read
 ``core.tcl`` and passed.
 
-We also ran the failure paths on copies: a digest line in the wrong form, a missing
+The failure paths were also run on copies: a digest line in the wrong form, a missing
 ``eco1/final.v`` and a checkout without constraints each failed the comparison, the last with
 ``SDC not written (exit 1)`` for every mode.
 
