@@ -14,6 +14,21 @@ levee_rnk,setup_slack_ns,0.012528
 levee_rnk,synth_cells,35699
 levee_rnk,timed_endpoints,52966
 levee_rnk,wire_length_um,425322
+levee_rnk_1500,bench_batch_cycles,15777
+levee_rnk_1500,bench_mbist_cycles,4078
+levee_rnk_1500,cell_area_um2,5609.82
+levee_rnk_1500,core_area_um2,32194
+levee_rnk_1500,die_area_um2,33794.1
+levee_rnk_1500,excepted_endpoints,5036
+levee_rnk_1500,exceptions,36
+levee_rnk_1500,hold_slack_ns,0.013854
+levee_rnk_1500,max_delays_ns,17.1666
+levee_rnk_1500,period_ns,0.6666
+levee_rnk_1500,power_mw,147.301
+levee_rnk_1500,setup_slack_ns,0
+levee_rnk_1500,synth_cells,37180
+levee_rnk_1500,timed_endpoints,54622
+levee_rnk_1500,wire_length_um,440127
 levee_rnk_eco1,bench_batch_cycles,15777
 levee_rnk_eco1,bench_mbist_cycles,3837
 levee_rnk_eco1,cell_area_um2,5627.73
@@ -29,21 +44,6 @@ levee_rnk_eco1,setup_slack_ns,0.008804
 levee_rnk_eco1,synth_cells,36393
 levee_rnk_eco1,timed_endpoints,54426
 levee_rnk_eco1,wire_length_um,436426
-levee_rnk_spares,bench_batch_cycles,15777
-levee_rnk_spares,bench_mbist_cycles,3837
-levee_rnk_spares,cell_area_um2,5687.31
-levee_rnk_spares,core_area_um2,32194
-levee_rnk_spares,die_area_um2,33794.1
-levee_rnk_spares,excepted_endpoints,4840
-levee_rnk_spares,exceptions,36
-levee_rnk_spares,hold_slack_ns,0.011889
-levee_rnk_spares,max_delays_ns,17.2092
-levee_rnk_spares,period_ns,0.7092
-levee_rnk_spares,power_mw,138.378
-levee_rnk_spares,setup_slack_ns,0.008804
-levee_rnk_spares,synth_cells,36393
-levee_rnk_spares,timed_endpoints,54426
-levee_rnk_spares,wire_length_um,438396
 levee_rnk_eco2,bench_batch_cycles,15777
 levee_rnk_eco2,bench_mbist_cycles,4584
 levee_rnk_eco2,cell_area_um2,5687.31
@@ -59,3 +59,18 @@ levee_rnk_eco2,setup_slack_ns,0.008748
 levee_rnk_eco2,synth_cells,36400
 levee_rnk_eco2,timed_endpoints,54426
 levee_rnk_eco2,wire_length_um,438412
+levee_rnk_spares,bench_batch_cycles,15777
+levee_rnk_spares,bench_mbist_cycles,3837
+levee_rnk_spares,cell_area_um2,5687.31
+levee_rnk_spares,core_area_um2,32194
+levee_rnk_spares,die_area_um2,33794.1
+levee_rnk_spares,excepted_endpoints,4840
+levee_rnk_spares,exceptions,36
+levee_rnk_spares,hold_slack_ns,0.011889
+levee_rnk_spares,max_delays_ns,17.2092
+levee_rnk_spares,period_ns,0.7092
+levee_rnk_spares,power_mw,138.378
+levee_rnk_spares,setup_slack_ns,0.008804
+levee_rnk_spares,synth_cells,36393
+levee_rnk_spares,timed_endpoints,54426
+levee_rnk_spares,wire_length_um,438396
