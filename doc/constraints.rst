@@ -134,6 +134,39 @@ clock and no path crosses between clocks. With ``test_mode`` at 0 the muxes pass
 ``rr_clk``, and each reset comes from its synchronizer. The memory test needs no constraint of its own.
 mbist uses the func constraints and is reported as a mode of its own.
 
+The 1.5 GHz grade
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 reads the same files with the grade set. ``core.tcl`` holds the core clock of each
+grade, ``core_grades {1410 {709.2 21.28} 1500 {666.6 20.0}}``, and picks the one that
+``levee_grade`` names, 1410 unless a mode file sets it. ``constraints/func_1500.sdc`` and
+``mbist_1500.sdc`` set ``levee_grade`` to 1500 and then read ``func.sdc`` and ``mbist.sdc``. The
+quantities that follow from the period take ``core_period``: the reset bound of ``rst_n`` in
+``core.tcl``, the one-cycle maximum delays of the crossings into and out of ``clk`` and of the
+lockup latches in ``crossings.tcl``, and the bound of the static ``scan_in`` in
+``scan_idle.tcl``. Shift and capture run on ``tck`` alone and are the same for both grades. The
+released modes write the same SDC as before the grade setting came in: the timing tool's SDC
+of each mode of 1.0 and 1.2 is among the release digests (run record Release digests).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` period
+     - Setup uncertainty
+     - One-cycle bounds
+     - Mode files
+   * - 1410 (1.0 to 1.2)
+     - 709.2
+     - 21.28
+     - 709.2
+     - ``func.sdc``, ``mbist.sdc``
+   * - 1500 (1.3)
+     - 666.6
+     - 20.0
+     - 666.6
+     - ``func_1500.sdc``, ``mbist_1500.sdc``
+
 Exceptions
 ----------
 

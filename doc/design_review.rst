@@ -329,3 +329,91 @@ write the complement, and the second read returns it.
      - A spare list not written after ECO 2 shows the used spares as free.
      - The list is written from each layout's DEF and marks used spares.
      - ``make eco2-spare-list``: 9 used, 501 free
+
+Release 1.3 grade
+-----------------
+
+Release 1.3 implements the 1.2 function again from synthesis at 1.5 GHz as a drop-in for 1.2.
+Its plan (Levee-RNK implementation plan, Release 1.3, and the architecture's section of the same
+name) and the grade's locked limits were read against the block implementation specification
+for ordinary operation, limits, mode changes and the timing budget: every path loses 41.3 ps at
+666.6 ps (42.6 ps of period, less 1.3 ps of uncertainty).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - The plan put extraction between the bank columns, where no cell column fits (the bank
+       tier takes 213.8 of the 223.5 um width), so the macro class was left with SLVT alone.
+     - Extraction stays at the channel mouths. The macro class may gain from SLVT on the leaf
+       pick and from an earlier clock at the bank clock pins, paid by the compare-to-write-mask
+       side, whose slack is shown with it.
+     - Class reports of the placed trial and of the routed grade (run record Release 1.3: the
+       1.5 GHz grade, Paths by class): bank read to leaf pick +18.1 ps, compare to bank write
+       mask +25.0 ps setup and +20.8 ps hold. SLVT by the repair met the class; the earlier
+       bank clock was not needed and not applied.
+   * - G2
+     - serious
+     - The port class from ``mdl_valid`` is bound by hold at FF as well as setup at SS, and a
+       hold buffer costs about 3 ps of SS for each ps of FF delay.
+     - Budget the class at SS and FF together, stage by stage, on a placed trial; hold delay on
+       the branches, SLVT on the trunk only where FF hold holds; if nothing meets both, the
+       period stays pending.
+     - ``make grade-port-budget`` from placement to the final extraction (same record, Port
+       class budget): setup +23.7 ps at SS and hold +31.5 ps at FF on the final; the sign-off's
+       slack check in every mode at SS, TT and FF.
+   * - G3
+     - serious
+     - The IR drop at 1.5 GHz was planned on the frozen M8, V8 and M9 with every current 6.4%
+       higher and SLVT leakage counted nowhere, and a bench at 709.2 ps would take the activity
+       at 1.41 GHz.
+     - Every bench run of the grade carries ``+period_ns=0.6666``, so the power check takes the
+       workload's activity at 1.5 GHz; the drop is checked, and the straps below M8 change if
+       it fails.
+     - power and ir of the grade's sign-off (record Sign-off runs). The drop was checked on the
+       routed layout only, not on the placed trial.
+   * - G4
+     - serious
+     - Taking the flow and constraints out of the lock and guarding only final files lets a
+       grade setting move a released mode's constraints or GDS unseen.
+     - Four files take the grade as a setting whose default is the released value; digests of
+       the released builds' DEF, netlist, GDS and mode SDC are compared in CI and in ``make
+       signoff``.
+     - ``make check-digests`` (run record Release digests), its failing run on a 709.3 ps core
+       period, and its pass inside ``make signoff`` (record Sign-off runs)
+   * - G5
+     - minor
+     - The class table named only each class's worst path, while every path within 41.3 ps of
+       zero at 709.2 ps fails at 666.6 ps, in mbist mode too.
+     - The first placed trial lists them all by class and mode.
+     - Paths by class in the grade's run record: 390 endpoints of 1.2 within 41.3 ps in func
+       and in mbist, none on the grade's placed trial at 666.6 ps
+   * - G6
+     - minor
+     - The spare rule kept clusters out of the 1.1 worst-path bins, and the grade starts above
+       63% utilization in the kept outline.
+     - Spares avoid the grade's own worst placed paths; the floorplan check holds the grade to
+       its own utilization.
+     - ``make grade-spare-list`` (391 spares, 17 clusters) and ``make grade-check-floorplan``
+       (63.5% against 63.5%). The grade has no pin-channel clusters, so M7 does not carry over
+       (same record, Spares).
+   * - G7
+     - minor
+     - ``IDCODE`` does not tell 1.2 and 1.3 apart while their chain lists and patterns differ,
+       and each slice draws more power at 1.5 GHz.
+     - The integration notes tie each chain list and vector file to its release and give the
+       grade's power.
+     - Levee-RNK integration notes, Release 1.3
+   * - G8
+     - minor
+     - CI already ran 19 to 30 minutes, and a second full-size flow at a harder clock has no
+       measured time.
+     - CI time part by part on a fresh clone, with what leaves CI written down.
+     - run record CI run time, release 1.3

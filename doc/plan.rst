@@ -381,3 +381,49 @@ A later metal fix is expected to use NAND3, NAND2, XOR2 and OR2 gates near the t
 sequencers and near ``u_regs`` and ``u_tap``: the clusters ``cmram``, ``cmrf``, ``cregs`` and
 ``ctap`` hold 2 NAND2 and one each of NAND3, XOR2 and OR2, and the grid and channel clusters
 around them more.
+
+Release 1.3
+-----------
+
+Release 1.3 is a faster grade of release 1.2: the same function, with the 1.2 patched RTL
+unedited (``ID`` and ``IDCODE`` keep version 3), implemented again from synthesis at a core
+period of 666.6 ps (1.5 GHz at SS), as a drop-in for 1.2 at the chip level. Release 1.2 stays
+as it is and keeps rebuilding exactly.
+
+- Targets: ``clk`` 666.6 ps with 5% OCV, setup uncertainty 20.0 ps and hold uncertainty 8 ps,
+  hold also at FF; ``rr_clk`` and ``tck`` as before. The port budgets stay in ns (285 ps
+  outside on the south edge, 2.0 ns on the ring, 4.5 ns on the TAP and scan ports), because
+  they are the delays of the neighbouring logic and wires. Every other target as for 1.0:
+  SLVT at most 25% of cells at every stage, static IR drop at most 2.4% (3% at 1.25 times the
+  workload's power, with macro power scaled to 1.5 GHz), scan wire at most 8%, MBIST through
+  the TAP within 40,000 core cycles, a 1,000-tree batch under 17,000 cycles, 16 chains within
+  1% with lockups. The limits are ``signoff/levee_rnk_1500.limits.toml``, which
+  ``signoff/levee_rnk_1500.toml`` includes.
+- Drop-in: the outline (223.506 x 151.200 um), ports, pin shapes, edges and order, and the
+  supply layers M8, V8 and M9 of 1.2. The sign-off's frozen check starts from the 1.2 final DEF
+  and keeps ports, pins, pin order and outline with those three layers. Everything below M8 is
+  new.
+- Grade as a setting: ``flow/settings.tcl``, ``constraints/core.tcl``, ``crossings.tcl`` and
+  ``scan_idle.tcl`` take the grade (``LEVEE_GRADE``, ``levee_grade``), whose default is the
+  released value: the core period and what follows from it (uncertainty, the one-cycle maximum
+  delays of crossings, reset and scan input), the Vt set (SLVT for the repairs after placement
+  only) and the floorplan check's utilization. Digests of the released builds, taken before the
+  four files changed, guard 1.0 to 1.2 (run record Release digests).
+- Flow: the released stages, with three of the grade's own before the clock tree: the 1.1
+  scan stage with every hop in scope (lockups on long hops), a swap that keeps a
+  synchronizer's first stage from feeding a lockup, and the 1.2 spare plan and tie stages on
+  the grade's own placement, with clusters kept out of the bins of its own worst placed paths.
+- Timing budget: against 709.2 ps every path loses 41.3 ps, so every path within 41.3 ps of
+  zero at 709.2 ps must gain the difference. The placed trial lists them by class (port, macro,
+  register, crossing) and mode. The plan by class: the port class from ``mdl_valid`` budgeted at
+  SS and FF together; the macro class with SLVT on the leaf pick and, if needed, an earlier
+  clock at the bank clock pins; extraction's ``restart`` fan-out and the ``BATCH_COUNT``
+  increment by placement, repair and SLVT. Hold buffers stay RVT or LVT outside the port
+  class, and the flow's margins stay (10 ps of setup on wires, 5 ps of hold on extracted
+  wires).
+- Power: every bench run of the grade carries ``+period_ns=0.6666``, so the workload's activity
+  and the TAP ratio (15 core cycles a test-clock cycle) are those of 1.5 GHz.
+- If three well-founded attempts leave 1.5 GHz short, the best period and its limiting class
+  stay in signoff/pending, and a change of RTL becomes a separate plan.
+
+The run record Release 1.3: the 1.5 GHz grade gives the trials and the paths by class.

@@ -288,6 +288,44 @@ the synthesized cell count is given for each.
      - 0
      - 21,601
      - ``signoff.rst``, ``spares.rst``
+   * - grade1
+     - 37,180 (1.3)
+     - the 1.5 GHz grade at 666.6 ps: flow without the scan order stage, 12 spare clusters;
+       sign-off failed crossings (a synchronizer first stage into a lockup), power and ir
+       stopped on the workload's name
+     - +2.3
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - not read
+     - ``grade.rst``, ``signoff.rst``
+   * - grade2
+     - 37,180 (1.3)
+     - scan order stage, 17 spare clusters; sign-off 28 passed, power and ir stopped on the
+       workload's name, no record row; own scan check: 88 hops over 50 um without a lockup
+     - +0.7
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - not read
+     - ``grade.rst``, ``signoff.rst``
+   * - grade4
+     - 37,180 (1.3)
+     - lockup stage (88 lockups): every own check passes; sign-off with ``--record``: SIGNOFF
+       PASS levee_rnk_1500; SLVT 9.7%
+     - +7.5 at a flop (0 at lockup latches, time borrowed)
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 21,523
+     - ``grade.rst``, ``signoff.rst``
+
+The grade runs' setup slacks are the flow's own at SS after the final stage (grade1, grade2)
+and the project's path report on the final extraction (grade4), hold at FF. Their area is that
+of the cell check (cells and macros).
 
 The eco1 runs start from the 1.0 final layout. Their slacks are at SS on extracted wires after
 the incremental detailed route and before any routed repair, those of eco1-5 and later by the
