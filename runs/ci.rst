@@ -3,6 +3,64 @@ CI run time
 
 CI runs ``.ci/run``, which installs what the checks use and then runs ``make check``.
 
+Release 1.3
+-----------
+
+Since release 1.3, CI runs three make jobs side by side after the model's tests: the function
+checks of the 1.2 patched design (lock, design, bench, coverage, mutants); the layout chain of
+1.0, 1.1, the base and 1.2 with its checks as in 1.2, then the GDS of 1.0, 1.1 and the base and
+the comparison of the 20 release digests; and the 1.5 GHz grade at full size to GDS with its
+early run, route check and equivalence check. The grade's frozen check reads the 1.2 final
+DEF, so it runs last, once both jobs are done. Nothing left CI for the grade.
+
+``.ci/run`` ran on a fresh clone of commit ``0d472e3`` in ``/work/ci13``, with no build folder
+and an empty ``HOME``, from 07:24:57 UTC. It passed (exit 0) in 18 min 35 s of wall time
+(1,116 s), with 2.7 GB of peak resident memory. The whole ``make signoff`` of signoff-12 ran
+beside it on the same 15 cores, so the figure is an upper bound. No ``overriding recipe``
+warning appeared in its log. The times of the parts come from the files that each part wrote
+last, in seconds from the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Ended at
+     - What costs most
+   * - ``model-test``, the patched copies of 1.1 and 1.2
+     - about 3 s
+     -
+   * - ``eco2-check-function``, beside the layout jobs
+     - 1,056 s
+     - the mutant check
+   * - ``check-layout``: the 1.0 flow to the functional ECO stage, ``check-floorplan``
+     - 116 s
+     -
+   * - 1.1, the base and 1.2 to the 1.2 GDS
+     - 292 s
+     -
+   * - ``spares-check-route``, ``spares-check-frozen``, ``spares-check-equiv``
+     - 490 s
+     - the route check in four modes
+   * - ``eco2-verify-fail``, ``eco2-check-early``, ``eco2-check-route``, ``eco2-check-frozen``,
+       ``eco2-check-equiv``
+     - 705 s
+     - the early run (about 2 min 40 s)
+   * - GDS of 1.0, 1.1 and the base, ``check-digests``
+     - 1,021 s
+     - the SDC of each mode of 1.0 and 1.2 written in a timing session each (about 5 min)
+   * - ``grade-flow``: the grade from synthesis to GDS
+     - 286 s
+     - placement to the placed database with spares (195 s)
+   * - ``grade-check-route``, ``grade-check-equiv``, ``grade-check-early``
+     - 582 s
+     - the early run
+   * - ``grade-check-frozen``, after the three jobs
+     - 1,114 s
+     - 58 s
+
+The function checks set the length, as in 1.2; the grade's job ended 7 min 54 s before them and
+the layout chain 35 s before them.
+
 Release 1.2
 -----------
 
