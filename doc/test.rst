@@ -270,6 +270,12 @@ ratio is 14.1.
 cycles in place of 5,297 for release 1.2, and 588 in place of 4,894 for release 1.1), which is
 valid only down to that ratio.
 
+Release 1.3 runs ``clk`` at 1.5 GHz, 15 core cycles a ``tck`` cycle. Its netlist tests write
+and replay the file at ratio 15 (``build/grade/tests_netlist/vectors_r15/``) and at ratio 1
+(``vectors_r1``). The file shifts no chain and depends only on the RTL and the ratio, so at
+equal ratios the files of 1.2 and 1.3 are equal. A ratio-14 file of release 1.2 is valid on 1.3,
+whose ratio is higher; the ratio-15 file of 1.3 is not valid on 1.2.
+
 Vector file
 ~~~~~~~~~~~
 
@@ -505,7 +511,9 @@ Chain list
 The ECO's scan stage writes the chains of release 1.1 to ``build/eco1/scan_chains.txt``, in the
 same form as the chain list of release 1.0 (``build/levee_rnk/scan_chains.txt``). Release 1.2
 has the same list in ``build/eco2/scan_chains.txt``, whose comment lines also name the spare
-flops. It is a tab-separated text file. Lines that begin with ``#`` are comments, the first other line names
+flops. Release 1.3 has chains of its own in ``build/grade/scan_chains.txt`` (``make
+grade-flow``), in the same form: the flops and lockups of its own layout, in another order, so
+a tester must load the list of the part it meets. It is a tab-separated text file. Lines that begin with ``#`` are comments, the first other line names
 the columns, and each further line is one element of a chain:
 
 .. list-table::
@@ -627,6 +635,14 @@ repair put a ``BUFx2`` in front of four bank write-mask pins (``wmask_in[23]`` o
 drives its pin alone. The bypass reads the net before the buffer, so these pin faults moved to
 the list of the memory test and their branch faults were detected instead. Release 1.2 keeps
 them, and its memory test detects all eight.
+
+Release 1.3 runs the netlist tests of 1.2 on the grade's final netlist and chain list with
+``clk`` at 0.6666 ns (``make grade-netlist-tests``; run record Release 1.3: the 1.5 GHz grade,
+Netlist tests): scan shift and capture, the full runs of sampled faults, the four-state reset
+runs, the vector file at ratios 1 and 15 with its failing copies, the memory-test grading at
+ratio 15 and the views with their check. The grading detects all 1,500 pin faults that capture
+misses, and all nine controls, 17 and 77 among them: on the grade's netlist the memory test
+sees the ``we_in`` faults at 1 of ``fs_e0`` and ``fs_o1`` too.
 
 Not covered
 -----------

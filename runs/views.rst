@@ -174,3 +174,28 @@ Not checked
 - The chain list and the check follow the chains by the same rule, over buffers and inverters,
   the first in the routed database and the second in the Verilog netlist. Both are also held to
   the stitching stage's own list.
+
+Release 1.3
+-----------
+
+``make grade-views`` wrote the hand-off views of the 1.5 GHz grade into ``build/grade/views/``
+from the development build of the grade (``final.def`` sha256 ``8750997fb886...``,
+``final.v`` ``355e0caf40c0...``, ``scan_chains.txt`` ``f1fc2874b8de...``), whose final DEF is
+that of the signing run. The func and mbist sessions read ``constraints/func_1500.sdc`` and
+``mbist_1500.sdc``, so their SDC views carry ``clk`` at 666.6 ps and their Liberty models are
+those of 1.5 GHz; shift and capture are those of the released files. Each model is written in a
+session of its own, one corner at a time. ``make check-views`` (within the target) passed with
+0 failures: 503 signal pins in 31 ports compared with both netlists, the DEF, the interface and
+the 8 timing models, and no arc over its budget. The least margins against the port budgets:
+
+.. code-block:: text
+
+   budget func ss: 928 arcs, 0 over budget; least margin in ps: 7.7 (clock, clk minimum period),
+     39.6 (input hold, mdl_data[35]), 32.4 (input setup, mdl_valid), 75.4 (output hold, score_data[27]),
+     4.7 (output setup, score_data[36])
+   budget func ff: 928 arcs, 0 over budget; least margin in ps: 167.8 (clock, clk minimum period),
+     18.7 (input hold, mdl_data[74]), 174.2 (input setup, lv_valid), 31.6 (output hold, score_data[27]),
+     143.3 (output setup, tdo)
+
+The netlist tests of the grade write the same views into ``build/grade/tests_netlist/views/``
+and check them there.
