@@ -377,8 +377,9 @@ for ordinary operation, limits, mode changes and the timing budget: every path l
      - Every bench run of the grade carries ``+period_ns=0.6666``, so the power check takes the
        workload's activity at 1.5 GHz; the drop is checked, and the straps below M8 change if
        it fails.
-     - power and ir of the grade's sign-off (record Sign-off runs). The drop was checked on the
-       routed layout only, not on the placed trial.
+     - power and ir of the grade's sign-off (record Sign-off runs): 147.3 mW and 2.01%. The drop
+       was checked on the routed layout only; the sign-off's drop check stopped on the placed
+       DEF for want of routed nets (run record Release 1.3: the 1.5 GHz grade).
    * - G4
      - serious
      - Taking the flow and constraints out of the lock and guarding only final files lets a

@@ -17,6 +17,131 @@ placement and supply nets of releases 1.0 and 1.1, so a chip floorplan made for 
 needs no change. The chip must take up the new views and the new ``IDCODE`` (0x34C5_2001).
 Release 1.2 changes masks M1 to M6 and V1 to V5 against the base, and none of the cell layers.
 
+Release 1.3, the 1.5 GHz grade
+------------------------------
+
+Release 1.3 is a second part for the same place: the function of release 1.2, implemented
+again from synthesis for a core clock of 1.5 GHz. The chip takes either part, 1.2 at 1.41 GHz
+or 1.3 at 1.5 GHz, into the same floorplan. The rest of these notes describes release 1.2 and
+holds for 1.3 where this section does not say otherwise. Its figures come from the signing run
+signoff-12 unless a row names another run.
+
+Drop-in
+~~~~~~~
+
+The outline, ports, pin shapes, pin edges and pin order, and the supply layers M8, V8 and M9
+that face the bumps, are those of release 1.2: the sign-off's frozen check compared the 1.3
+final DEF with the 1.2 final DEF on ports, pins, pin order and outline and on those three
+layers, and found them equal. Bumps, power sources and keep-outs are therefore unchanged.
+Everything below M8 is new: the cells, their placement, the clock tree and every signal wire.
+Against the 1.2 final DEF, the cell placements and the shapes of M1 to M7 and V1 to V6 differ,
+while V7, M8, V8 and M9 are equal (``scripts/changed_layers.py`` on the two final DEFs of the
+development build, whose 1.3 layout is that of signoff-12).
+
+Telling the parts apart
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` (0x4C52_0310) and ``IDCODE`` (0x34C5_2001) are those of 1.2 in release 1.3, because the
+RTL is the same. The TAP cannot tell the parts apart, so the chip's test program must take the
+part from its marking and then load that part's chain list and vector file:
+
+- The chain list belongs to one release. The flops stand in another order on each part, so scan
+  patterns built from the list of one part fail on the other.
+- The TAP and memory-test vector file depends only on the RTL and on the clock ratio that it is
+  written for, and at equal ratios the files of 1.2 and 1.3 are equal (the ratio-1 files of
+  both generators compared equal line for line). The file for the nominal clocks of 1.3 is
+  written for 15 core cycles a test-clock cycle and is valid only down to that ratio, so it must
+  not go to a 1.2 part, whose nominal ratio is 14.1. The 1.2 file for ratio 14 and the ratio-1
+  file serve both parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - Core clock
+     - 0.7092 ns (1.41 GHz), setup uncertainty 21.28 ps
+     - 0.6666 ns (1.5 GHz), setup uncertainty 20.0 ps
+   * - Chain list
+     - ``build/eco2/scan_chains.txt`` (``make eco2-flow``): 16 chains of 304 to 307 flops,
+       4,890 in all, 45 lockup latches, 36 spare flops in no chain
+     - ``build/grade/scan_chains.txt`` (``make grade-flow``): 16 chains of 305 to 306 flops,
+       4,890 in all, 94 lockup latches, 34 spare flops in no chain
+   * - TAP and memory-test vector file
+     - ``make eco2-netlist-tests``: ``build/eco2/tests_netlist/vectors_r14/levee_rnk_tap.vec``,
+       written for 14 core cycles a test-clock cycle
+     - ``make grade-netlist-tests``: ``build/grade/tests_netlist/vectors_r15/levee_rnk_tap.vec``,
+       written for 15 core cycles a test-clock cycle, for 1.3 only; the ratio-1 file beside it
+       (``vectors_r1``) serves both parts
+   * - Spare list
+     - ``make eco2-spare-list``: 510 spares, 9 used
+     - ``make grade-spare-list``: 391 spares in 17 clusters, none used, none in the pin
+       channels
+   * - Views
+     - ``make eco2-netlist-tests``, ``build/eco2/tests_netlist/views/``
+     - ``make grade-views``, ``build/grade/views/``, Liberty per mode at SS and FF for 1.5 GHz
+
+A scan pattern shifts 306 cycles on 1.3 in place of 307 on 1.2. The memory test is the same,
+and on the 1.3 final netlist the test of all 24 macros took 2,848 core cycles from its start
+to its done bits in the vector replay (grade netlist tests).
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 0.6666 ns with 20.0 ps of setup and 8 ps of hold uncertainty; ``rr_clk`` and
+``tck`` are as in 1.2. The outside budgets of every port are those of 1.2 in ns (285 ps on the
+south edge, 2,000 on the ring, 4,500 on the TAP and scan ports), so the inside budget of the
+south ports falls from 402.9 to 361.6 ps. ``scan_in`` in func and mbist and ``rst_n`` are
+bounded to 666.6 ps. In the grade's tree ``clk`` reaches the registers 234.9 to 275.3 ps after
+the pin at SS (the project's clock check, without derates), and the latency files of the 1.3
+views give the arrival at each reference register.
+
+The least margins of the 1.3 views against the port budgets (``make grade-views``, the views
+check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - func at SS
+     - func at FF
+   * - Input setup
+     - 32.4 ps (``mdl_valid``)
+     - 174.2 ps (``lv_valid``)
+   * - Input hold
+     - 39.6 ps (``mdl_data[35]``)
+     - 18.7 ps (``mdl_data[74]``)
+   * - Output setup
+     - 4.7 ps (``score_data[36]``)
+     - 143.3 ps (``tdo``)
+   * - Output hold
+     - 75.4 ps (``score_data[27]``)
+     - 31.6 ps (``score_data[27]``)
+
+Power
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.2
+   * - Power on the workload at TT, func, at the part's own core clock
+     - 147.3 mW at 1.5 GHz, 3.1 mW of it leakage (signoff-12)
+     - 138.4 mW (signoff-11)
+   * - Worst static drop, worse rail
+     - 2.01% on VSS (14.1 mV, at bank E0), 1.86% on VDD (signoff-12)
+     - 1.91% (signoff-11)
+   * - SLVT share of the logic cells
+     - 9.7%
+     - 0.0%
+
+The 32 slices of the accelerator draw about 4.7 W on this workload with the 1.3 part. Like the 1.2
+figures, the macro power is the macro Liberty's energy a clock edge and the specification's
+macro power, here scaled to 1.5 GHz (2.13 mW a bank, 2.66 mW a store), so it is an estimate.
+
 Outline
 -------
 

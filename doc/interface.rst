@@ -30,7 +30,7 @@ registered comes straight from a flip-flop, gated only by its domain's reset.
      - 1
      -
      - south
-     - core clock, 1.41 GHz
+     - core clock, 1.41 GHz (1.5 GHz in release 1.3)
    * - ``rst_n``
      - in
      - 1
@@ -644,6 +644,15 @@ access to the core registers on the first ``rr_clk`` edge after ``rst_n`` rises.
 access that reaches the core while it is in reset, or in its first 3 core cycles after the
 release, gets an error reply. After ``rst_n`` or a memory test, the senders restart every
 stream at a batch boundary, with feature row 0 and the first beat of leaf block 0.
+
+Release 1.3
+-----------
+
+Release 1.3 has the interface of release 1.2 unchanged, with ``clk`` at 1.5 GHz (0.6666 ns) in
+place of 1.41 GHz. Registers, formats, sequences, latencies in cycles, ``ID`` (0x4C52_0310) and
+``IDCODE`` (0x34C5_2001) are those of 1.2, so the TAP does not tell the two parts apart. The
+memory test runs the sequence of 1.2; at 100 MHz on ``tck`` the part runs 15 core cycles a
+test-clock cycle.
 
 Changes since release 1.1
 -------------------------

@@ -322,6 +322,17 @@ the synthesized cell count is given for each.
      - 0
      - 21,523
      - ``grade.rst``, ``signoff.rst``
+   * - signoff-12
+     - 37,180 (1.3)
+     - ``make signoff`` from a clean checkout of ``0d472e3``: the released chain with equal
+       digests, the grade with every own script and netlist test; SIGNOFF PASS levee_rnk_1500
+     - +7.5 at a flop (0 at lockup latches, time borrowed)
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 21,523
+     - ``signoff.rst``, ``grade.rst``
 
 The grade runs' setup slacks are the flow's own at SS after the final stage (grade1, grade2)
 and the project's path report on the final extraction (grade4), hold at FF. Their area is that

@@ -429,5 +429,9 @@ What failed, or was not checked
   not arise.
 - The pin channels hold no spares (M7 of the 1.2 review not carried); the share is 0.96%.
 - The IR drop was not checked on the placed trial, only on the routed layout by the sign-off.
+  A run of the sign-off's power and ir checks on the placed DEF (run grade_placed_ir, a scratch
+  copy of the grade's configuration with ``def`` set to ``build/grade/place.def``, not kept)
+  stopped with ``extraction found no routed net``, and the project has no drop script of its
+  own. The routed drop, 2.01% against 2.4%, needed no change of the straps.
 - The spare plan's report labels the logic cells of its input as "of 1.1", a fixed text of the
   script; the grade's figure is that of its own placement.

@@ -645,3 +645,139 @@ commit, these runs read the changed models:
 The bench, coverage and mutant checks of 1.2 passed in CI on that commit (runs/ci.rst). The
 grading gives the same 1,534 detections, the same two misses and the same 538 detections
 through an x fail bit as signoff-11, as it runs without the plusarg.
+
+Release 1.3, the 1.5 GHz grade
+------------------------------
+
+``signoff/levee_rnk_1500.toml`` signs off the grade (run record Release 1.3: the 1.5 GHz grade).
+The first three runs were whole runs on development builds of the grade, ``signoff run
+signoff/levee_rnk_1500.toml -j 8``, each on the layout that the flow had just written.
+
+grade1 and grade2
+~~~~~~~~~~~~~~~~~
+
+grade1, the first trial: slack (90 of 90), frozen, equiv, rtl, bench, gatesim (24 of 24), drc,
+lvs, routing, coverage, mutants, clocks, sdc and goals passed. It failed crossings, where chain
+8 carried the first synchronizer stage ``u_ring.u_sync_ack.sync_q1`` into
+``scan_chain8_lockup177``, and stopped power and ir with an error, because the workload was
+given as plusargs and not as the run's name.
+
+grade2, with the scan order stage and the 17-cluster spare plan:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 74 s
+   PASS  crossings    16 of 16 items passed, 795 s
+   ERROR power        0 of 1 items passed, 575 s
+           error run: power.workload is plusargs, or one of the bench's runs: test=workload,period_ns=0.6666, ...
+   ERROR ir           0 of 1 items passed, 575 s
+   PASS  slack        90 of 90 items passed, 907 s
+   PASS  faults       2 of 2 items passed, 671 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for levee_rnk_1500: run once with --record, and commit it
+   figures: ... setup_slack_ns=0.010144 hold_slack_ns=0.011156 ...
+   SIGNOFF FAIL levee_rnk_1500 (not signed off): 28 passed; failed: power, ir, record; not applicable: antenna, rebuilt, levels
+
+The workload now carries the run's name, ``test=workload,period_ns=0.6666``. The sign-off
+does not check the hop rule, but the project's scan check failed on grade2's placement with 88
+hops over 50 um without a lockup; the grade's flow now gives them lockups.
+
+grade4, with --record
+~~~~~~~~~~~~~~~~~~~~~
+
+On the development build of commit eca287e's flow, with ``--record``, beside the grade's own
+scripts and netlist tests (which lengthened power to 1,764 s):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  crossings    16 of 16 items passed
+   PASS  power        5 of 5 items passed, 1764 s
+   PASS  ir           2 of 2 items passed, 1953 s
+   PASS  slack        90 of 90 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 101 (control): .../eco2/src/rtl/lr_regs.sv:80: u_regs.ring_seen inverted
+   PASS  faults       2 of 2 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_batch_cycles=15777 bench_mbist_cycles=4078 synth_cells=37180 die_area_um2=33794
+     core_area_um2=32194 cell_area_um2=5609.8 wire_length_um=4.4013e+05 power_mw=147.3
+     period_ns=0.6666 setup_slack_ns=0 hold_slack_ns=0.013854
+   SIGNOFF PASS levee_rnk_1500: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The setup figure of 0 ps is that of lockup latches' D pins in func and mbist at SS
+(``u_core.u_extract.leaf_o[66]`` to ``scan_chain11_eco1_lockup72/D``): such a path arrives
+while the latch is open, borrows time, and is reported at slack 0; the latch feeds only a scan
+input. At TT the same class of path has +80.1 ps and at FF +139.7 ps. The least setup slack at
+a flop or port in func at SS, by the project's path report on the same layout, is +7.5 ps
+(``u_lv_o0`` read to ``u_core.u_extract.value_o[145]``); the least output setup in the
+sign-off is +53.2 ps (``score_data[36]``). Hold: +13.9 ps at FF (shift, capture, func and
+mbist, ``row_index[6]`` to ``row_index[4]/SI``), +40.2 ps in func at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (grade4)
+     - 1.2 (signoff-11)
+   * - Power on the workload, TT, func
+     - 147.3 mW (leakage 3.1 mW)
+     - 138.4 mW
+   * - Static IR drop, VDD and VSS
+     - 1.86% and 2.01% (14.1 mV at bank E0)
+     - 1.91% (13.4 mV)
+   * - Frozen: ports, pins, pin order, outline, M8, V8, M9
+     - 0 changes each, against the 1.2 final DEF
+     - (against the base)
+   * - Cells added, removed, resized, moved against 1.2; nets routed again
+     - 9,151, 9,269, 26,963, 34,171; 51,550
+     - 0, 0, 0, 0; 32
+   * - Mutants, all and control
+     - 100% and 95% (``ring_seen`` survives, as in every release)
+     - 100% and 95%
+
+signoff-12, the signing run of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran on a fresh clone of ``0d472e3`` in ``/work/so12`` beside the working
+checkout, with an empty build folder, from 07:22:50 to 08:38:30 UTC (1 h 15 min 40 s, 7.3 GB
+peak resident memory, exit 0). CI on the same commit ran beside it (run record CI run time).
+It rebuilt 1.0, 1.1, the base and 1.2 and compared their digests (``release digests: 20
+passed, 0 failed``), built the grade, passed every own script on it (floorplan, cells at every
+stage, scan with its failing copy, scan wire, clocks, bumps, route check, lockup proof with 94
+lockups, equivalence, spare list) and its netlist tests (scan shift, capture and the full runs
+of sampled faults, four-state reset runs, the vector files at ratios 1 and 15 with their failing
+copies, the memory-test grading with all nine controls detected, the views and their check),
+and signed it off:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 79 s
+   PASS  equiv        6 of 6 items passed, 433 s
+   PASS  crossings    16 of 16 items passed, 753 s
+   PASS  rtl          6 of 6 items passed, 1071 s
+   PASS  slack        90 of 90 items passed, 1118 s
+   PASS  bench        17 of 17 items passed, 1215 s
+   PASS  power        5 of 5 items passed, 1222 s
+   PASS  coverage     3 of 3 items passed, 1580 s
+   PASS  ir           2 of 2 items passed, 1673 s
+   PASS  gatesim      24 of 24 items passed, 1692 s
+   PASS  drc          3 of 3 items passed, 1723 s
+   PASS  mutants      2 of 2 items passed, 1797 s
+           note: survivor 101 (control): .../eco2/src/rtl/lr_regs.sv:80: u_regs.ring_seen inverted
+   PASS  faults       2 of 2 items passed, 609 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_batch_cycles=15777 bench_mbist_cycles=4078 synth_cells=37180 die_area_um2=33794
+     core_area_um2=32194 cell_area_um2=5609.8 wire_length_um=4.4013e+05 power_mw=147.3
+     period_ns=0.6666 setup_slack_ns=0 hold_slack_ns=0.013854
+   SIGNOFF PASS levee_rnk_1500: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every other check passed as well (placement, size, structure, design, lvs, grid, parasitics,
+electrical, corners, routing, macros, clocks, constrained, exceptions, sdc, goals). The record
+check held the figures to the rows that grade4 wrote. The grade's ``final.def`` and
+``final.v`` are byte for byte those of the development build (grade4), so the figures of
+grade4 above are those of signoff-12 as well.
+
+On the development build, two more draws of the kit's DRC deck (``--only drc --seed 1`` and
+``--seed 2``, ``-j 2``) passed, in 812 s and 764 s; with the signing run's draw, the deck saw
+between 74 and 222 of the die's 368 windows.
