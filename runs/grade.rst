@@ -419,6 +419,29 @@ Power and IR
 
 See the record Sign-off runs for the figures of the signing run.
 
+Failing inputs of the new targets
+---------------------------------
+
+Each new check target was run once on a bad input and failed:
+
+.. code-block:: text
+
+   make grade-check-cells-stages GRADE_CELL_STAGES="final nosuchstage"
+   [grade cells by stage] nosuchstage: exit 1, no SLVT line in build/grade/reports/check_cells_nosuchstage.rpt
+   [grade cells by stage] failed: nosuchstage                     (make exit 2)
+
+   make grade-port-budget GRADE_PORT_FROM=no_such_port GRADE_PORT_STAGES=final:spef:propagated
+   FAIL: PATHS_FROM names no port: no_such_port
+   [grade port budget] final SS failed, see build/grade/reports/port_final_SS_max.log
+
+The scan check's failing copy (``make grade-check-scan-fail``) and the memory-test grading with
+the 1.2 controls (Netlist tests) failed as they must. The floorplan check holds the grade to
+63.5% within the released tolerance of 0.5 points. The grade's start utilization is 63.508%
+(4,715.6 um2 of cells and 15,730.2 um2 of macros in 32,194 um2 of core, from the floorplan
+report), 0.51 points over the released 63%, so the released figure would fail it; that was
+reckoned from the report, not run, because the released settings do not read the SLVT cells
+that the placed DEF holds.
+
 What failed, or was not checked
 -------------------------------
 
