@@ -781,3 +781,25 @@ grade4 above are those of signoff-12 as well.
 On the development build, two more draws of the kit's DRC deck (``--only drc --seed 1`` and
 ``--seed 2``, ``-j 2``) passed, in 812 s and 764 s; with the signing run's draw, the deck saw
 between 74 and 222 of the die's 368 windows.
+
+The release bars of 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/levee_rnk_1500.toml --release -j 8`` ran in the clone and build of
+signoff-12 after it, from 08:40:38 to 09:15:59 UTC:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 77 s
+   PASS  slack        90 of 90 items passed, 290 s
+   PASS  power        5 of 5 items passed, 1034 s
+   PASS  drc          3 of 3 items passed, 1377 s
+   PASS  ir           2 of 2 items passed, 1413 s
+   PASS  mutants      2 of 2 items passed, 1488 s
+   PASS  faults       2 of 2 items passed, 627 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS levee_rnk_1500: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its figures are those of signoff-12. Release 1.3 is commit ``0d472e3`` with the records that
+follow it.

@@ -4,13 +4,115 @@ Levee-RNK is the boosted-tree scoring slice of a search ranking accelerator. It 
 batch of 16 documents against a gradient-boosted ensemble of trees with up to 32 leaves,
 using QuickScorer's feature-major bitvector traversal: two node records a cycle, 128 trees a
 block, 8-bit feature bins, 16-bit leaf values and 32-bit scores. It is one flat ASAP7 block
-at 1.41 GHz with 24 SRAM macros, 16 scan chains, memory BIST and an IEEE 1149.1 TAP. The
-interface is specified in doc/interface.rst and the plan in doc/plan.rst.
+at 1.41 GHz (release 1.2) or 1.5 GHz (release 1.3) with 24 SRAM macros, 16 scan chains, memory BIST and an IEEE 1149.1 TAP. The
+interface is specified in the Levee-RNK interface and the plan in the Levee-RNK implementation plan
+(both in `doc/`).
 
-![Routed Levee-RNK, release 1.2](runs/levee_rnk_eco2_route.png)
+## Parts in service
 
-The routed layout of release 1.2, drawn by `make eco2-picture` from the ECO 2 build of the
-development checkout, whose final DEF is byte for byte that of the signing run signoff-11, with the supply nets hidden.
+Two parts of the same function take the same place in the chip:
+
+- **Release 1.2 at 1.41 GHz** (core clock 709.2 ps): the 1.1 layout with 510 spare cells and a
+  metal-only fix of the memory test, signed off in signoff-11 on commit c32f664.
+- **Release 1.3 at 1.5 GHz** (core clock 666.6 ps): the 1.2 function, RTL unchanged, implemented
+  again from synthesis in the 1.2 outline, pins and bump-facing supply layers (M8, V8, M9), so
+  that it drops into the place of 1.2. Its sign-off is **SIGNOFF PASS levee_rnk_1500** in
+  signoff-12 on commit 0d472e3, and the release run on it passed.
+
+`ID` and `IDCODE` are the same in both (version 3, 0x34C5_2001): the part marking tells them
+apart. Each has its own chain list, and the TAP vector file for the nominal clocks of 1.3
+serves 1.3 only (integration notes, Release 1.3).
+
+![Routed Levee-RNK, release 1.3, the 1.5 GHz grade](runs/levee_rnk_grade_route.png)
+
+The routed layout of release 1.3, drawn by `make grade-picture` from the development build,
+whose final DEF is byte for byte that of signoff-12, with the supply nets hidden.
+
+## Release 1.3, the 1.5 GHz grade
+
+The four files that carry the grade's quantities (`flow/settings.tcl`, `constraints/core.tcl`,
+`crossings.tcl`, `scan_idle.tcl`) take the grade as a setting whose default is the released
+value, and `grade/grade.mk` runs the released stages with `LEVEE_GRADE=1500` into
+`build/grade/`: synthesis for 666.6 ps, the 1.2 floorplan, the 1.1 scan stage with every hop
+in scope (88 lockups on long hops), a swap that keeps a synchronizer's first stage from feeding
+a lockup, the 1.2 spare plan on the grade's own placement (391 spares in 17 clusters, kept out
+of the bins of its worst placed paths), then the clock tree and every later released stage.
+SLVT goes only to the repairs after placement (9.7% of the cells). The digests of the released
+builds (1.0, 1.1, the base, 1.2), taken before the four files changed, are compared in CI and
+in `make signoff` (run record Release digests).
+
+`make signoff` on a fresh clone of 0d472e3 beside the working checkout, with an empty build
+folder (run signoff-12, 07:22 to 08:38 UTC, 1 h 15 min 40 s, 7.3 GB peak, exit 0), rebuilt 1.0, 1.1, the base and 1.2 and compared their 20
+digests (all equal), built the grade, passed every own script on it (floorplan check at its own
+63.5% utilization, cells at every stage, scan and its failing copy, scan wire, clocks, bumps,
+route check, lockup proof, equivalence, spare list, the netlist tests at 0.6666 ns with the TAP
+vectors at ratios 1 and 15 and the memory-test grading) and gave **SIGNOFF PASS
+levee_rnk_1500**, 31 checks passed (antenna, rebuilt and levels not applicable). `signoff run
+signoff/levee_rnk_1500.toml --release` in the same clone and build (08:40 to 09:16 UTC, `-j 8`)
+then gave **SIGNOFF PASS levee_rnk_1500** with the release bars, 31 checks passed and nothing
+open. Release 1.3 is commit 0d472e3 with the records that follow it.
+
+The trials, the paths by class at 1.41 and 1.5 GHz, the SLVT share by stage and the spares are
+in the run record Release 1.3: the 1.5 GHz grade; the sign-off runs in the record Sign-off runs. Each figure below names its run; the
+1.3 figures of grade4 (the development build, commit eca287e's flow, the same final DEF) and
+of signoff-12 are equal where both exist.
+
+| Target | Limit | 1.3 (1.5 GHz) | 1.2 (1.41 GHz) | Run | State |
+|---|---|---|---|---|---|
+| Core clock at SS, 5% OCV | 666.6 ps (1.3), 709.2 ps (1.2) | 666.6 ps, setup uncertainty 20.0 ps | 709.2 ps, 21.28 ps | signoff-12, signoff-11 | met |
+| Setup, all four modes, SS/TT/FF | 0 ps | 0 ps at SS on lockup latches' D (time borrowed); +7.5 ps at the worst flop (`u_lv_o0` read to `value_o`) | +8.7 ps | signoff-12 slack; `make grade-paths` | met |
+| Hold, all four modes, SS/TT/FF | 0 ps | +13.9 ps | +11.9 ps | signoff-12 slack, signoff-11 | met |
+| Port class, `mdl_valid`, setup at SS and hold at FF | 0 ps | +23.7 ps and +31.5 ps | setup +14.2 ps | `make grade-port-budget` (grade4) | met |
+| Batch against a 1,000-tree model | under 17,000 cycles | 15,777 cycles | 15,777 | signoff-12, signoff-11 bench | met |
+| SLVT share of cells, every stage | 25% | 9.7% final, 10.4% at most (clock tree) | 0.0% | `make grade-check-cells-stages` (grade4) | met |
+| Static IR drop at the workload's power | 2.4% (3% at 1.25x) | 2.01% on VSS, 1.86% on VDD | 1.91% | signoff-12 ir, signoff-11 | met (estimate: typical-only macro views) |
+| Power on the workload, TT | | 147.3 mW at 1.5 GHz | 138.4 mW at 1.41 GHz | signoff-12 power, signoff-11 | |
+| Scan wiring of routed wirelength | 8% | 7.34% | 6.23% | `scripts/check_scan_wire.tcl` (grade4), signoff-11 | met |
+| Scan chains within 1%, lockup rule on every hop | 1% | 305 to 306 flops (0.33%), 94 lockups, 34 spare flops in no chain | 304 to 307 (0.98%), 45 lockups | `scripts/check_scan.tcl` (grade4), signoff-11 | met |
+| MBIST of all 24 macros through the TAP | 40,000 core cycles | 4,078 in the bench at 0.6666 ns; 2,848 start to done in the vector replay of the final netlist | 4,584 (2,845) | signoff-12 bench, grade netlist tests | met |
+| Memory-test grading of the pin faults that capture misses | controls as required | 1,500 of 1,500, all nine controls detected | 1,534 of 1,536 | grade netlist tests (grade4), signoff-11 | met |
+| Drop-in: ports, pins, pin order, outline, M8, V8, M9 against 1.2 | 0 changes | 0 changes each | | signoff-12 frozen | met |
+| Spare cells (the 1.2 plan) | about 1 to 1.5% of logic cells | 391 (0.96%), all free, no pin-channel clusters | 510 (1.19%), 9 used | `make grade-spare-list` (grade4), signoff-11 | 1.3 under 1%, open |
+| Die area | 33,790 to 33,800 um2 | 33,794 um2 | 33,794 um2 | signoff-12 goals | met |
+| Synthesized cells | 120,000 | 37,038 | 36,400 | signoff-12 size | met |
+| Coverage, lines and branches | 90% | 99.6% and 97.7% | 99.6% and 97.7% | signoff-12 coverage | met |
+| Mutants, all and control | 85%, 70% | 100%, 95% | 100%, 95% | signoff-12 mutants | met |
+| Router DRC, kit DRC deck, LVS trace | 0 | 0, 0 (74 of 368 windows), pass | 0, 0, pass | signoff-12 | met |
+| Equivalence of the final netlist | proved | proved against the 1.2 RTL and the grade's synthesis | proved | signoff-12 equiv, rtl; `make grade-check-equiv` | met |
+| Release digests of 1.0, 1.1, the base and 1.2 | equal | 20 of 20 equal | | signoff-12 | met |
+| CI (`.ci/run` on a fresh clone) | 30 minutes | 18 min 35 s (commit 0d472e3, beside a whole `make signoff`) | 19 min 5 s (commit 807a39d) | run record CI run time | met |
+
+Every figure that rests on the macros' typical-only Liberty (macro paths, power, IR) is an
+estimate.
+
+Closed in 1.3: the grade as a setting with the released builds guarded by digests; the grade's
+flow, own scripts, netlist tests, sign-off and release run; its hand-off views at 1.5 GHz with
+their check (`make grade-views`), spare list, chain list and TAP vector files; the placed trial by class (G5) and the port-class
+budget (G2); the review rows G1 to G8 (design review, Release 1.3 grade); the "overriding recipe" warnings
+of make for the later releases' builds.
+
+Open:
+
+- The grade's spares are 0.96% of its logic cells, under the base's 1 to 1.5%, because the 12
+  pin-channel clusters of 1.2 (review fix M7) are left out: the grade places its spares before
+  the clock tree, and the channels' room goes to the macro inputs' hold buffers. The nearest
+  spare to a macro's corner lies up to 79.4 um away (1.2: 31.9 um).
+- The plan's measures for the macro and port classes (an earlier clock at the bank clock pins,
+  hold delay on the branches of `mdl_valid`, SLVT on its trunk) were not applied, because the
+  released repair met both classes; their effect is not measured. The grade's IR drop was
+  checked on the routed layout only: the sign-off's drop check needs routed nets, and the
+  project has no drop script of its own for a placed trial.
+- The sign-off's setup figure of the grade is 0 ps: lockup latches' D pins borrow time in func
+  and mbist at SS. Their outputs feed only scan inputs, which have over 270 ps.
+- The mutant `ring_seen` (lr_regs, 1.0 logic) survives, in every release. the record Sign-off runs
+  argues that no stimulus at the pins can show it.
+- The kit's DRC deck ran on 74 of the die's 368 windows in each sign-off, as the sign-off draws
+  them; two more draws on the 1.3 layout (seeds 1 and 2) and three on the 1.2 layout passed, but
+  the whole die has not been checked in one run.
+- No chip design has read the hand-off views yet, and the supply netlist has not been compared
+  with the GDS by LVS (integration notes, Views).
+- The 1.0 layout has 43 scan hops over the lockup distance without a lockup; signoff/pending
+  lists them for the 1.0 checks (`scan-hops-1.0`).
 
 ## Release 1.2
 
@@ -19,109 +121,29 @@ escape of the memory test: a write enable stuck at 1 that reaches a write went u
 a read drove the expected word as write data. Element 5 of the March test now reads each word
 twice, a read drives the complement of the expected word, and `ID` and `IDCODE` carry version 3
 (0x4C52_0310, 0x34C5_2001; interface, Changes since release 1.1). It is made in two steps on a
-copy of the 1.1 final database:
+copy of the 1.1 final database: the base, whose stages `flow/spares_*.tcl` place 30 clusters of
+spare cells with every 1.1 cell locked (run record Release 1.2 base: spare cells), and ECO 2, whose patches in
+`eco/eco2/` and stages `flow/eco2_*.tcl` rewire 9 spares of the base, changing 11 masks (M1 to
+M6, V1 to V5; run record ECO 2).
 
-- The base: the stages `flow/spares_*.tcl` place 30 clusters of spare cells in free sites with
-  every 1.1 cell locked, tie every spare input low and route the tie nets (runs/spares.rst,
-  doc/plan.rst, Spare cells). `signoff/levee_rnk_spares.toml` signs it off against the 1.1
-  layout.
-- ECO 2: the patches in `eco/eco2/` change a copy of the 1.1 sources, and the stages
-  `flow/eco2_*.tcl` rewire 9 spares of the base at patch points found by function, with no cell
-  added, moved or resized, and route the 31 changed nets again (runs/eco2.rst). 11 masks change
-  (M1 to M6, V1 to V5). `signoff/levee_rnk_eco2.toml` signs it off against the base with the
-  base layers and the supply layers frozen.
+![Routed Levee-RNK, release 1.2](runs/levee_rnk_eco2_route.png)
 
-Release 1.2 is signed off. `make signoff` on a fresh clone of commit c32f664 beside the working
-checkout, with an empty build folder (run signoff-11, 23:53 to 02:07 UTC, 2 h 14 min, 7.4 GB
-peak, exit 0), rebuilt 1.0 and 1.1, built the base and 1.2, passed every own script on both
-(layout checks, route checks, the lockup proof, equivalence, the scan check and its failing
-copy, the netlist tests with the memory-test grading, the views and their check), compared the
-lock, and gave:
+The routed layout of release 1.2, drawn by `make eco2-picture` from the ECO 2 build, whose final
+DEF is byte for byte that of signoff-11, with the supply nets hidden.
 
-- the base: **SIGNOFF PASS levee_rnk_spares**, 32 checks passed (antenna and levels not
-  applicable);
-- 1.2: **SIGNOFF PASS levee_rnk_eco2**, 31 checks passed (antenna, rebuilt and levels not
-  applicable).
-
-`signoff run --release` on the ECO 2 configuration in the same clone and build (02:09 to 02:53
-UTC, `-j 8`) then gave **SIGNOFF PASS levee_rnk_eco2** with the release bars, 31 checks passed
-and nothing open. Release 1.2 is commit c32f664 with the records that follow it.
-
-Later commits add test options only. Commit 807a39d gives the macro models random start
-contents behind a plusarg (`+mem_init_seed`), off by default, and the grading script a list of
-the faults that capture detects (runs/mbist_two_state.rst). With the plusarg off the models
-behave as before. The sign-off's gate simulation and fault checks and CI were run again on them
-(runs/signoff.rst, runs/ci.rst), but no whole `make signoff` has run on that commit.
-runs/signoff.rst, runs/spares.rst, runs/eco2.rst and the test records hold the runs. The
-figures below come from signoff-11 unless a row names another run. They equal those of
-signoff-10, the run before the base's frozen exceptions, and both runs built the same DEFs.
-
-| Target | Limit | 1.2 | Base | 1.1 | Run | State |
-|---|---|---|---|---|---|---|
-| Batch against a 1,000-tree model | under 17,000 cycles | 15,777 cycles | 15,777 | 15,777 | signoff-11 bench | met |
-| `BATCH_CYCLES` against the testbench's count | equal after every batch | equal in every run, four batches in flight included (27 batches) | | | signoff-11 bench, runs/batches.rst | met |
-| Setup, all four modes, SS/TT/FF | 0 ps | +8.7 ps worst | +8.8 ps | +8.8 ps | signoff-11 slack | met |
-| Hold, all four modes, SS/TT/FF | 0 ps | +11.9 ps worst | +11.9 ps | +11.9 ps | signoff-11 slack | met |
-| SLVT share of cells | 25% | 0.0% | 0.0% | 0.0% | `scripts/check_cells.tcl` in signoff-11 | met |
-| Static IR drop at the workload's power | 2.4% (3% at 1.25x) | 1.91% on the worse rail | 1.91% (13.4 mV) | 1.91% | signoff-11 ir | met (estimate: typical-only macro views) |
-| Power on the workload | | 138.4 mW | 138.4 mW | 138.4 mW | signoff-11 power | |
-| Scan wiring of routed wirelength | 8% | 6.23% | 6.23% | 6.25% | `scripts/check_scan_wire.tcl` in signoff-11 | met |
-| MBIST of all 24 macros through the TAP | 40,000 core cycles | 4,584 in the testbench run (2,845 start to done), passing on the final netlist | 3,837 (2,589) | 3,837 (2,589) | signoff-11 bench, gatesim, netlist tests | met |
-| Write enable stuck at 1 reaching a write | detected | detected: store fail bit alone on 1.2, none on 1.1; grading 1,534 of 1,536, the two left redundant | escapes | escapes | runs/eco2_tests.rst, signoff-11 netlist tests | met |
-| Scan chains within 1%, lockup rule on every hop | 1% | 304 to 307 flops (0.98%), 45 lockups, 36 spare flops in no chain | same | 304 to 307 | `scripts/check_scan.tcl` in signoff-11 | met |
-| Spare cells | about 1 to 1.5% of logic cells | 510 (1.19%), 9 used, 501 free | 510, all free | none | `scripts/spare_list.py` in signoff-11 | met |
-| Die area at RTL freeze | 33,790 to 33,800 um2 | 33,794 um2 | 33,794 um2 | 33,794 um2 | signoff-11 goals | met |
-| Synthesized cells | 120,000 | 36,400 (1.2 synthesis, reference of the checks only) | 36,393 | 36,393 | signoff-11 size | met |
-| Cells added, removed, resized, moved | 1.2: 0, 0, 0, 0; base: the spares, 0, 0, 0 | 0, 0, 0, 0 (32 nets routed again, base layers and M8, V8, M9 unchanged) | 480 counted (510 placed, the 30 TIEHI have no pin connected), 0, 0, 0 (1,469 nets routed again) | | signoff-11 frozen and goals | met |
-| Coverage, lines and branches | 90% | 99.6% and 97.7% | 99.6% and 97.6% | 99.6% and 97.6% | signoff-11 coverage | met |
-| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | signoff-11 mutants | met |
-| Router DRC, kit DRC deck, LVS trace | 0 | 0, 0 (74 of 368 windows), pass | 0, 0, pass | 0, 0, pass | signoff-11 | met |
-| Equivalence of the final netlist | proved | proved against the 1.2 RTL and its synthesis | proved against the 1.1 RTL and its synthesis | proved | signoff-11 equiv, rtl; `make eco2-check-equiv` | met |
-| CI (`.ci/run` on a fresh clone) | 30 minutes | 19 min 5 s (commit 807a39d) | | 30 min 8 s | runs/ci.rst | met |
-
-Every figure that rests on the macros' typical-only Liberty (macro paths, power, IR) is an
-estimate.
-
-Closed in 1.2: the spare cells and their list; the memory-test escape, shown by a store write
-enable stuck at 1 in its write that sets exactly that store's fail bit on 1.2 and none on 1.1
-(runs/eco2_tests.rst), and by the grading of the 1.2 final netlist, which detects 1,534 of the
-1,536 pin faults that capture misses, fault 137 among them (runs/eco2_netlist_tests.rst); a
-bench run with four batches in flight and `BATCH_CYCLES` checked on each (runs/batches.rst);
-the hand mutants on the age counts, 12 of 14 caught and 2 argued; the lockup proof inside a
-whole `make signoff`; the review rows M1 to M10 (doc/design_review.rst); the base's frozen
-check, which now takes the 36 spare flops under its exceptions by name, as the check counts every
-flop as a register and a clock-tree sink whatever drives its clock pin (runs/spares.rst).
-
-Open:
-
-- Routing the base's tie nets moved 1,302 other nets (1,469 counted as rerouted), so the base
-  did not route only its new nets. Timing and the checks hold (runs/spares.rst).
-- The mutant `ring_seen` (lr_regs, 1.0 logic) survives, in every release. runs/signoff.rst
-  argues that no stimulus at the pins can show it. Of the 14 hand mutants on the batch latency
-  counts, 2 survive with an argument (runs/batches.rst).
-- The interface holds four batches in flight only for models of one block; with two or more
-  blocks a batch takes both bitvector halves, so at most three are in flight
-  (runs/batches.rst). The interface now says so. The fourth age count serves only one-block
-  models, a finding for the next all-layer revision.
-- With random macro contents, all 538 memory-test detections that rested on a fail bit reading
-  unknown hold with a definite fail bit (seeds 1 and 2), and the memory test detects 1,158 of the
-  1,184 pin faults that capture detects. Of all 2,720 pin faults, 26 are found by capture alone
-  (`ce_in` and `ren_in` stuck at 1, two store `we_in` at 1) and two redundant ones by neither
-  (runs/mbist_two_state.rst). The grading inside `make signoff` still runs with x contents.
-- The 1.0 layout has 43 scan hops over the lockup distance without a lockup; signoff/pending
-  lists them for the 1.0 checks (`scan-hops-1.0`). 1.1, the base and 1.2 have a lockup on each.
-- The kit's DRC deck ran on 74 of the die's 368 windows in signoff-11, as the sign-off draws
-  them. Three more draws (`--seed` 1 to 3, on the development build's equal layout) also
-  passed, but the whole die has not been checked in one run (runs/signoff.rst).
-- No chip design has read the hand-off views yet, and the supply netlist has not been compared
-  with the GDS by LVS (doc/integration.rst, Views).
+Release 1.2 is signed off: `make signoff` on a fresh clone of commit c32f664 (run signoff-11,
+2 h 14 min, 7.4 GB peak, exit 0) gave **SIGNOFF PASS levee_rnk_spares** (32 checks) and
+**SIGNOFF PASS levee_rnk_eco2** (31 checks), and `signoff run --release` on the ECO 2
+configuration passed with nothing open. Its figures are in the table above and in
+the record Sign-off runs; `make signoff-1.2` signs it off again. Commit 807a39d later gave the macro
+models random start contents behind a plusarg (run record Memory test grading with random macro contents).
 
 ### Rebuilding releases 1.0 and 1.1
 
 The 1.0 and 1.1 sources, patches and stages are locked, so `make gds` still rebuilds the 1.0
 layout in `build/levee_rnk/` as signoff-6 signed it off (commit 968ec06), and `make eco1-gds`
 the 1.1 layout in `build/eco1/` as signoff-9 signed it off (commit abbb39d). `make signoff-1.0`
-and `make signoff-1.1` sign them off again; runs/signoff.rst records their runs.
+and `make signoff-1.1` sign them off again; the record Sign-off runs holds their runs.
 
 ## Layout of the repository
 
@@ -132,11 +154,13 @@ and `make signoff-1.1` sign them off again; runs/signoff.rst records their runs.
 | `model/` | Python reference model, model compiler and cycle estimate |
 | `tests/` | generated test cases, the project's macro and cell models, fault patches, hand mutants, the scan shift and capture testbenches, the TAP vector generator, replay and grading |
 | `constraints/` | SDC for the modes `func`, `shift`, `capture` and `mbist`, by clock and interface |
-| `flow/` | the flow, one Tcl script per stage, in OpenROAD's commands, with the stages of ECO 1 (`eco1_*`), of the base (`spares_*`) and of ECO 2 (`eco2_*`) |
+| `flow/` | the flow, one Tcl script per stage, in OpenROAD's commands, with the stages of ECO 1 (`eco1_*`), of the base (`spares_*`), of ECO 2 (`eco2_*`) and the grade's own (`grade_*`) |
 | `eco/` | the RTL, testbench and model patches of ECO 1 (1.1) and ECO 2 (1.2), their design files and make includes, and the make include of the base |
+| `grade/` | the 1.5 GHz grade (1.3): its design file and make includes for the flow, own checks and netlist tests |
+| `release/` | the comparison of the released builds' digests |
 | `scripts/` | the project's own checks of the layout (floorplan, chains, cells, scan wire, clocks, bumps, routing, lockup paths) and of the hand-off views, the spare plan and list, the changed-layer report and the path report by class |
-| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
-| `signoff/` | sign-off configurations of 1.0, 1.1, the base and 1.2, the locked limits, the generated includes and the pending list |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with its own README |
+| `signoff/` | sign-off configurations of 1.0, 1.1, the base, 1.2 and the grade, the locked limits, the generated includes, the release digests and the pending list |
 | `doc/` | plan, interface, constraints, test procedures, integration notes and design review |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
 
@@ -144,26 +168,32 @@ and `make signoff-1.1` sign them off again; runs/signoff.rst records their runs.
 
 - `signoff` 1.6d, the sign-off command. Only its SIGNOFF PASS signs the design off.
 - The synthesis, place-and-route, simulation and equivalence tools named in
-  tools/README.rst, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+  the README of `tools/`, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 - Verilator 5, Yosys, OpenROAD and KLayout.
 
 ## Use
 
 `make check` is the test command, and CI runs it through `.ci/run`. It runs the model's tests,
-then the lock, design, bench, coverage and mutant checks of the 1.2 patched design beside the
-layout chain: the 1.0 flow at full size through detailed routing with the floorplan checks, 1.1,
-the base and 1.2 through the incremental route, the comparison of the patched registers and its
-failing copy, the early run and the route check of the 1.2 layout, and the frozen and
-equivalence checks of the base and of 1.2 (runs/ci.rst).
+then, side by side: the lock, design, bench, coverage and mutant checks of the 1.2 patched
+design; the layout chain (the 1.0 flow at full size through detailed routing with the floorplan
+checks, 1.1, the base and 1.2 through the incremental route, the comparison of the patched
+registers and its failing copy, the early run and the route check of the 1.2 layout, the
+frozen and equivalence checks of the base and of 1.2, then the comparison of the release
+digests); and the 1.5 GHz grade at full size to GDS with its early run, route check and
+equivalence check. Its frozen check against 1.2 follows once 1.2 is built (run record CI run
+time).
 
-`make signoff` rebuilds everything from a clean checkout: 1.0 and 1.1 as the starts, then the
-base with its own scripts, netlist tests and whole sign-off, then 1.2 with its own scripts
-(layout checks, route check, lockup proof, equivalence, masks, spare list, reset runs, the
-netlist tests with the memory-test grading of every pin fault that capture misses, and the
-views) and its whole sign-off. `make signoff-1.0` and `make signoff-1.1` sign off the earlier
-releases. `make eco2-gds` stops at the 1.2 GDS, `make eco2-bench` runs the 1.2 testbench,
-`make eco2-netlist-tests` the netlist tests and views of 1.2, `make eco2-spare-list` writes its
-spare list, and `make eco2-hand-mutants` the hand mutants (runs/batches.rst).
+`make signoff` rebuilds everything from a clean checkout: 1.0, 1.1, the base and 1.2, whose
+digests it compares with the release's, then the grade with every own script (layout checks,
+cells at every stage, route check, scan check and its failing copy, lockup proof,
+equivalence, spare list, and the netlist tests at 0.6666 ns with the TAP vectors at ratios 1
+and 15, the memory-test grading and the views) and its whole sign-off. `make signoff-1.0`,
+`make signoff-1.1` and `make signoff-1.2` sign off the earlier releases. `make grade-gds` stops
+at the grade's GDS, `make grade-netlist-tests` runs its netlist tests, `make grade-views` writes
+its hand-off views into `build/grade/views/`, `make grade-spare-list` its spare list,
+`make grade-paths` and `make grade-port-budget` its paths by class and its port-class budget.
+`make eco2-gds`, `make eco2-bench`, `make eco2-netlist-tests`, `make eco2-spare-list` and
+`make eco2-hand-mutants` do the same for 1.2 (run record Batches in flight).
 
 `build/` holds every result. It may be a link to a folder elsewhere, and nothing under it is
 committed.
