@@ -24,7 +24,8 @@ Release 1.3 is a second part for the same place: the function of release 1.2, im
 again from synthesis for a core clock of 1.5 GHz. The chip takes either part, 1.2 at 1.41 GHz
 or 1.3 at 1.5 GHz, into the same floorplan. The rest of these notes describes release 1.2 and
 holds for 1.3 where this section does not say otherwise. Its figures come from the signing run
-signoff-12 unless a row names another run.
+signoff-12 (``make signoff`` on commit 0d472e3, with its own scripts) unless a row names another
+run.
 
 Drop-in
 ~~~~~~~
@@ -97,8 +98,9 @@ bounded to 666.6 ps. In the grade's tree ``clk`` reaches the registers 234.9 to 
 the pin at SS (the project's clock check, without derates), and the latency files of the 1.3
 views give the arrival at each reference register.
 
-The least margins of the 1.3 views against the port budgets (``make grade-views``, the views
-check):
+The least margins of the 1.3 views against the port budgets, from the views check of the
+netlist tests in signoff-12 (commit 0d472e3; ``make grade-views`` on the development build gave
+the same):
 
 .. list-table::
    :header-rows: 1

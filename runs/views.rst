@@ -198,4 +198,4 @@ the 8 timing models, and no arc over its budget. The least margins against the p
      143.3 (output setup, tdo)
 
 The netlist tests of the grade write the same views into ``build/grade/tests_netlist/views/``
-and check them there.
+and check them there; in signoff-12 (commit 0d472e3) that check gave the same margins.
