@@ -2,7 +2,7 @@ Levee-RNK timing constraints
 ============================
 
 Levee-RNK runs on three clocks that are asynchronous to each other: the core clock ``clk``, the
-register-ring clock ``rr_clk`` and the test clock ``tck``. We time it in four modes, each with its own
+register-ring clock ``rr_clk`` and the test clock ``tck``. It is timed in four modes, each with its own
 SDC in ``constraints/``. The mode files set case analysis and source shared pieces that are arranged by
 clock and interface (``core.tcl``, ``ring.tcl``, ``tap.tcl``, ``scan.tcl``), the electrical setting
 (``environment.tcl``) and the clock-domain crossings (``crossings.tcl``). Times are in ps and loads in
@@ -170,8 +170,8 @@ of each mode of 1.0 and 1.2 is among the release digests (run record Release dig
 Exceptions
 ----------
 
-The crossings use synchronizers, toggles and held data, so we bound each one with
-``set_max_delay -ignore_clock_latency`` and cut its hold check with ``set_false_path -hold``. No clock
+The crossings use synchronizers, toggles and held data, so each one is bounded with
+``set_max_delay -ignore_clock_latency`` and has its hold check cut with ``set_false_path -hold``. No clock
 groups, no full false paths and no multicycle paths are used. A crossing into the core is bounded by
 one core cycle. A crossing into the ring stop or the TAP is bounded by half the receiving period,
 which keeps it inside one sample of the receiving clock and lets it run across the die.

@@ -9,7 +9,7 @@ base) and a metal-only change of the memory test and the version fields (ECO 2).
 from the routed layout of release 1.2 (``build/eco2/final.def``) as the signing run signoff-11
 built it, and the figures from signoff-11 unless a row names an earlier run. signoff-10 built
 the same layout and gave the same figures. The ports,
-formats, registers and sequences are specified in the interface document, and we repeat here
+formats, registers and sequences are specified in the interface document, and these notes repeat
 only what the chip has to wire or budget.
 
 Neither step moves the block's edges. The final DEF of release 1.2 has the outline, pins, macro
@@ -370,8 +370,8 @@ they were, and the latency files of the 1.1 views give the arrival at each refer
 With ``test_mode`` at 1 one clock mux per domain passes ``tck`` to the core tree and to the ring
 tree, and the core and ring capture enables of ``SCAN_CTRL`` gate ``tck`` ahead of each mux. Each
 mux is an inverter and an AO22 of kit cells with no glitch protection. The tester must therefore
-change ``test_mode`` only while ``tck`` is low, and our shift simulation held ``clk`` and
-``rr_clk`` at 0 in test mode. We advise the chip to stop both functional clocks low before
+change ``test_mode`` only while ``tck`` is low, and the project's shift simulation held ``clk``
+and ``rr_clk`` at 0 in test mode. The chip should stop both functional clocks low before
 ``test_mode`` changes.
 
 Resets
@@ -636,7 +636,7 @@ Keep-outs and halos
   block edge.
 - Inside the die the block uses every layer from M1 to M9, and M8 and M9 are almost solid supply
   metal. The chip can route nothing across the block and reaches it only at its pins and bumps.
-- The block asks for no halo outside its die. We did not run DRC on the block abutted to the
+- The block asks for no halo outside its die. No DRC has run on the block abutted to the
   slice buffer or to another slice.
 
 Test access
@@ -720,7 +720,7 @@ Known limitations
 - The mutants caught 30 of 30 and 19 of 20 control mutants, in the 1.0 sign-off of signoff-7 and
   in the 1.1 sign-off of signoff-9. The one survivor inverts the value that clears
   ``u_regs.ring_seen``.
-- The slice buffer's own pin positions and timing were not available to us, so the south edge
+- The slice buffer's own pin positions and timing were not available to the project, so the south edge
   is matched to it only by the frozen order and the 285 ps budget.
 
 Views

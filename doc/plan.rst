@@ -6,7 +6,7 @@ batch of D documents against a gradient-boosted ensemble of trees with up to 32 
 the feature-major bitvector traversal of QuickScorer, as the paper on QuickScorer for SoC-based
 FPGAs describes it (section 3, "Background: the QuickScorer algorithm", and Algorithm 1). It is built as one flat ASAP7 block at 1.41 GHz with 24 SRAM
 macros, full scan, memory BIST and an IEEE 1149.1 TAP. The ports, formats, registers and
-resets are in the interface document. These notes give the requirements as we build them, the
+resets are in the interface document. These notes give the requirements as built, the
 floorplan and the clocking, and derive the main sizes and margins.
 
 Requirements
@@ -18,7 +18,7 @@ Requirements
   with double-buffered leaf-value stores (4 x 256x128), and score output. Features and
   thresholds are 8-bit bins, up to 256 features, 16-bit leaf values, 32-bit scores, 128 trees a
   block.
-- Size parameter ``DOCS`` (D), even, 8 to 16, planned 16. We build D = 16.
+- Size parameter ``DOCS`` (D), even, 8 to 16, planned 16. The block is built with D = 16.
 - A batch against a 1,000-tree model completes in under 17,000 cycles.
 - Core clock 1.41 GHz at SS, 0.63 V, 100 C, with 5% OCV; hold also at FF. Register-ring clock
   250 MHz and test clock 100 MHz, asynchronous to the core and to each other. Setup uncertainty
@@ -212,7 +212,7 @@ Size against the plan
 ---------------------
 
 The specification plans about 80,000 instances. The slice at ``DOCS`` = 16, the top of its
-range, is smaller, and we report it against that figure rather than grow it:
+range, is smaller, and is reported against that figure rather than grown:
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +248,7 @@ signoff-5 gave the same synthesized and final netlists, byte for byte, as the on
 RTL freeze
 ----------
 
-We declare RTL freeze with the RTL of the commit that adds this section. The testbench then
+RTL freeze is declared with the RTL of the commit that adds this section. The testbench then
 covered 99.4% of the RTL's lines and 97.3% of its branches, and caught 27 of 30 mutants over all
 modules and 17 of 20 in control logic. The last RTL change before the freeze came from the
 testbench: a 1 ns pulse on ``rr_rst_n`` made the core repeat the last ring write, until the

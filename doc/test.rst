@@ -59,7 +59,7 @@ Test pins
      - 1, or a pattern value set while ``tck`` is low
 
 Every test input but ``test_mode`` changes at a falling edge of ``tck``. The tester strobes ``tdo`` and
-``scan_out`` before the next falling edge, and our simulations strobe ``tdo`` at the rising edge.
+``scan_out`` before the next falling edge, and the project's simulations strobe ``tdo`` at the rising edge.
 
 Power-up and resets
 -------------------
@@ -70,7 +70,7 @@ follows:
 1. Hold ``test_mode``, ``scan_en`` and ``scan_in`` at 0, and every stream ``valid`` and
    ``rr_in_valid`` at 0.
 2. Run ``clk``, ``rr_clk`` and ``tck``.
-3. Assert ``rst_n``, ``rr_rst_n`` and ``trst_n`` together. Our vector replay holds them for 16
+3. Assert ``rst_n``, ``rr_rst_n`` and ``trst_n`` together. The project's vector replay holds them for 16
    core cycles plus 4 cycles each of ``rr_clk`` and ``tck``.
 4. Release ``rst_n``, then ``rr_rst_n``, then ``trst_n``. ``trst_n`` rises while ``tck`` is low
    and ``tms`` is 1.
@@ -80,7 +80,7 @@ follows:
 The core must leave reset first, because the memory test drops a start that reaches the core
 during its reset or in the 3 core cycles after it. ``trst_n`` rises with ``tms`` at 1, so the TAP
 stays in Test-Logic-Reset whichever ``tck`` edge comes first. The ring reset has no bearing on
-the memory test, and we release it second as the testbench does. Step 5 also brings a TAP whose
+the memory test, and it is released second, as the testbench does. Step 5 also brings a TAP whose
 ``trst_n`` was never pulsed into Test-Logic-Reset, but such a TAP can pass through Update-DR on
 the way and start a memory test, so the pulse is part of every power-up.
 
@@ -211,7 +211,7 @@ A start while a test runs is ignored, although its select is still written. The 
 cycles after the last engine finishes. After a memory test ``CTRL.run`` is 0, so the register
 ring must set it before the next batch (Levee-RNK interface, Streams).
 
-We measured the test in the replays of the vector files on the final netlist of release 1.2,
+The test was measured in the replays of the vector files on the final netlist of release 1.2,
 with ``clk`` at 0.7092 ns and ``tck`` at 10 ns, in run eco2-netlist-tests of 2026-12-22 (run
 record Release 1.2 netlist tests). The core cycles count from the ``tck`` edge that toggles the
 start to the core edge that ends the test and sets the done bits.

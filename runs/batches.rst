@@ -7,8 +7,8 @@ with the beat register), at the tail pointer ``u_regs.stamp_tail``, and the comp
 ``BATCH_CYCLES`` from the count at the head pointer ``u_regs.stamp_head``. A memory test clears
 both pointers. Release 1.2 changes only the memory test and the version numbers, so this logic
 is the same in both. The 1.1 testbench never had more than three batches in flight, so the fourth
-count was not shown to be needed or to work. We worked out how many batches the interface can
-hold, added a testbench run that holds four, and graded the runs on hand mutants of the counts on
+count was not shown to be needed or to work. This record works out how many batches the interface
+can hold, adds a testbench run that holds four, and grades the runs on hand mutants of the counts on
 the patched 1.2 RTL.
 
 How far ingest runs ahead

@@ -71,7 +71,7 @@ function checks left CI. The layout chain ends with the comparison of the patche
 the unpatched base (which must fail), the early run and the route check of the 1.2 layout, and
 the frozen and equivalence checks of the base and of 1.2.
 
-We ran ``.ci/run`` on a fresh clone of commit ``29ea243`` with no build folder and an empty
+``.ci/run`` ran on a fresh clone of commit ``29ea243`` with no build folder and an empty
 ``HOME``. It passed in 20 min 2 s of wall time (1,202 s). Two partial sign-off runs (the
 recording runs of the base and of 1.2, at 4 jobs each) ran beside it on the same 15 cores, so
 the figure is an upper bound. The times of the parts come from the files that each part wrote
@@ -106,7 +106,7 @@ last.
 
 The layout chain ended at 17 min; the function checks set the length.
 
-We ran it again on a fresh clone of commit ``807a39d``, which holds the base's frozen
+It ran again on a fresh clone of commit ``807a39d``, which holds the base's frozen
 exceptions and the macro models with random start contents behind a plusarg, with no build
 folder and an empty ``HOME``. It passed in 19 min 5 s (1,145 s). The base's frozen check now
 passes (8 of 8 items) where it was open on the spare flops. A partial sign-off run (gate
@@ -125,7 +125,7 @@ In release 1.1, CI builds the 1.0 layout as the start of the ECO and runs the EC
 lock fixes the inputs of the 1.0 coverage, mutant, route-check and netlist test runs, so those
 run only in ``make signoff``, as does every netlist test of the ECO.
 
-We timed it on a fresh clone of commit ``7970600`` with no build folder and an empty ``HOME``.
+It was timed on a fresh clone of commit ``7970600`` with no build folder and an empty ``HOME``.
 It passed in 30 min 8 s of wall time, with no process over 2.1 GB. The whole ``make signoff``
 of signoff-7 ran beside it on the same 15 cores, so the figure is an upper bound. The times of
 the parts come from the files that each part wrote last.
@@ -165,4 +165,4 @@ the parts come from the files that each part wrote last.
      -
 
 The run is at the 30 minutes that CI aims at. The largest part is the mutant check of the
-patched design, which the sign-off runs and which we do not trim.
+patched design, which the sign-off runs and which is not trimmed.

@@ -17,7 +17,7 @@ The first tree used RVT buffers. Its 9 levels put about 350 ps between the clock
 registers at SS, and the 5% derates on both sides of a path cost up to 35 ps of it that the
 common path does not give back. The worst real path after repair ran from
 ``u_core.u_extract.restart`` to the accumulators, whose gated branch arrived 53 ps before the
-launching flop. We compared three trees on one placement, each followed by the same repair:
+launching flop. Three trees were compared on one placement, each followed by the same repair:
 
 .. list-table::
    :header-rows: 1

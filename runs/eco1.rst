@@ -335,7 +335,7 @@ Capture detects 8 fewer macro pin faults than on 1.0: the ECO's hold repair put 
 between the bypass tap and the pin on ``wmask_in`` bit 23 of bank E0, 59 of E4, 61 of E5 and 33
 of O7, so those pins' nets feed the macro alone, as with the other undetected pins of 1.0. Their
 branch faults (8 more than on 1.0) are detected. The default sample of the memory-test grading
-held none of the 8 pin faults, so we graded them on their own on the netlist of signoff-7
+held none of the 8 pin faults, so they were graded on their own on the netlist of signoff-7
 (``make mbist-grade`` with ``MBIST_GRADE_FAULTS=206,207,918,919,1082,1083,2626,2627`` and the
 ECO's capture run): all 8 are detected, 4 of them only through an unknown fail bit, as for 534 of
 the 1.0 detections (runs/mbist_grade.rst).

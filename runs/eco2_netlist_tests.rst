@@ -57,7 +57,7 @@ Summary
 The whole target took 18 min 53 s of wall time (93 CPU minutes) beside other jobs on the
 machine, with at most four simulation threads or grading jobs at a time.
 
-Before the run we checked with ``make -n`` that none of the sub-makes, which get
+Before the run, ``make -n`` showed that none of the sub-makes, which get
 ``BUILD=build/eco2`` on their command line, would run a flow rule. They only copy the netlist,
 chain list and routed database into the run folders. The sub-makes print warnings that
 ``Makefile`` and ``eco/eco2/eco2.mk`` both have recipes for ``build/eco2/synth.v``,
@@ -158,8 +158,8 @@ Memory-test grading
 -------------------
 
 The grading ran on every pin fault that the capture run leaves undetected
-(``MBIST_GRADE_FAULTS=all``, 4 jobs), with nine control faults that capture detects. We checked
-in ``scan_capture/in/faults.txt`` that the fault numbers name the same faults as in the 1.0 and
+(``MBIST_GRADE_FAULTS=all``, 4 jobs), with nine control faults that capture detects. The file
+``scan_capture/in/faults.txt`` was read to see that the fault numbers name the same faults as in the 1.0 and
 1.1 records: 286 is ``bank_e0`` ``wmask_in[63]`` at 0 on ``_08132_``, 319 ``bank_e0`` ``wen_in``
 at 1 on ``_07824_``, 137 ``lv_o0`` ``we_in`` at 1 on ``_20905_``, 959 and 1439 the ``wen_in``
 of ``bank_e4`` and ``bank_e7`` at 1 on ``net7979`` and ``net9936``, and 17 ``fs_e0`` ``we_in``
@@ -253,7 +253,7 @@ A store compares only while ``mem_we`` is 0. In the 1.2 netlist the ``we_in`` ne
 and ``fs_o1`` also reach the D input of the store's ``compare_q`` through two cells, so a 1 on
 them blocks every compare, and the store's fail bit cannot rise whatever the macro returns. On
 the other five stores the compare enable branches off before the net at the pin, so the fault
-reaches a write and not the compare. We first planned all seven as must-miss controls, and a
+reaches a write and not the compare. All seven were first planned as must-miss controls, and a
 trial run of 12 faults in ``build/eco2/tests_netlist/trial`` detected those five, so they are
 now required to be detected.
 

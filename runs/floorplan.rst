@@ -49,7 +49,7 @@ the core edge.
 - The gap between the tiers is a third of the height left over, at least 8.64 um, and the
   south band takes the rest.
 
-A channel must give every pin a way out and hold the cells that sit at the pins. We size it
+A channel must give every pin a way out and hold the cells that sit at the pins. It is sized
 as the larger of two widths:
 
 - cells: per macro input one BIST mux (``AO22x1``, 0.131 um2) and five hold buffers

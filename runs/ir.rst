@@ -5,7 +5,7 @@ The block draws 138 mW at TT on the sustained-scoring workload, 125 mW of it in 
 The 16 bank macros take 5.9 mW each (95 mW in all) in one strip from y = 19.4 to 53.0 um, so
 the bank tier is the load that the grid has to serve. The limit is 2.4% (16.8 mV) on each rail.
 
-We judge a grid with the sign-off's own drop analysis. It reads the routed DEF, the
+A grid is judged by the sign-off's own drop analysis. It reads the routed DEF, the
 per-instance power of the workload and the feed points of ``signoff/levee_rnk.toml``, and feeds
 a 1.6 um square on M9 at each point. Resistances are the kit's, whatever the flow sets:
 M7, M8 and M9 are all 0.40 ohm a square, V7 8.2 ohm and V8 6.3 ohm a cut.
@@ -14,7 +14,7 @@ M7, M8 and M9 are all 0.40 ohm a square, V7 8.2 ohm and V8 6.3 ohm a cut.
 
    signoff run signoff/levee_rnk.toml --only power,ir --out DIR
 
-For trial grids we ran the same analysis in OpenROAD on the placement of route-1, with the
+For trial grids the same analysis ran in OpenROAD on the placement of route-1, with the
 per-instance power of the sign-off run and the grid redrawn by ``pdngen``. On the grid of
 route-1 it gave exactly the sign-off's figure (85.5 mV, 12.22%), so the trials below are
 comparable with each other and with the sign-off.
@@ -23,8 +23,8 @@ Cause
 -----
 
 Route-1 dropped 85.5 mV on VDD (12.2%) and 68.5 mV on VSS (9.8%), with a mean of 34 mV over all
-pins. We set the resistance of one layer group at a time to almost nothing and read the worst
-VDD drop again:
+pins. The resistance of one layer group at a time was set to almost nothing, and the worst
+VDD drop was read again:
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,7 @@ Each step on the route-1 placement, worst drop in mV:
      - 12.8
 
 M5 at 2.7 um in place of M6 gave the same gain (12.4 against 12.5 mV without the denser M7).
-We kept M5 at 5.4 um, because it is the layer that reaches the macro pins. Swapping which net
+M5 stays at 5.4 um, because it is the layer that reaches the macro pins. Swapping which net
 takes the first bump changed the worse rail by 0.2 mV.
 
 Result

@@ -154,8 +154,8 @@ its macro alone and the test of all 24. Address faults and mask faults stuck at 
 bit to 1. Stuck-at-0 faults of the mask, and of ``wen_in`` and ``we_in``, leave cells that are
 never written, which hold x in the model, so in these 534 runs the fail bit read x. A cell that
 is never written keeps one value, and the March reads it once expecting the checkerboard and
-once its complement, so one of the two reads fails whatever that value is. We confirmed four of
-them by hand with the macro models in two states from random contents: faults 160 (``bank_e0``
+once its complement, so one of the two reads fails whatever that value is. Four of
+them were confirmed by hand with the macro models in two states from random contents: faults 160 (``bank_e0``
 ``wmask_in[0]``), 286, 958 (``bank_e4`` ``wen_in``) and 136 (``lv_o0`` ``we_in``) read the fail
 bit as 1. The fault-free replay of macro 8 also passed in that mode.
 

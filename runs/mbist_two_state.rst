@@ -4,9 +4,9 @@ Memory test grading with random macro contents
 The memory-test grading of release 1.2 (run record Memory test fault grading, section Release
 1.2) counted 538 of its 1,534 detections on a fail bit that read x. The macro models of
 ``tests/models/`` start with x in every word and return x on a read they cannot define, so a
-fault that leaves a word unwritten gives an x compare. A real macro holds some value there. We
-gave both models random two-state start contents behind a plusarg and graded the 1.2 final
-netlist again: the 538 faults with two seeds, the whole list with a third, and the 1,184 pin
+fault that leaves a word unwritten gives an x compare. A real macro holds some value there.
+Both models now take random two-state start contents behind a plusarg, and the 1.2 final
+netlist was graded again: the 538 faults with two seeds, the whole list with a third, and the 1,184 pin
 faults that scan capture detects, of which only nine controls had been planted for the memory
 test before.
 

@@ -50,7 +50,7 @@ The testbench holds the pins as follows:
 ``scan_in`` changes at the falling edge of ``tck`` and ``scan_out`` is read there too, half a
 period after the last shift. The pattern is a hashed bit for each chain and cycle, so no
 chain's stream is a delayed copy of another's. A chain of length L must give at cycle c the
-bit applied at cycle c - L, with its inversion. We shift 2 x 296 + 16 = 608 cycles, twice the
+bit applied at cycle c - L, with its inversion. The test shifts 2 x 296 + 16 = 608 cycles, twice the
 longest chain and a margin, so every flop carries bits that are then compared, and each chain
 is compared over 312 or 313 cycles. A failing chain is searched for the ``scan_in``, latency
 and inversion that would explain it, which names most faults at once.
@@ -108,7 +108,7 @@ a start value.
 Failing inputs
 --------------
 
-We ran the target once on each of three bad inputs, copies made in the run folder, and each
+The target ran once on each of three bad inputs, copies made in the run folder, and each
 failed with exit 1 and ``SCAN FAIL``:
 
 .. list-table::

@@ -270,8 +270,8 @@ which could only affect a request whose toggle reached the synchronizer output t
 the previous one. The ring stop moves its toggle only after its synchronizer has seen the
 acknowledge, which the core moves two cycles after the toggle arrived, so requests reach the
 core at least four cycles apart at any ratio of ``rr_clk`` to ``clk``. During a ring reset the
-record is held at 1, and after it the reset's own toggle change is ignored alike. We list this
-survivor as argued, not tested.
+record is held at 1, and after it the reset's own toggle change is ignored alike. This
+survivor is listed as argued, not tested.
 
 signoff-6, the signing run of release 1.0
 -----------------------------------------
@@ -344,7 +344,7 @@ The ECO part then built the ECO layout with the same DEF at every stage as the d
 and passed its own scripts: the layout checks, the route check in four modes, the hop rule and
 its failing copy, the reset runs in four states and ``eco1-tests`` (scan shift, scan capture with
 its grading and full runs, vectors with their failing copy, memory-test grading, views and their
-check). We stopped it before its ECO sign-off, because ``runs/signoff.csv`` had no row for
+check). It was stopped before its ECO sign-off, because ``runs/signoff.csv`` had no row for
 ``levee_rnk_eco1`` yet, and the record check fails on that:
 
 .. code-block:: text

@@ -68,7 +68,7 @@ capture. The generator's model gives 3 core cycles more than the measured length
 The same testbench on the RTL (defining ``VECTORS_RTL``, which names the RTL flops for the two
 probes) passed by hand at 0.7092 ns with the same test lengths.
 
-We also replayed the default file by hand at other ``clk`` periods, with ``tck`` at 10 ns:
+The default file was also replayed by hand at other ``clk`` periods, with ``tck`` at 10 ns:
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +123,7 @@ the final status read inverted. It passes only when that replay fails and names 
    [test-vectors] replay_flipped: exit 1, 4 s, VECTORS FAIL
    [test-vectors] the flipped bit failed the replay at cycle 4814, as it must
 
-We ran these bad inputs once by hand, each in its own folder under the build folder:
+These bad inputs ran once by hand, each in its own folder under the build folder:
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,8 @@
 Hand-off views
 ==============
 
-We wrote the hand-off views of the current routed block with ``make views`` and held them to
-each other with ``make check-views``. The views come from the main build's ``final.odb``,
+``make views`` wrote the hand-off views of the current routed block, and ``make check-views``
+held them to each other. The views come from the main build's ``final.odb``,
 ``final.gds``, ``final.v`` and ``final.def`` (sha256 ``bc307d338b5e...``, ``906d53ad0e56...``,
 ``3320fcd9d9ce...`` and ``037303f7c3cf...``) and from committed files alone. Two runs, one on a
 copy of these files and one on the main build itself, gave byte-identical views.
@@ -82,7 +82,7 @@ setup and hold, and the tables give the binding side of each.
      - 30.4 (``score_data[48]``)
      - 4,881 (``tck`` pulse width)
 
-We compared four of these arcs with the timer on the same SDC without driving cells. The check
+Four of these arcs were compared with the timer on the same SDC without driving cells. The check
 reads the arcs at data slews of 0 and 20 ps and takes the worse; at 0 it gives:
 
 .. list-table::
