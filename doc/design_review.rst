@@ -80,7 +80,7 @@ plan added R14 to R18.
        channels of at least 14 um, and the hold buffers at 3,408 macro inputs would fill them.
      - Two tiers, stores north as face-to-face pairs and the 16 bank macros as a second tier
        of 8 pairs, channel widths derived from pins and buffers, fit reported before freeze.
-     - runs/floorplan.rst and runs/channel_reserve.rst: the trial placement fits at 63%, with
+     - Floorplan at the first placement and Channel reserve at placement: the trial placement fits at 63%, with
        no global-route overflow
    * - R8
      - serious
@@ -89,7 +89,7 @@ plan added R14 to R18.
        2.4%.
      - A clock gate on every macro clock pin, power counted the way the sign-off counts it,
        each bump given as feed points across its pad, the grid sized on a placed trial.
-     - runs/ir.rst: the first grid dropped 12.2% on VDD at the workload's 138 mW; the rebuilt
+     - Static IR drop: the first grid dropped 12.2% on VDD at the workload's 138 mW; the rebuilt
        grid and bump alignment read 1.91% on the worse rail in the whole sign-off run
    * - R9
      - serious
@@ -119,7 +119,7 @@ plan added R14 to R18.
      - minor
      - The clock plan counted 24 macro clock pins; there are 40.
      - Clock tree and power plans count 40.
-     - runs/clock_tree.rst
+     - Clock trees
    * - R14
      - serious
      - A memory test at power-up leaves the TAP's start toggle at 1 and ``tck`` stops. A
@@ -208,7 +208,7 @@ built: the interface, the register and TAP RTL, and the scan chain record.
        1.0 lockup rule holds for every hop, and the scan check also checks hop lengths.
      - scan check on the ECO layout in signoff-9 (no hop over 50 um without a lockup, 304 to
        307 flops), failing on a copy with one flop moved 80 um (``make eco1-check-scan-fail``);
-       scan shift and capture simulations of the ECO netlist (runs/eco1.rst)
+       scan shift and capture simulations of the ECO netlist (run record ECO 1: batch latency register)
    * - E3
      - serious
      - The frozen exceptions named only the cells of the changed cones. The new flops add sinks
@@ -284,7 +284,7 @@ write the complement, and the second read returns it.
        equivalence. The first try missed the store sequencer's end-of-test term, which the
        exhaustive comparison before routing now catches.
      - ``make eco2-verify`` and ``eco2-verify-fail``, ``make eco2-check-equiv``, and equiv and
-       rtl of the 1.2 sign-off (runs/eco2.rst)
+       rtl of the 1.2 sign-off (run record ECO 2: memory-test write-enable escape, metal only)
    * - M4
      - serious
      - A 1.2 CI without the routed-layout check passes an ECO that misses setup or a tie net
@@ -316,7 +316,7 @@ write the complement, and the second read returns it.
      - Clusters in ``u_regs`` sit by the 1.1 worst path.
      - Clusters are kept out of the bins of the ten worst 1.1 setup paths, and the base's slack
        is reported against 1.1.
-     - route checks of 1.1, the base and 1.2 (runs/eco2.rst, Timing) and the base sign-off
+     - route checks of 1.1, the base and 1.2 (run record ECO 2: memory-test write-enable escape, metal only, Timing) and the base sign-off
    * - M9
      - minor
      - 30 clusters of 19 cells make about 1.3% of the logic cells, and a goal typed by hand

@@ -667,7 +667,7 @@ replay of the 1.0 netlist did in the same run. The sequences are in the interfac
 Spare cells
 -----------
 
-The base holds 510 spare cells in 30 clusters (doc/plan.rst, Spare cells): 11 full clusters on a
+The base holds 510 spare cells in 30 clusters (Levee-RNK implementation plan, Spare cells): 11 full clusters on a
 30 um grid, 7 in the control logic and a small cluster in each of the 12 pin channels beside the
 macro wrappers. A full cluster holds two each of INV, BUF, NAND2, NOR2 and scan flops, one each of
 NAND3, NOR3, AND2, OR2, AOI21, OAI21, AOI22, OAI22, AO22, XOR2 and XNOR2, all RVT at x1 or x2,
@@ -691,7 +691,7 @@ Known limitations
 - The macros have a typical-only Liberty view. Timing takes their delays with a 10% derate, and
   every figure that rests on them (macro paths, power, IR drop) is an estimate.
 - The ECO of release 1.1 spent 3.7 ps of the 1.0 setup margin inside the block, on the 1.0
-  ``BATCH_COUNT`` increment (runs/eco1.rst). Neither the spares nor ECO 2 touch that path. The
+  ``BATCH_COUNT`` increment (run record ECO 1: batch latency register). Neither the spares nor ECO 2 touch that path. The
   port budgets are those of 1.0.
 - A store's write enable stuck at 1 ahead of the branch to its comparator stops every compare,
   so only scan capture detects it. A bank's write enable stuck at 1 behind its write clock gate
@@ -707,7 +707,7 @@ Known limitations
 - Capture sees eight fewer pin faults of the macro write masks in release 1.1 than in 1.0,
   because the ECO's hold repair put a buffer in front of four mask pins. The memory-test grading
   of release 1.1 ran on a sample that did not include them; graded on their own, all eight are
-  detected by the memory test (runs/eco1.rst).
+  detected by the memory test (run record ECO 1: batch latency register).
 - The equivalence proofs of the final netlists hold ``scan_en`` and ``test_mode`` at 0 and do
   not check the clock crossings or glitches on clocks and resets.
 - In the 1.0 sign-off of signoff-7 the kit's DRC deck ran on 74 of the die's 368 windows. Its

@@ -313,10 +313,10 @@ Release 1.2 starts from a base: the release 1.1 final layout with spare cells in
 so that later fixes can be made in metal only. The base changes no function, no cell of 1.1
 and no clock tree. The stages ``flow/spares_*.tcl`` build it from a copy of the 1.1 final
 database (``make spares-flow``), and ``signoff/levee_rnk_spares.toml`` signs it off against the
-1.1 final layout (runs/spares.rst).
+1.1 final layout (run record Release 1.2 base: spare cells).
 
 When the plan was made, the escape of the memory test on the write enables of 1.1 was known
-(two bank write enables and one store write enable stuck at 1, runs/mbist_grade.rst). The plan
+(two bank write enables and one store write enable stuck at 1, run record Memory test fault grading). The plan
 does not aim at it: it follows a generic rule by area, so that any later metal fix, that one
 or another, finds spares near the logic it changes.
 

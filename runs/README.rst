@@ -30,7 +30,7 @@ the synthesized cell count is given for each.
      -
      -
      - 20,047
-     - ``cells.rst``
+     - Cell count at the first synthesis
    * - place-0
      - 37,374
      - detailed placement
@@ -40,7 +40,7 @@ the synthesized cell count is given for each.
      - 0
      - not routed
      - 21,314
-     - ``channel_reserve.rst``
+     - Channel reserve at placement
    * - place-1
      - 37,374
      - detailed placement
@@ -50,7 +50,7 @@ the synthesized cell count is given for each.
      - 0
      - not routed
      - 21,335
-     - ``channel_reserve.rst``
+     - Channel reserve at placement
    * - place-2
      - 36,270
      - detailed placement
@@ -60,7 +60,7 @@ the synthesized cell count is given for each.
      - 0
      - not routed
      - 21,259
-     - ``floorplan.rst``
+     - Floorplan at the first placement
 
    * - route-0
      - 36,073
@@ -71,7 +71,7 @@ the synthesized cell count is given for each.
      - 0
      - 1,431
      -
-     - ``route.rst``
+     - Routing and the final block
    * - route-1
      - 36,516
      - GDS
@@ -81,7 +81,7 @@ the synthesized cell count is given for each.
      - 0
      - 0
      - 21,411
-     - ``route.rst``
+     - Routing and the final block
    * - ir-1
      - 35,723
      - GDS
@@ -91,7 +91,7 @@ the synthesized cell count is given for each.
      - 0
      - 0
      - 21,403
-     - ``ir.rst``
+     - Static IR drop
    * - route-2
      - 35,699
      - GDS, whole sign-off (signoff-1)
@@ -101,7 +101,7 @@ the synthesized cell count is given for each.
      - 0
      - 0
      - 21,388
-     - ``signoff.rst``
+     - Sign-off runs
    * - route-3
      - 35,699
      - GDS with the ECO stages, whole sign-off (signoff-2)
@@ -111,7 +111,7 @@ the synthesized cell count is given for each.
      - 0
      - 0
      - not kept
-     - ``signoff.rst``
+     - Sign-off runs
    * - route-4
      - 35,699
      - GDS with the ECO stages, failed checks again (signoff-3), whole sign-off (signoff-4, SIGNOFF PASS)
@@ -121,7 +121,7 @@ the synthesized cell count is given for each.
      - 0
      - 0
      - 21,383
-     - ``signoff.rst``
+     - Sign-off runs
    * - signoff-5
      - 35,699
      - ``make signoff`` from a clean checkout of ``eb93e34``: the layout of route-4 byte for byte,
@@ -132,7 +132,7 @@ the synthesized cell count is given for each.
      - 0
      - 0
      - 21,383
-     - ``signoff.rst``
+     - Sign-off runs
    * - signoff-6
      - 35,699
      - ``make signoff`` from a clean checkout of the release commit ``968ec06``: the same layout,
@@ -143,7 +143,7 @@ the synthesized cell count is given for each.
      - 0
      - 0
      - 21,383
-     - ``signoff.rst``
+     - Sign-off runs
 
    * - eco1-1
      - 36,500
@@ -154,7 +154,7 @@ the synthesized cell count is given for each.
      -
      - 5,347
      -
-     - ``eco1.rst``
+     - ECO 1: batch latency register
    * - eco1-2
      - 36,500
      - as eco1-1, new cells spread into 5 um bins up to 55%
@@ -164,7 +164,7 @@ the synthesized cell count is given for each.
      -
      - 0
      -
-     - ``eco1.rst``
+     - ECO 1: batch latency register
    * - eco1-3
      - 36,417
      - as eco1-2 with age counts in the RTL
@@ -174,7 +174,7 @@ the synthesized cell count is given for each.
      -
      - 0
      -
-     - ``eco1.rst``
+     - ECO 1: batch latency register
    * - eco1-4
      - 36,417
      - as eco1-3, new cells by incremental global placement
@@ -184,7 +184,7 @@ the synthesized cell count is given for each.
      -
      - 0
      -
-     - ``eco1.rst``
+     - ECO 1: batch latency register
    * - eco1-5
      - 36,417
      - as eco1-4 with repair on global routes, scan stitching, routed repair, fill, GDS
@@ -194,7 +194,7 @@ the synthesized cell count is given for each.
      - 0
      - 0
      - 21,546
-     - ``eco1.rst``
+     - ECO 1: batch latency register
    * - signoff-7
      - 35,699 and 36,417
      - ``make signoff`` from a clean checkout of ``7970600``: the 1.0 layout as in signoff-6 and
@@ -206,7 +206,7 @@ the synthesized cell count is given for each.
      - 0
      - 0
      - 21,546
-     - ``signoff.rst``, ``eco1.rst``
+     - Sign-off runs, run record ECO 1: batch latency register
    * - signoff-8
      - 35,699 and 36,417
      - ``make signoff`` from a clean checkout of ``7e0d27e``: both layouts and own checks as in
@@ -218,7 +218,7 @@ the synthesized cell count is given for each.
      - 0
      - 0
      - 21,546
-     - ``signoff.rst``
+     - Sign-off runs
    * - signoff-9
      - 35,699 and 36,417
      - ``make signoff`` from a clean checkout of ``abbb39d`` on a new machine: both layouts and own
@@ -229,7 +229,7 @@ the synthesized cell count is given for each.
      - 0
      - 0
      - 21,546
-     - ``signoff.rst``, ``eco1.rst``
+     - Sign-off runs, run record ECO 1: batch latency register
    * - spares-1
      - 36,393 (1.1)
      - the base: 510 spare cells placed in free sites of the 1.1 layout with every 1.1 cell
@@ -241,7 +241,7 @@ the synthesized cell count is given for each.
      - 0
      - 0
      - 21,601
-     - ``spares.rst``
+     - Release 1.2 base: spare cells
    * - eco2-1
      - 36,393 (1.1)
      - ECO 2 on an early base with the last-operation terms, write-pattern and version bits
@@ -253,7 +253,7 @@ the synthesized cell count is given for each.
      - 0
      - 0
      -
-     - ``eco2.rst``
+     - ECO 2: memory-test write-enable escape, metal only
    * - eco2-2
      - 36,393 (1.1)
      - as eco2-1 with the store sequencer's end-of-test term; 9 spares, 31 nets routed again,
@@ -264,7 +264,7 @@ the synthesized cell count is given for each.
      - 0
      - 0
      - 21,601
-     - ``eco2.rst``
+     - ECO 2: memory-test write-enable escape, metal only
    * - signoff-10
      - 36,393 and 36,400
      - ``make signoff`` from a clean checkout of ``1a11f1f``: 1.0, 1.1, the base and 1.2 with own
@@ -276,7 +276,7 @@ the synthesized cell count is given for each.
      - 0
      - 0
      - 21,601
-     - ``signoff.rst``, ``eco2.rst``
+     - Sign-off runs, run record ECO 2: memory-test write-enable escape, metal only
    * - signoff-11
      - 36,393 and 36,400
      - ``make signoff`` from a clean checkout of ``c32f664``: 1.0, 1.1, the base and 1.2 with own
@@ -287,7 +287,7 @@ the synthesized cell count is given for each.
      - 0
      - 0
      - 21,601
-     - ``signoff.rst``, ``spares.rst``
+     - Sign-off runs, run record Release 1.2 base: spare cells
    * - grade1
      - 37,180 (1.3)
      - the 1.5 GHz grade at 666.6 ps: flow without the scan order stage, 12 spare clusters;
@@ -299,7 +299,7 @@ the synthesized cell count is given for each.
      - 0
      - 0
      - not read
-     - ``grade.rst``, ``signoff.rst``
+     - Release 1.3: the 1.5 GHz grade, run record Sign-off runs
    * - grade2
      - 37,180 (1.3)
      - scan order stage, 17 spare clusters; sign-off 28 passed, power and ir stopped on the
@@ -310,7 +310,7 @@ the synthesized cell count is given for each.
      - 0
      - 0
      - not read
-     - ``grade.rst``, ``signoff.rst``
+     - Release 1.3: the 1.5 GHz grade, run record Sign-off runs
    * - grade4
      - 37,180 (1.3)
      - lockup stage (88 lockups): every own check passes; sign-off with ``--record``: SIGNOFF
@@ -321,7 +321,7 @@ the synthesized cell count is given for each.
      - 0
      - 0
      - 21,523
-     - ``grade.rst``, ``signoff.rst``
+     - Release 1.3: the 1.5 GHz grade, run record Sign-off runs
    * - signoff-12
      - 37,180 (1.3)
      - ``make signoff`` from a clean checkout of ``0d472e3``: the released chain with equal
@@ -332,7 +332,7 @@ the synthesized cell count is given for each.
      - 0
      - 0
      - 21,523
-     - ``signoff.rst``, ``grade.rst``
+     - Sign-off runs, run record Release 1.3: the 1.5 GHz grade
 
 The grade runs' setup slacks are the flow's own at SS after the final stage (grade1, grade2)
 and the project's path report on the final extraction (grade4), hold at FF. Their area is that
@@ -348,14 +348,14 @@ slack of -35 ps, 5% of the 709.2 ps period. route-0 was the first detailed route
 pin strips at the bank macros. route-1 runs the whole flow to the GDS. Its worst slacks are
 those of two clock-domain crossings that the constraints do not bound yet, and the figures in
 brackets leave them out. Its hold slack is at FF, the others at SS. ir-1 is the whole flow with the
-power grid and bump array of ``ir.rst``, its hold slack at FF as well. The scan chains, the clock
-trees and the own checks of route-1 are in ``scan_chains.rst``, ``clock_tree.rst`` and
-``checks.rst``.
+power grid and bump array of the run record Static IR drop, its hold slack at FF as well. The scan chains, the clock
+trees and the own checks of route-1 are in the run records Scan chains, Clock trees and
+Own checks.
 
 Stage times
 -----------
 
-Wall times of place-2 with 8 threads (those of route-1 are in ``route.rst``):
+Wall times of place-2 with 8 threads (those of route-1 are in the run record Routing and the final block):
 
 .. list-table::
    :header-rows: 1
@@ -389,12 +389,12 @@ Not checked
 -----------
 
 - At place-2 the whole sign-off had not run on a routed layout. It ran later on route-2 to
-  route-4 and in signoff-5 (``signoff.rst``).
+  route-4 and in signoff-5 (run record Sign-off runs).
 
 Files
 -----
 
 ``levee_rnk_place.png`` is the placement and ``levee_rnk_route.png`` the routed block of
 the latest run, both written by ``make picture``. Reports of the current run are in ``build/levee_rnk/reports/``. The other
-records of this folder: ``scan_capture.rst``, ``mbist_grade.rst``, ``test_vectors.rst`` and
-``views.rst`` for the test and hand-off runs on the final netlist.
+records of this folder: Scan capture simulation, Memory test fault grading, Test vectors and
+Hand-off views, for the test and hand-off runs on the final netlist.

@@ -103,7 +103,7 @@ longer found.
 Results
 -------
 
-On the final design of ``runs/route.rst``:
+On the final design of the run record Routing and the final block:
 
 .. code-block:: text
 

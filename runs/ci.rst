@@ -116,7 +116,7 @@ built the 1.2 GDS at 4 min 40 s.
 
 An earlier try on commit ``e550619`` failed in 16 min 17 s: the spare plan named the 1.1 setup
 report as a prerequisite with no rule, and the design check refused the 1.2 bench's 15 runs
-(twelve are allowed). Both were fixed before the run above (runs/eco2.rst, CI).
+(twelve are allowed). Both were fixed before the run above (run record ECO 2: memory-test write-enable escape, metal only, CI).
 
 Release 1.1
 -----------

@@ -86,7 +86,7 @@ The logic around ``u_regs`` is about 60% full in 10 um bins, so packing 951 new 
 nearest free sites raised it past 80% and the router could not close. Spreading cell by cell
 routed, but put connected cells far apart. The placer, with every 1.0 cell locked, keeps the
 cones together and spreads them at the flow's density. In eco1-4 the routed repair undid each
-of its rounds although they brought setup from -391 to -179 ps (tools/README.rst), so eco1-5
+of its rounds although they brought setup from -391 to -179 ps (the README of the tool wrappers in tools/), so eco1-5
 repairs on global routes, as the 1.0 global-route stage does: -370.3 ps before and +2.2 ps
 after, at SS.
 
@@ -293,7 +293,7 @@ the batches in flight to four; the runs reached three.
 
 On the patched design the sign-off's bench, coverage and mutant checks pass: 99.6% of lines and
 97.6% of branches, 30 of 30 mutants over all modules and 19 of 20 in control logic. The
-survivor is ``ring_seen`` in the 1.0 ring handshake, argued in runs/signoff.rst; the sign-off drew
+survivor is ``ring_seen`` in the 1.0 ring handshake, argued in the run record Sign-off runs; the sign-off drew
 no mutant in the new logic. 20 mutants of the new logic made by hand, on the first version of the
 patch with start stamps, were caught but for four: a redundant guard on the stamp push, a reset
 of the cycle counter that cancels in the difference, and two stuck bits at 2^20 that no run of the
@@ -338,7 +338,7 @@ branch faults (8 more than on 1.0) are detected. The default sample of the memor
 held none of the 8 pin faults, so they were graded on their own on the netlist of signoff-7
 (``make mbist-grade`` with ``MBIST_GRADE_FAULTS=206,207,918,919,1082,1083,2626,2627`` and the
 ECO's capture run): all 8 are detected, 4 of them only through an unknown fail bit, as for 534 of
-the 1.0 detections (runs/mbist_grade.rst).
+the 1.0 detections (run record Memory test fault grading).
 
 Failed or not checked
 ---------------------

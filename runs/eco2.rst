@@ -6,12 +6,12 @@ stuck at 1 that reaches a write changed nothing that a later read showed, becaus
 the expected word as write data and March C- never reads a word again before writing it
 (interface, Changes since release 1.1). It is made in two steps on a copy of the 1.1 final
 database. The base adds spare cells to the 1.1 layout (run record Spare cells of the release 1.2
-base, doc/plan.rst, Spare cells). ECO 2 then rewires spares of the base in metal. No cell is
+base, Levee-RNK implementation plan, Spare cells). ECO 2 then rewires spares of the base in metal. No cell is
 added, removed, moved or resized, and the fill stays as the base has it.
 
 The figures below come from the development build of commit ``4f0b0a8`` unless a line names
 the signing run. The signing run, signoff-11 on commit ``c32f664``, built the same base and 1.2
-DEFs and netlists and gave the same figures; it is recorded in runs/signoff.rst.
+DEFs and netlists and gave the same figures; it is recorded in the run record Sign-off runs.
 
 The patch
 ---------

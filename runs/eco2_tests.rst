@@ -147,7 +147,7 @@ Memory-test length, 1.1 against 1.2
 -----------------------------------
 
 Core cycles from the ``tck`` edge that toggles the start to the core edge that ends the test
-and sets done. This is how doc/test.rst counts, and the bench's edge count is the same. The
+and sets done. This is how the Levee-RNK test procedures count, and the bench's edge count is the same. The
 replays watch the TAP's start toggle and the ``running`` flop. The 1.1 figures come from the
 1.1 final netlist with the in-place (1.1) generator, and the 1.2 figures from the 1.2 synthesis
 netlist with the patched generator.
@@ -232,7 +232,7 @@ Each run's log shows the model's line ``store macro 3, write enable stuck at 1 i
      - not detected; a mixed build, for the check above only
 
 The same runs with store 6 (``ECO2_WE_MACRO=6``; ``lv_o0``, the store of the one store
-``we_in`` fault that runs/mbist_grade.rst leaves undetected) gave the same verdicts: the 1.1
+``we_in`` fault that the run record Memory test fault grading leaves undetected) gave the same verdicts: the 1.1
 replays on RTL and netlist ``VECTORS PASS`` with 0 mismatches, and the 1.2 replays fail bit 6
 alone after macro 6 and after all 24. The 1.2 bench binary, run by hand with
 ``+test=mbist +store_we_stuck=6`` and ``=0`` (logs in ``build/eco2/tests_logs``), read
@@ -259,7 +259,7 @@ in ``make mbist-grade``.
      - 0 mismatches: all fail bits read 0, missed
      - fail bit 3 after macro 3 and after all 24, 2 mismatches, nothing else: detected
    * - 6 (``u_lv_o0``)
-     - 0 mismatches, missed (as in runs/mbist_grade.rst, fault 1439)
+     - 0 mismatches, missed (as in the run record Memory test fault grading, fault 1439)
      - fail bit 6 after macro 6 and after all 24, 2 mismatches: detected
 
 The 1.1 bench cannot print the fail bits it reads, because it prints only on a mismatch, and it
@@ -327,5 +327,5 @@ Not run
 - ``eco/eco2/tb_batches.patch`` appeared at the end of this work. In a scratch copy at 18:19 it
   applied after ``tb.patch`` without offset or fuzz, in the order of ``eco2.mk``, but no bench
   ran with both patches. ``build/eco2/src`` was not rebuilt with it.
-- doc/test.rst still gives 10 and 14 operations a word and the 1.1 lengths. That is not a file of
+- The Levee-RNK test procedures still give 10 and 14 operations a word and the 1.1 lengths. That is not a file of
   this work.

@@ -88,7 +88,7 @@ reach of a tap.
 
 A partial placement blockage over every channel keeps global placement below the density
 that still leaves the hold buffer budget free, 60% in the bank channels. The run that
-decided this is in ``runs/channel_reserve.rst``.
+decided this is in the run record Channel reserve at placement.
 
 Fit
 ---

@@ -51,7 +51,7 @@ FF, that no repair stage had seen. The extraction had not reached the timer, and
 timed the wires as empty. ``flow/route.tcl`` and ``flow/final.tcl`` now write the SPEF and read
 it back at each corner, and read the SDC only after that, as the sign-off does, so that the
 port budgets count from the same register as there. The estimates on placement and global
-routes follow the extraction rules (see ``tools/README.rst``), and on global routes they put the
+routes follow the extraction rules (see the README of the tool wrappers in ``tools/``), and on global routes they put the
 core clock within 1 ps of the extracted latency.
 
 Results
@@ -139,7 +139,7 @@ extraction:
 setup and three or four miss hold, all of them crossings without a bound:
 
 - setup: the two ack crossings above (-451 and -417 ps at SS) and the six scan lockup crossings
-  of ``scan_chains.rst`` (-336 to -40 ps);
+  of the run record Scan chains (-336 to -40 ps);
 - hold: the three lockup crossings from the ring tree into the core tree (-93 to -88 ps at SS),
   and at FF also the ack crossing into the test port (-2 ps).
 

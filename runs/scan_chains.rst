@@ -104,5 +104,5 @@ Not checked
 
 - ``scripts/check_scan.tcl`` traces each chain through the netlist, over buffers and inverters,
   and checks the inversion of every element against the list. ``make scan-shift`` then shifts
-  every chain of the final netlist in simulation (``scan_shift.rst``).
+  every chain of the final netlist in simulation (run record Scan shift simulation).
 - Capture is not simulated, and the shift simulation has no cell delays.

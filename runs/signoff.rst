@@ -23,7 +23,7 @@ new power grid. 23 checks passed. The misses:
    FAIL  exceptions   fail paths: 4 of 34 exceptions match no path in any mode (the lockup bounds)
 
 The lockup latches and the unused bits of the model beat are now listed with their reasons,
-the stale crossing name and pending rows are gone, the grid was rebuilt (``ir.rst``), and the
+the stale crossing name and pending rows are gone, the grid was rebuilt (run record Static IR drop), and the
 ECO stages repair the last shift-mode hold misses on the routed design.
 
 signoff-2, whole run on route-3
@@ -281,7 +281,7 @@ the pinned thread counts. It rebuilt the layout, passed every own script (floorp
 scan wire, clocks, bumps, routed timing in all modes, the reset runs in four states, the scan
 shift and capture simulations, the vector replay and its failing copy, the hand-off views and
 their check), and gave SIGNOFF PASS. The run took 51 min 3 s of wall time, with the CI timing of
-``runs/ci.rst`` beside it for its first 26 minutes, and no process held more than 6.7 GB.
+the run of the record CI run time beside it for its first 26 minutes, and no process held more than 6.7 GB.
 
 .. code-block:: text
 
@@ -475,7 +475,7 @@ included, and gave:
 
 The base is open only on the two frozen items that signoff/pending lists with reasons that begin
 'tool:': the check counts the 36 spare flops, whose clock is on their cluster's tie, as added
-clock sinks and registers, although its notes exempt spares (runs/spares.rst).
+clock sinks and registers, although its notes exempt spares (run record Release 1.2 base: spare cells).
 
 The fault check of 1.2 failed to build both planted faults of the bank model. Each fault patch
 moves the lines that the 1.2 model patch finds, so that patch applied with an offset and kept a
@@ -642,7 +642,7 @@ commit, these runs read the changed models:
    mbist-grade, views, check-views: pass
    [mbist-grade] memory test: 1534/1536 (99.9 %) of the graded faults of the list detected
 
-The bench, coverage and mutant checks of 1.2 passed in CI on that commit (runs/ci.rst). The
+The bench, coverage and mutant checks of 1.2 passed in CI on that commit (run record CI run time). The
 grading gives the same 1,534 detections, the same two misses and the same 538 detections
 through an x fail bit as signoff-11, as it runs without the plusarg.
 

@@ -2,7 +2,7 @@ Release 1.2 base: spare cells
 =============================
 
 The base of release 1.2 is the release 1.1 final layout with spare cells in free sites
-(doc/plan.rst, Spare cells). ``make spares-flow`` builds it in ``build/spares`` from a copy of
+(Levee-RNK implementation plan, Spare cells). ``make spares-flow`` builds it in ``build/spares`` from a copy of
 ``build/eco1/final.odb`` with the stages ``flow/spares_place.tcl``, ``spares_tie.tcl``,
 ``spares_route.tcl`` and ``spares_final.tcl`` (4 threads, ``SPARES_THREADS``), then the GDS by
 the ECO 1 rule, the spare list and the generated goals. Figures below are from the
