@@ -29,7 +29,8 @@ uncertainty of 20.0 ps and the one-cycle maximum delays of crossings, reset and 
 666.6 ps; RVT, LVT and SLVT cells, with SLVT barred from synthesis, so that only the repairs
 after placement use it; the floorplan check's start utilization of 63.5%. The func and mbist
 modes read ``constraints/func_1500.sdc`` and ``mbist_1500.sdc``, which set the grade and then
-read the released mode files. Every stage but three is a released, locked script:
+read the released mode files. Two stages run new scripts (the scan order and the spares'
+placement); every other stage runs a released one, the spare plan with new options:
 
 .. list-table::
    :header-rows: 1
@@ -178,8 +179,8 @@ On the routed grade (``make grade-paths``, extracted wires, propagated clocks, 6
    * - setup at SS
      - 32: port 1, macro 25, register 6
      - macro +7.5 (``u_lv_o0`` read to ``value_o[145]``), port +14.4 (``mdl_data[34]``),
-       register +0.0 (a lockup latch's D, see below; the worst flop endpoint is +15.6,
-       ``pair_sum`` to ``sums``), crossing +109.1
+       register +0.0 (a lockup latch's D, see below; the worst path between two flops is
+       +15.6, ``pair_sum`` to ``sums``), crossing +109.1
    * - hold at FF
      - 260: register 24, scan 236
      - scan +14.4, register +15.8, macro +20.4 (``read_o`` to bank O1 ``ren_in``), port +20.5
