@@ -778,9 +778,10 @@ check held the figures to the rows that grade4 wrote. The grade's ``final.def`` 
 ``final.v`` are byte for byte those of the development build (grade4), so the figures of
 grade4 above are those of signoff-12 as well.
 
-On the development build, two more draws of the kit's DRC deck (``--only drc --seed 1`` and
-``--seed 2``, ``-j 2``) passed, in 812 s and 764 s; with the signing run's draw, the deck saw
-between 74 and 222 of the die's 368 windows.
+On the development build, three more draws of the kit's DRC deck (``--only drc --seed 1``, ``2``
+and ``3``, ``-j 2``) passed, in 812 s, 764 s and 780 s. The draws overlap and the windows were
+not counted, so with the signing run's draw the deck saw between 74 and 296 of the die's 368
+windows of the 1.3 layout.
 
 The release bars of 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~

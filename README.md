@@ -107,7 +107,7 @@ Open:
 - The mutant `ring_seen` (lr_regs, 1.0 logic) survives, in every release. the record Sign-off runs
   argues that no stimulus at the pins can show it.
 - The kit's DRC deck ran on 74 of the die's 368 windows in each sign-off, as the sign-off draws
-  them; two more draws on the 1.3 layout (seeds 1 and 2) and three on the 1.2 layout passed, but
+  them; three more draws on each of the 1.3 and the 1.2 layouts (seeds 1 to 3) passed, but
   the whole die has not been checked in one run.
 - No chip design has read the hand-off views yet, and the supply netlist has not been compared
   with the GDS by LVS (integration notes, Views).
