@@ -74,7 +74,7 @@ of signoff-12 are equal where both exist.
 | Drop-in: ports, pins, pin order, outline, M8, V8, M9 against 1.2 | 0 changes | 0 changes each | | signoff-12 frozen | met |
 | Spare cells (the 1.2 plan) | about 1 to 1.5% of logic cells | 391 (0.96%), all free, no pin-channel clusters | 510 (1.19%), 9 used | `make grade-spare-list` (grade4), signoff-11 | 1.3 under 1%, open |
 | Die area | 33,790 to 33,800 um2 | 33,794 um2 | 33,794 um2 | signoff-12 goals | met |
-| Synthesized cells | 120,000 | 37,038 | 36,400 | signoff-12 size | met |
+| Synthesized cells | 120,000 | 37,180 (37,038 without buffers and ties) | 36,400 | signoff-12 size and figures | met |
 | Coverage, lines and branches | 90% | 99.6% and 97.7% | 99.6% and 97.7% | signoff-12 coverage | met |
 | Mutants, all and control | 85%, 70% | 100%, 95% | 100%, 95% | signoff-12 mutants | met |
 | Router DRC, kit DRC deck, LVS trace | 0 | 0, 0 (74 of 368 windows), pass | 0, 0, pass | signoff-12 | met |
