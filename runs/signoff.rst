@@ -804,3 +804,18 @@ signoff-12 after it, from 08:40:38 to 09:15:59 UTC:
 
 Its figures are those of signoff-12. Release 1.3 is commit ``0d472e3`` with the records that
 follow it.
+
+make signoff-1.2 after the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-1.2``, the target that keeps the 1.2 sign-off, ran on the development build
+(commit 6bb4cba's make files and scripts; the 1.2 layouts are those of signoff-11, as the
+release digests show) from 09:22:58 to 11:07:39 UTC, exit 0. It ran every own script and
+netlist test of the base and of 1.2 and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS levee_rnk_spares: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS levee_rnk_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+It was not run on a fresh clone.
