@@ -301,3 +301,10 @@ include release/digests.mk
 include grade/grade.mk
 include grade/checks.mk
 include grade/netlist.mk
+
+# RELEASE 1.4: THE EIGHT-DOCUMENT DERIVATIVE
+-include d8/d8.mk
+-include d8/function.mk
+-include d8/flow.mk
+-include d8/checks.mk
+-include d8/netlist.mk
