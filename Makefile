@@ -64,8 +64,10 @@ $(BUILD)/synth.inputs: tools/synth.tcl flow/settings.tcl $(RTL_FILES) $(SDC_FILE
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	$(call run_stage,synth)
 
-RUN_floorplan = $(PNR_RUN) flow/floorplan.tcl
-$(BUILD)/floorplan.inputs: flow/floorplan.tcl flow/settings.tcl $(BUILD)/synth.v $(SDC_FILES) $(wildcard tools/hooks/floorplan_*.tcl)
+# The derivative draws its floorplan with a script of its own.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+RUN_floorplan = $(PNR_RUN) $(FLOORPLAN_SCRIPT)
+$(BUILD)/floorplan.inputs: $(FLOORPLAN_SCRIPT) flow/settings.tcl $(BUILD)/synth.v $(SDC_FILES) $(wildcard tools/hooks/floorplan_*.tcl)
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
 	$(call run_stage,floorplan)
 
@@ -145,16 +147,18 @@ $(BUILD)/final.odb: $(BUILD)/final.inputs
 # KLayout streams the final DEF with the kit's cell layouts. The memory macros
 # have no layout in the kit and stay empty cells.
 GDS_VTS ?= R L
+GDS_MACROS ?= fakeram_256x128 fakeregfile_128x64
+GDS_TOP ?= levee_rnk
 GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(GDS_VTS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+  $(foreach macro,$(GDS_MACROS),$(PLATFORM)/lef/$(macro).lef)
 GDS_CELLS := $(foreach vt,$(GDS_VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
 	@echo "[gds] klayout flow/gds.py"
 	@start=$$(date +%s); \
 	if klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ \
 	  -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
-	  -rd allow_empty='fake(ram|regfile)_.*' -rd top=levee_rnk > $(BUILD)/logs/gds.log 2>&1; then \
+	  -rd allow_empty='fake(ram|regfile)_.*' -rd top=$(GDS_TOP) > $(BUILD)/logs/gds.log 2>&1; then \
 	  echo "gds $$(( $$(date +%s) - start )) s" > $(BUILD)/logs/gds.time; \
 	else tail -20 $(BUILD)/logs/gds.log; rm -f $@; exit 1; fi
 endif
