@@ -28,8 +28,17 @@ if {abs($start_utilization - $utilization) > $floorplan_utilization_tolerance} {
   fail [format "start utilization %.1f%%, %.1f%% planned" [expr {100 * $start_utilization}] [expr {100 * $utilization}]]
 }
 set core_aspect [expr {$core_width / $core_height}]
-if {abs($core_aspect - $aspect) > 0.02 * $aspect} {
+if {$aspect ne "" && abs($core_aspect - $aspect) > 0.02 * $aspect} {
   fail [format "core aspect %.3f, %.2f planned with the long side south" $core_aspect $aspect]
+}
+# A part without a planned aspect keeps a fixed height and its long side south.
+if {$aspect eq ""} {
+  if {abs($core_height - $kept_core_height) > 0.001} {
+    fail [format "core height %.3f um, %.3f planned" $core_height $kept_core_height]
+  }
+  if {$core_width < $core_height} {
+    fail [format "core %.3f um wide and %.3f um high, the long side not south" $core_width $core_height]
+  }
 }
 
 # MACROS
@@ -68,8 +77,8 @@ foreach inst [$block getInsts] {
   }
 }
 set macro_count [llength $macros]
-if {$macro_count != 24} {
-  fail "$macro_count macros, 24 planned"
+if {$macro_count != $floorplan_macros} {
+  fail "$macro_count macros, $floorplan_macros planned"
 }
 foreach inst $macros {
   set box [$inst getBBox]
