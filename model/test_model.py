@@ -9,6 +9,9 @@ import levee_rnk_model as m
 
 failures = []
 
+# Documents per batch, 8 to 16, from --docs
+DOCS = m.DOCS
+
 
 def check(condition, message):
     if not condition:
@@ -23,13 +26,13 @@ def test_against_traversal():
         rng = random.Random(1000 + seed)
         leaves = [m.LEAVES, None, 2, 4][seed % 4]
         trees = m.random_ensemble(rng, rng.randint(1, 300), leaves, extremes=seed % 3 == 0)
-        bins = m.random_bins(rng, extremes=seed % 2 == 1)
+        bins = m.random_bins(rng, DOCS, extremes=seed % 2 == 1)
         order = "shuffled" if seed % 2 else "sorted"
         blocks = m.compile_blocks(trees, order, rng)
         beats = m.model_stream(blocks)
         values = m.leaf_stream(blocks)
         rows = m.feature_stream(bins)
-        check(m.score_streams(beats, values, rows) == m.traverse_scores(trees, bins),
+        check(m.score_streams(beats, values, rows, DOCS) == m.traverse_scores(trees, bins),
               "seed %d: streams and traversal disagree" % seed)
 
 
@@ -37,9 +40,9 @@ def test_shapes_against_traversal():
     rng = random.Random(21)
     for shape in m.SHAPES:
         trees = [m.random_tree(rng, rng.randint(1, 32), True, shape=shape) for _ in range(150)]
-        bins = m.random_bins(rng, extremes=True)
+        bins = m.random_bins(rng, DOCS, extremes=True)
         blocks = m.compile_blocks(trees)
-        scores = m.score_streams(m.model_stream(blocks), m.leaf_stream(blocks), m.feature_stream(bins))
+        scores = m.score_streams(m.model_stream(blocks), m.leaf_stream(blocks), m.feature_stream(bins), DOCS)
         check(scores == m.traverse_scores(trees, bins), "%s trees: streams and traversal disagree" % shape)
     chain = m.random_tree(rng, 32, shape="right")
     check([mask for _, _, mask in chain.records()] == [~(1 << (31 - j)) & 0xFFFFFFFF for j in range(31)],
@@ -120,10 +123,25 @@ def test_leaf_layout():
 
 
 def test_feature_rows():
-    bins = [[(doc * 7 + feature) & 0xFF for feature in range(m.FEATURES)] for doc in range(m.DOCS)]
+    bins = [[(doc * 7 + feature) & 0xFF for feature in range(m.FEATURES)] for doc in range(DOCS)]
     rows = m.feature_stream(bins)
     check(len(rows) == 256, "256 rows")
     check(rows[3] >> 8 * 5 & 0xFF == 38, "row 3 byte 5")
+    check(all(row >> 8 * DOCS == 0 for row in rows), "no bin past document %d" % (DOCS - 1))
+
+
+def test_unread_row_bytes():
+    rng = random.Random(17)
+    trees = m.random_ensemble(rng, 200, 32)
+    blocks = m.compile_blocks(trees)
+    beats = m.model_stream(blocks)
+    values = m.leaf_stream(blocks)
+    bins = m.random_bins(rng, DOCS)
+    rows = m.feature_stream(bins)
+    filled = [row | rng.getrandbits(128) >> 8 * DOCS << 8 * DOCS for row in rows]
+    scores = m.score_streams(beats, values, filled, DOCS)
+    check(len(scores) == DOCS, "%d scores a batch" % DOCS)
+    check(scores == m.traverse_scores(trees, bins), "bytes %d to 15 of a row change the scores" % DOCS)
 
 
 # EDGE CASES
@@ -136,7 +154,7 @@ def test_all_zero_bitvector():
     values[7] = 0x1234 << 48
     beats = [m.encode_beat((0, 0, 0, 0), None, True, True)]
     rows = [0x01] + [0] * 255
-    scores = m.score_streams(beats, values, rows)
+    scores = m.score_streams(beats, values, rows, DOCS)
     check(scores[0] == 0x1234 and scores[1] == 0, "mask 0 on a failing node gives leaf 31")
 
 
@@ -148,7 +166,7 @@ def test_wrap():
             block[8 * tree] = 0x8000
         values += block
     beats = [m.encode_beat(None, None, True, index == 2) for index in range(3)]
-    scores = m.score_streams(beats, values, [0] * 256)
+    scores = m.score_streams(beats, values, [0] * 256, DOCS)
     check(scores[0] == -32768 * 384 & 0xFFFFFFFF, "negative sums wrap modulo 2^32")
 
 
@@ -160,8 +178,8 @@ def test_same_parity_last():
     slot0, slot1, block_last, batch_last = m.decode_beat(beats[-1])
     check(block_last and batch_last and slot0[2] == 0 and slot1[2] == 0, "last beat holds tree 0 twice")
     check(m.split_beats(beats) == 1, "one split beat")
-    bins = m.random_bins(rng)
-    check(m.score_streams(beats, m.leaf_stream(blocks), m.feature_stream(bins))
+    bins = m.random_bins(rng, DOCS)
+    check(m.score_streams(beats, m.leaf_stream(blocks), m.feature_stream(bins), DOCS)
           == m.traverse_scores(trees, bins), "order does not change scores")
 
 
@@ -178,7 +196,7 @@ def test_workload_shape():
     check(sum(1 for beat in beats if beat >> 56 & 1) == 8, "one block_last a block")
     check(m.split_beats(beats) == 0, "sorted pairs never split")
     check(len(m.leaf_stream(blocks)) == 8 * 1024, "8,192 leaf beats")
-    estimate = m.batch_cycles(beats)
+    estimate = m.batch_cycles(beats, DOCS)
     check(15500 < estimate < 17000, "estimate %d" % estimate)
     for beats_of_block, _ in blocks:
         for slot0, slot1 in beats_of_block:
@@ -189,10 +207,19 @@ def test_workload_shape():
 
 
 def main():
+    global DOCS
+    if len(sys.argv) == 3 and sys.argv[1] == "--docs" and sys.argv[2].isdigit():
+        DOCS = int(sys.argv[2])
+    elif len(sys.argv) != 1:
+        print("usage: test_model.py [--docs N]")
+        return 2
+    if not 8 <= DOCS <= 16:
+        print("documents per batch must be 8 to 16, not %d" % DOCS)
+        return 2
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     for test in tests:
         test()
-    print("%d tests, %d failures" % (len(tests), len(failures)))
+    print("%d tests, %d failures at %d documents" % (len(tests), len(failures), DOCS))
     return 1 if failures else 0
 
 
