@@ -8,6 +8,8 @@ SIM_RTL := $(call design_key," ".join(d["files"]))
 SIM_BENCH := $(call design_key," ".join(d["bench"]["files"]))
 SIM_TOP := $(call design_key,d["bench"]["top"])
 SIM_PERIOD := $(call design_key,d["clocks"][0]["period_ns"])
+# the bench's own defines, as the sign-off passes them
+SIM_DEFINES := $(call design_key," ".join("+define+%s=%s" % item for item in (d["bench"].get("defines") or {}).items()))
 SIM_MODELS ?= tests/models/asap7_cells.sv tests/models/fakeram_256x128.sv tests/models/fakeregfile_128x64.sv
 SIM_SOURCES := $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
 SIM_BIN := $(SIM_DIR)/verilator/V$(SIM_TOP)
@@ -47,7 +49,7 @@ bench-build: $(SIM_BIN)
 
 $(SIM_BIN): $(SIM_SOURCES)
 	@mkdir -p $(SIM_DIR)/verilator
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(SIM_JOBS) \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(SIM_JOBS) $(SIM_DEFINES) \
 	  --top-module $(SIM_TOP) -Mdir $(SIM_DIR)/verilator -o V$(SIM_TOP) $(SIM_SOURCES) > $(SIM_DIR)/verilator.log 2>&1 \
 	  || (tail -n 30 $(SIM_DIR)/verilator.log; exit 1)
 
@@ -59,7 +61,7 @@ POPPY_SIM = poppy sim -f $(SIM_DIR)/bench.f --threads $(SIM_JOBS) --cache $(SIM_
 
 $(SIM_DIR)/bench.f: FORCE
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' --timescale 1ns/1ps --top $(SIM_TOP) $(SIM_SOURCES) > $@
+	@printf '%s\n' --timescale 1ns/1ps $(SIM_DEFINES) --top $(SIM_TOP) $(SIM_SOURCES) > $@
 
 # the same runs in four states
 bench-poppy: $(SIM_DIR)/bench.f
