@@ -5,7 +5,8 @@ Levee-RNK is one scoring slice of the search ranking accelerator. It takes a str
 parity-paired node records, a stream of leaf values and a stream of document feature bins,
 and returns one 32-bit score per document for each batch. Everything seen at the ports and
 registers is given here, so that the block can be verified without its RTL. The size
-parameter ``DOCS`` (D) is even, from 8 to 16, and the block is built with D = 16.
+parameter ``DOCS`` (D) is even, from 8 to 16, and the block is built with D = 16. The
+derivative of release 1.4 is built with D = 8 (section Release 1.4).
 
 This is the interface of release 1.2. Its changes from releases 1.1 and 1.0 are listed in the
 last two sections.
@@ -653,6 +654,62 @@ place of 1.41 GHz. Registers, formats, sequences, latencies in cycles, ``ID`` (0
 ``IDCODE`` (0x34C5_2001) are those of 1.2, so the TAP does not tell the two parts apart. The
 memory test runs the sequence of 1.2; at 100 MHz on ``tck`` the part runs 15 core cycles a
 test-clock cycle.
+
+Release 1.4
+-----------
+
+Release 1.4 is the eight-document derivative: the function of release 1.2 built with D = 8,
+with the top cell ``levee_rnk_d8`` and the hierarchy of ``levee_rnk`` below it. Ports, pin
+names and widths, clocks, modes, register map, beat formats and the memory-test timing are
+those of release 1.2. A batch takes 8 documents and gives 4 score beats.
+
+The feature stores are as wide as the bins of D documents, so the derivative has 16 macros in
+place of 24:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - D = 16
+     - D = 8
+   * - Feature stores (numbers 0 to 3)
+     - 256x128
+     - 256x64
+   * - Leaf-value stores (4 to 7)
+     - 256x128
+     - 256x128
+   * - Bitvector banks (8 to 23)
+     - 16 of 128x64
+     - 8 of 128x64: E 0 to 3 (8 to 11) and O 0 to 3 (16 to 19)
+
+Bytes 8 to 15 of a feature beat (``feat_data[127:64]``) are never read at D = 8. They are
+not stored, and any value on them leaves the scores unchanged.
+
+``ID`` carries D in its low byte, and the ``IDCODE`` part number tells the two parts apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - D = 16 (releases 1.2 and 1.3)
+     - D = 8 (release 1.4)
+   * - ``ID``
+     - 0x4C52_0310
+     - 0x4C52_0308
+   * - TAP ``IDCODE``
+     - 0x34C5_2001 (part number 0x4C52)
+     - 0x34C5_8001 (part number 0x4C58)
+
+The memory test keeps the status layout of 24 slots. At D = 8 the slots of the absent banks,
+12 to 15 and 20 to 23, always read done 1 and fail 0, from reset on and through every test,
+and a start never clears them. After reset ``MBIST_STATUS`` reads done 0xF0_F000 and fail 0.
+A test of all macros (select 24 to 31) tests the 16 that exist and lasts 2,845 core cycles
+from start to done, as at D = 16, because a 64-bit store takes the same 11 operations a word
+on its checkerboard. Afterwards done must read 0xFF_FFFF and fail 0, as in the test sequence
+of section Memory test. A sequence that tests one macro at a time selects and reads only the
+16 that exist (0 to 11 and 16 to 19). A start that selects an absent slot runs no March
+element. It is a test with N = 0 in the timing table, so it holds the datapath in reset from
+edge 4 to edge 29, and it changes no done or fail bit.
 
 Changes since release 1.1
 -------------------------
