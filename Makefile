@@ -224,13 +224,13 @@ SIGNOFF_OUT := build/signoff
 # of the base and of 1.2, and the digests of the released builds. Beside them
 # the 1.5 GHz grade is built at full size to GDS, with its early run, route
 # check and equivalence check, and then, once 1.2 is built, its frozen check
-# against the 1.2 layout. The lock fixes the
-# inputs of 1.0 and 1.1, whose sign-offs run in make signoff-1.0 and make
-# signoff-1.1.
+# against the 1.2 layout and the comparison with the digests of release 1.3.
+# The lock fixes the inputs of 1.0 and 1.1, whose sign-offs run in make
+# signoff-1.0 and make signoff-1.1.
 check: model-test
 	$(MAKE) --no-print-directory eco1-src eco2-src
 	$(MAKE) --no-print-directory -j 3 ci-function ci-layout ci-grade
-	$(MAKE) --no-print-directory grade-check-frozen
+	$(MAKE) --no-print-directory grade-check-frozen check-digests-1.3
 
 .PHONY: ci-function ci-layout ci-grade
 ci-function:
@@ -264,13 +264,15 @@ check-early: $(BUILD)/place.odb
 
 # Everything again from an empty build folder: 1.0 and 1.1 as the starts,
 # then the base with spare cells and 1.2, whose digests must equal those of
-# the release, and the 1.5 GHz grade with its own scripts and its whole
-# sign-off (grade-signoff). signoff-1.0, signoff-1.1 and signoff-1.2 sign off
-# the earlier releases.
+# the release, and the 1.5 GHz grade, whose digests must equal those of 1.3,
+# with its own scripts and its whole sign-off (grade-signoff). signoff-1.0,
+# signoff-1.1 and signoff-1.2 sign off the earlier releases.
 signoff:
 	rm -rf $(BUILD) $(SIM_DIR) $(ECO1) $(SPARES) $(ECO2) $(GRADE)
 	$(MAKE) --no-print-directory gds eco1-gds spares-gds eco2-gds
 	$(MAKE) --no-print-directory check-digests
+	$(MAKE) --no-print-directory grade-gds
+	$(MAKE) --no-print-directory check-digests-1.3
 	$(MAKE) --no-print-directory grade-signoff
 
 .PHONY: signoff-1.0 signoff-1.1

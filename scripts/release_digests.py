@@ -11,10 +11,20 @@ import subprocess
 import sys
 import tarfile
 
-LAYOUTS = ("levee_rnk", "eco1", "spares", "eco2")   # 1.0, 1.1, the 1.2 base, 1.2
 LAYOUT_FILES = ("final.def", "final.v", "final.gds")
-SDC_LAYOUTS = ("levee_rnk", "eco2")
 MODES = ("func", "shift", "capture", "mbist")
+
+# RELEASES
+# 1.2 holds the four layouts that release shipped (1.0, 1.1, the 1.2 base,
+# 1.2) and the mode SDC of 1.0 and 1.2. 1.3, the 1.5 GHz grade, reads its
+# own func and mbist files and the grade's settings.
+RELEASES = {
+    "1.2": {"layouts": ("levee_rnk", "eco1", "spares", "eco2"), "sdc_layouts": ("levee_rnk", "eco2"),
+            "mode_files": {}, "environment": {}},
+    "1.3": {"layouts": ("grade",), "sdc_layouts": ("grade",),
+            "mode_files": {"func": "func_1500.sdc", "mbist": "mbist_1500.sdc"},
+            "environment": {"LEVEE_GRADE": "1500"}},
+}
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SDC_SCRIPT = os.path.join(REPOSITORY, "scripts", "write_mode_sdc.tcl")
 DIGEST_LINE = re.compile(r"^(\S+)\s+(file|gds-undated|sdc)\s+([0-9a-f]{64})$")
@@ -82,17 +92,19 @@ def layout_digest(path):
     return file_digest(path)
 
 
-def sdc_digest(name, layout_dir, mode, checkout, work):
+def sdc_digest(release, name, layout_dir, mode, checkout, work):
     output = os.path.abspath(os.path.join(work, f"{name}.{mode}.sdc"))
+    mode_file = release["mode_files"].get(mode, f"{mode}.sdc")
     log = output[:-len(".sdc")] + ".log"
     if os.path.exists(output):
         os.remove(output)
     if "FLOW_HOME" not in os.environ:
         raise Failure("SDC not written: FLOW_HOME names no platform folder")
-    environment = dict(os.environ,
+    environment = {key: value for key, value in os.environ.items() if key not in ("LEVEE_GRADE", "LEVEE_PART")}
+    environment.update(release["environment"],
                        STAGE_DIR=os.path.abspath(layout_dir),
                        SDC_SETTINGS=os.path.join(checkout, "flow", "settings.tcl"),
-                       SDC_MODE_FILE=os.path.join(checkout, "constraints", f"{mode}.sdc"),
+                       SDC_MODE_FILE=os.path.join(checkout, "constraints", mode_file),
                        SDC_DEF=os.path.abspath(os.path.join(layout_dir, "final.def")),
                        SDC_SPEF=os.path.abspath(os.path.join(layout_dir, "final.spef")),
                        SDC_OUT=output)
@@ -111,16 +123,17 @@ def sdc_digest(name, layout_dir, mode, checkout, work):
 # Every entry runs in the pool, so that no more than jobs processes are busy
 # at once. The SDC sessions go first, because each takes about a minute and a
 # half against a few seconds for a file.
-def measure(layouts, checkout, work, part, jobs):
+def measure(release, layouts, checkout, work, part, jobs):
     os.makedirs(work, exist_ok=True)
     tasks = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         if part in ("all", "sdc"):
-            for name in SDC_LAYOUTS:
+            for name in release["sdc_layouts"]:
                 for mode in MODES:
-                    tasks[f"{name}/{mode}.sdc"] = ("sdc", pool.submit(sdc_digest, name, layouts[name], mode, checkout, work))
+                    tasks[f"{name}/{mode}.sdc"] = ("sdc", pool.submit(sdc_digest, release, name, layouts[name], mode,
+                                                                      checkout, work))
         if part in ("all", "layout"):
-            for name in LAYOUTS:
+            for name in release["layouts"]:
                 for file_name in LAYOUT_FILES:
                     method = "gds-undated" if file_name.endswith(".gds") else "file"
                     path = os.path.join(layouts[name], file_name)
@@ -153,21 +166,22 @@ def export_commit(commit, work):
     return short, folder
 
 
-def layout_folders(root, overrides):
-    layouts = {name: os.path.join(root, name) for name in LAYOUTS}
+def layout_folders(release, root, overrides):
+    layouts = {name: os.path.join(root, name) for name in release["layouts"]}
     for item in overrides:
         name, _, folder = item.partition("=")
         if name not in layouts or not folder:
-            raise SystemExit(f"release_digests: --layout takes NAME=FOLDER with NAME one of {', '.join(LAYOUTS)}")
+            raise SystemExit(f"release_digests: --layout takes NAME=FOLDER with NAME one of {', '.join(layouts)}")
         layouts[name] = folder
     return layouts
 
 
 # WRITE
 def write(arguments):
+    release = RELEASES[arguments.release]
     commit, checkout = export_commit(arguments.commit, arguments.work)
-    layouts = layout_folders(arguments.root, arguments.layout)
-    measured = measure(layouts, checkout, arguments.work, "all", arguments.jobs)
+    layouts = layout_folders(release, arguments.root, arguments.layout)
+    measured = measure(release, layouts, checkout, arguments.work, "all", arguments.jobs)
     errors = [f"FAIL {entry}: {error}" for entry, (_, _, error) in measured.items() if error]
     if errors:
         print("\n".join(errors))
@@ -176,6 +190,7 @@ def write(arguments):
     width = max(len(entry) for entry in measured)
     lines = [f"# Generated by make release-digests DIGESTS_BUILD={arguments.root} (scripts/release_digests.py write) "
              f"from commit {commit} and the build in {arguments.root}. Do not edit.",
+             f"# release {arguments.release}",
              METHODS.rstrip("\n")]
     lines += [f"{entry:<{width}}  {method:<11}  {digest}" for entry, (method, digest, _) in measured.items()]
     with open(arguments.output, "w") as stream:
@@ -185,7 +200,7 @@ def write(arguments):
 
 
 # CHECK
-def read_committed(path):
+def read_committed(path, release_name):
     committed = {}
     problems = []
     try:
@@ -194,6 +209,8 @@ def read_committed(path):
     except OSError as error:
         return committed, [f"FAIL {path}: {error}"]
     for number, line in enumerate(text.splitlines(), 1):
+        if line.startswith("# release ") and line.split()[2] != release_name:
+            problems.append(f"FAIL {path} line {number}: holds release {line.split()[2]}, not {release_name}")
         if not line.strip() or line.startswith("#"):
             continue
         match = DIGEST_LINE.match(line)
@@ -210,10 +227,11 @@ def read_committed(path):
 
 
 def check(arguments):
-    committed, problems = read_committed(arguments.digests)
-    layouts = layout_folders(arguments.root, arguments.layout)
+    release = RELEASES[arguments.release]
+    committed, problems = read_committed(arguments.digests, arguments.release)
+    layouts = layout_folders(release, arguments.root, arguments.layout)
     checkout = os.path.abspath(arguments.checkout)
-    measured = measure(layouts, checkout, arguments.work, arguments.part, arguments.jobs)
+    measured = measure(release, layouts, checkout, arguments.work, arguments.part, arguments.jobs)
     passed = 0
     failed = len(problems)
     for line in problems:
@@ -253,6 +271,8 @@ def main():
                              help="folder of one layout in place of ROOT/NAME")
         command.add_argument("--work", default="build/digests", help="folder for the written SDC and their logs")
         command.add_argument("--jobs", type=int, default=2)
+        command.add_argument("--release", choices=sorted(RELEASES), default="1.2",
+                             help="release whose layouts and mode SDC are hashed")
     commands.choices["write"].add_argument("--commit", required=True,
                                            help="commit whose constraints and settings write the SDC")
     commands.choices["write"].add_argument("--output", required=True)
