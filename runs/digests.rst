@@ -138,8 +138,8 @@ The failure paths were also run on copies: a digest line in the wrong form, a mi
 Open points
 -----------
 
-- ``make check`` and ``make signoff`` do not call ``check-digests`` yet. The runs above were made
-  by hand.
+- The runs above were made by hand. Since release 1.3, CI and ``make signoff`` call
+  ``check-digests``.
 - The SDC digests rest on the timing tool's version. A new version that writes another format,
   or that places a clock arrival differently and so picks another reference register, fails the
   check with no change to the design. The digests are then written again only after the changed
@@ -147,3 +147,60 @@ Open points
 - The digested SDC is not the hand-off views' SDC. That one is written by the place-and-route
   tool from its own extraction and names another reference register in func on 1.2
   (``stage_step[34]`` against ``stage_step[36]``).
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 0d472e3, and its clean build is the one that ``make signoff`` made in run
+signoff-12 (``/var/cache/levee_rnk/so12_build``). Before the derivative's work changed any file
+that the grade reads, its final DEF, netlist and GDS and the SDC of its four modes were hashed
+into ``signoff/release_digests_1.3.txt``::
+
+   make release-digests DIGESTS_RELEASE=1.3 DIGESTS_BUILD=/var/cache/levee_rnk/so12_build \
+     DIGESTS_WORK=/var/cache/levee_rnk/digests/so12 DIGESTS_JOBS=4
+
+The generator now takes a release. For 1.3 the SDC sessions read ``func_1500.sdc`` and
+``mbist_1500.sdc`` with ``LEVEE_GRADE=1500``, so that the settings give the grade's cell set and
+the constraints its core period. The environment of a session is cleared of ``LEVEE_GRADE`` and
+``LEVEE_PART`` first, and a digest file that names another release fails the comparison. The
+write took 96 s with four sessions at a time, and gave 7 entries. The func and mbist SDC of the
+grade have one digest, as those of 1.0 and 1.2 do.
+
+``make check-digests-1.3`` compares ``build/grade``. CI calls it once the grade and 1.2 are built,
+beside the grade's frozen check, and ``make signoff`` calls it after building the grade and
+before the grade's sign-off. ``make check-digests`` keeps the 20 entries of 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layouts and checkout
+     - Command
+     - Result
+   * - development build, committed checkout
+     - ``make check-digests-1.3 DIGESTS_JOBS=4``
+     - 7 passed, 0 failed
+   * - development build, checkout with the derivative's settings (commit a404f1c)
+     - ``make check-digests DIGESTS_JOBS=4``, which first rebuilt 1.0, 1.1, the base and 1.2
+       through the flow's own rules
+     - 20 passed, 0 failed
+   * - development build, a copy of the checkout with the grade's core period changed from
+       666.6 to 666.7 ps in ``constraints/core.tcl``
+     - ``scripts/release_digests.py check --release 1.3 --checkout /tmp/bad13``
+     - 5 passed, 2 failed (exit 1)
+   * - the 1.3 digest file compared as release 1.2
+     - ``scripts/release_digests.py check --release 1.2 --digests signoff/release_digests_1.3.txt``
+     - 0 passed, 16 failed
+
+The failing run named the two modes that read the core period, and the layout files of the
+development build were equal to those of signoff-12:
+
+.. code-block:: text
+
+   PASS grade/capture.sdc
+   PASS grade/final.def
+   PASS grade/final.gds
+   PASS grade/final.v
+   FAIL grade/func.sdc: committed bef0cf2cea6cbba67c08de6d58941ce40389f8c6a1ae8f835aba3529a125010d, now ee030722d2668b75c0b547703495842eb30f222cccc86de2b50554140498a0fa
+   FAIL grade/mbist.sdc: committed bef0cf2cea6cbba67c08de6d58941ce40389f8c6a1ae8f835aba3529a125010d, now ee030722d2668b75c0b547703495842eb30f222cccc86de2b50554140498a0fa
+   PASS grade/shift.sdc
+   release digests: 5 passed, 2 failed
