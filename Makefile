@@ -312,5 +312,6 @@ include grade/netlist.mk
 -include d8/d8.mk
 -include d8/function.mk
 -include d8/flow.mk
+-include d8/back.mk
 -include d8/checks.mk
 -include d8/netlist.mk

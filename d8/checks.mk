@@ -1,0 +1,97 @@
+# OWN CHECKS OF THE DERIVATIVE
+# The released scripts on the derivative's layout and netlist. Each runs with
+# LEVEE_PART=d8, so that the settings read its macros and hold the floorplan
+# to its own outline and macro count.
+D8_SIGNOFF_CONFIG := signoff/levee_rnk_d8.toml
+D8_CHECK = STAGE_DIR=$(D8) STAGE_SDC=$(D8_FUNC_SDC) LEVEE_PART=d8 $(CHECK)
+D8_CELL_LIBS := $(foreach vt,RVT LVT, \
+  $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+D8_EQUIV_LIBS := $(D8_CELL_LIBS) $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(PLATFORM)/lib/NLDM/$(macro).lib)
+D8_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D8_DESIGN)"))["files"]))')
+
+.PHONY: d8-check-floorplan d8-checks d8-check-route d8-check-scan-fail d8-check-lockups d8-spare-list \
+  d8-check-equiv d8-check-early d8-signoff d8-signoff-run
+
+ifndef LEVEE_PART
+
+# FLOORPLAN
+# The placed database with its spares against the floorplan, the start
+# utilization and the scan targets.
+d8-check-floorplan: $(D8)/place.odb
+	CHECK_DEF=$(D8)/place.def CHECK_FLOORPLAN_REPORT=$(D8_FRONT)/floorplan.rpt CHECK_CHAINS=$(D8)/scan_chains.txt \
+	  $(D8_CHECK) scripts/check_floorplan.tcl 2>&1 | tee $(D8)/reports/check_floorplan.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+	CHECK_DEF=$(D8)/place.def CHECK_CHAINS=$(D8)/scan_chains.txt \
+	  $(D8_CHECK) scripts/check_scan.tcl 2>&1 | tee $(D8)/reports/check_scan_place.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+
+# FINAL LAYOUT
+d8-checks: $(D8)/final.odb
+	CHECK_DEF=$(D8)/final.def $(D8_CHECK) scripts/check_cells.tcl 2>&1 | tee $(D8)/reports/check_cells.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+	CHECK_DEF=$(D8)/final.def CHECK_CHAINS=$(D8)/scan_chains.txt \
+	  $(D8_CHECK) scripts/check_scan.tcl 2>&1 | tee $(D8)/reports/check_scan.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+	CHECK_DEF=$(D8)/final.def $(D8_CHECK) scripts/check_scan_wire.tcl 2>&1 | tee $(D8)/reports/check_scan_wire.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+	CHECK_DEF=$(D8)/final.def CHECK_SPEF=$(D8)/final.spef \
+	  $(D8_CHECK) scripts/check_clocks.tcl 2>&1 | tee $(D8)/reports/check_clocks.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+	CHECK_DEF=$(D8)/final.def CHECK_POWER_CONFIG=$(D8_SIGNOFF_CONFIG) \
+	  $(D8_CHECK) scripts/check_bumps.tcl 2>&1 | tee $(D8)/reports/check_bumps.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+
+# The route check reads the final route's violation report, and the
+# derivative's configuration for its modes and corners.
+d8-check-route: $(D8)/final.odb
+	CHECK_DEF=$(D8)/final.def CHECK_SPEF=$(D8)/final.spef CHECK_DRC_REPORT=$(D8)/reports/route_drc.rpt \
+	  CHECK_PENDING=signoff/pending CHECK_CONFIG=$(D8_SIGNOFF_CONFIG) \
+	  $(D8_CHECK) scripts/check_route.tcl 2>&1 | tee $(D8)/reports/check_route.rpt | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+
+# The scan check must fail on a copy of the layout in which a spare flop's
+# scan input is moved onto a chain net.
+d8-check-scan-fail: $(D8)/final.odb
+	@python3 scripts/spare_list.py --def $(D8)/final.def $(addprefix --lef ,$(D8_LEFS)) \
+	  --fault-si $(D8)/reports/spare_si_on_chain.def -o $(D8)/reports/spare_list_fault.txt
+	@status=0; CHECK_DEF=$(D8)/reports/spare_si_on_chain.def CHECK_CHAINS=$(D8)/scan_chains.txt \
+	  $(D8_CHECK) scripts/check_scan.tcl > $(D8)/reports/check_scan_fail.rpt 2>&1 || status=$$?; \
+	grep -E '^FAIL|spare' $(D8)/reports/check_scan_fail.rpt; \
+	if [ $$status -ne 0 ] && grep -q 'not tied low' $(D8)/reports/check_scan_fail.rpt; then \
+	  echo "[d8-check-scan-fail] the scan check failed on a spare flop's SI on a chain net, as it must"; \
+	else echo "[d8-check-scan-fail] the scan check passed a spare flop whose SI is on a chain net"; exit 1; fi
+
+# The lockup hold false path, proved on the derivative's netlist.
+d8-check-lockups: $(D8)/final.odb
+	@python3 scripts/check_lockup_paths.py $(addprefix --lib ,$(D8_CELL_LIBS)) --netlist $(D8)/final.v \
+	  --report $(D8)/reports/check_lockup_paths.rpt > /dev/null; status=$$?; \
+	grep -v '^PASS scan' $(D8)/reports/check_lockup_paths.rpt | grep -v '^#' | cut -c1-160 | sed "s|^|[lockup paths] |"; \
+	[ $$status -eq 0 ] || { echo "[lockup paths] not proved on $(D8)/final.v"; exit 1; }
+
+# SPARE LIST
+d8-spare-list: $(D8)/spare_list.txt
+$(D8)/spare_list.txt: $(D8)/final.odb scripts/spare_list.py
+	python3 scripts/spare_list.py --def $(D8)/final.def $(addprefix --lef ,$(D8_LEFS)) -o $@
+
+# SIGN-OFF PARTS
+# Equivalence of the final netlist with the derivative's patched RTL through
+# its own synthesis stages, and the early run on the placed database.
+d8-check-equiv: $(D8)/final.odb
+	$(MAKE) --no-print-directory equiv NETLIST=$(D8)/final.v RTL_FILES="$(D8_RTL_FILES)" EQUIV_STAGES=$(D8_FRONT)/stages \
+	  EQUIV_DIR=$(D8)/equiv DESIGN_JSON=$(D8_DESIGN) EQUIV_LIBS="$(D8_EQUIV_LIBS)"
+
+d8-check-early: $(D8)/place.odb
+	signoff run $(D8_SIGNOFF_CONFIG) --early $(D8)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_d8_early
+
+# SIGN-OFF OF THE DERIVATIVE
+# Every own script on the derivative's layout and netlist, then its whole
+# sign-off. Each script runs even after another has failed, and the target
+# fails at the end if one did. D8_SIGNOFF_ARGS=--record renews runs/signoff.csv.
+D8_SIGNOFF_ARGS ?=
+D8_OWN_SCRIPTS := d8-check-floorplan d8-checks d8-check-route d8-check-scan-fail d8-check-lockups d8-check-equiv \
+  d8-spare-list d8-netlist-tests
+d8-signoff:
+	$(MAKE) --no-print-directory d8-gds
+	@summary=$(D8)/reports/own_scripts.txt; rm -f $$summary; failed=""; \
+	for target in $(D8_OWN_SCRIPTS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$target; then result=pass; else result=FAIL; failed="$$failed $$target"; fi; \
+	  echo "$$target: $$result, $$(( $$(date +%s) - start )) s" | tee -a $$summary | sed 's/^/[d8 own scripts] /'; \
+	done; \
+	status=0; signoff run $(D8_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(D8_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/d8 || status=$$?; \
+	if [ -n "$$failed" ]; then echo "[d8 own scripts] failed:$$failed"; exit 1; fi; \
+	exit $$status
+endif
