@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// top of the design under test
+`ifndef LEVEE_DUT
+`define LEVEE_DUT levee_rnk
+`endif
+
 module capture_rtl_tb;
 
   `include "capture_rtl.svh"
@@ -40,7 +45,7 @@ module capture_rtl_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  levee_rnk dut (
+  `LEVEE_DUT dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .mdl_data    (mdl_data),

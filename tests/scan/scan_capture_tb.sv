@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// top of the design under test
+`ifndef LEVEE_DUT
+`define LEVEE_DUT levee_rnk
+`endif
+
 module scan_capture_tb;
 
   `include "capture_chains.svh"
@@ -53,7 +58,7 @@ module scan_capture_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  levee_rnk dut (
+  `LEVEE_DUT dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .mdl_data    (mdl_data),
