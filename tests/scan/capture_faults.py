@@ -12,7 +12,8 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | r
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{.*?\}|[^()]*?)\s*\)", re.S)
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rd_out", "rdata_out"}
 GRADED = {"fakeregfile_128x64": (("wmask_in", 64), ("raddr_in", 7), ("waddr_in", 7), ("ren_in", 1), ("wen_in", 1)),
-          "fakeram_256x128": (("addr_in", 8), ("we_in", 1), ("ce_in", 1))}
+          "fakeram_256x128": (("addr_in", 8), ("we_in", 1), ("ce_in", 1)),
+          "fakeram_256x64": (("addr_in", 8), ("we_in", 1), ("ce_in", 1))}
 BUFFER = re.compile(r"^(BUF|HB\dx|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 

@@ -15,20 +15,38 @@ INPUT_BITS = sum(width for _, width in INPUTS)
 SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 INDEXED = re.compile(r"^(.*)\[(\d+)\]$")
 
-WRAPPERS = ([f"u_core.u_fs_{name}" for name in ("e0", "e1", "o0", "o1")]
-            + [f"u_core.u_lv_{name}" for name in ("e0", "e1", "o0", "o1")]
-            + [f"u_core.g_bank_{lane}[{k}].u_bank" for lane in "eo" for k in range(8)])
 REGFILE_PORTS = (("wmask_in", "mem_wmask", 64), ("raddr_in", "mem_raddr", 7), ("waddr_in", "mem_waddr", 7),
                  ("ren_in", "mem_ren", 1), ("wen_in", "mem_wen", 1))
 SRAM_PORTS = (("addr_in", "mem_addr", 8), ("we_in", "mem_we", 1), ("ce_in", "mem_ce", 1))
-PAIRS = 4
-DOCS = 16
+MACRO_SLOTS = 24
+STORES = 8
+BANK_SLOTS = 8
+
+
+class Design:
+    """Macro wrappers and widths of the slice at a given number of documents a batch."""
+
+    def __init__(self, docs):
+        if docs % 2 or not 2 <= docs <= 16:
+            fail(f"{docs} documents a batch, an even number from 2 to 16 expected")
+        self.docs = docs
+        self.banks = docs // 2
+        self.pairs = (self.banks + 1) // 2
+        self.wrappers = ([f"u_core.u_fs_{name}" for name in ("e0", "e1", "o0", "o1")]
+                         + [f"u_core.u_lv_{name}" for name in ("e0", "e1", "o0", "o1")]
+                         + [f"u_core.g_bank_{lane}[{k}].u_bank" for lane in "eo" for k in range(self.banks)])
+        # memory-test select slots: the stores, then banks E0 to E7 and O0 to O7
+        self.present = [slot < STORES or (slot - STORES) % BANK_SLOTS < self.banks for slot in range(MACRO_SLOTS)]
 
 
 def macro_name(wrapper):
     """Short macro name: fs_e0, lv_o1, bank_e3 and so on."""
     match = re.search(r"g_bank_([eo])\[(\d)\]", wrapper)
-    return f"bank_{match.group(1)}{match.group(2)}" if match else wrapper.split(".u_")[-1]
+    if match:
+        return f"bank_{match.group(1)}{match.group(2)}"
+    # a store macro may sit in a generate block of its wrapper (g_wide, g_narrow)
+    match = re.search(r"\bu_((?:fs|lv)_[eo][01])\b", wrapper)
+    return match.group(1) if match else wrapper.split(".u_")[-1]
 
 
 def register_of(instance):
@@ -65,12 +83,12 @@ class Pattern:
 # The memory test must not start, because the TAP's start select has no reset
 # and would bring an X into the core. The comparators must not compare, because
 # the macro read data is unknown. The datapath must be out of reset.
-def common(pattern, number):
+def common(pattern, number, design):
     pattern.set("u_mbist.ack_q", pattern.get("u_mbist.start_q"))
-    for wrapper in WRAPPERS:
+    for wrapper in design.wrappers:
         pattern.set(f"{wrapper}.compare_q", 0)
     pattern.set("u_mbist.running", 0)
-    pattern.set("u_mbist.bist_sel", 0, 24)
+    select_macros(pattern, design, 0)
 
     # bank read data reaches leaf_e and leaf_o through the exit-leaf search
     extract = "u_core.u_extract"
@@ -79,13 +97,25 @@ def common(pattern, number):
     pattern.set(f"{extract}.stage_step", 0, 2, offset=8)
     step3 = pattern.get(f"{extract}.stage_step", 2, offset=16)
     for lane in "eo":
-        pattern.set(f"{extract}.touched_{lane}", 0xF, PAIRS)
-        for doc in range(DOCS):
+        pattern.set(f"{extract}.touched_{lane}", (1 << design.pairs) - 1, design.pairs)
+        for doc in range(design.docs):
             pattern.set(f"{extract}.leaf_{lane}", step3, 2, offset=5 * doc + 3)
 
     # feature store read data reaches the bins, half the groups from each buffer
+    even = sum(1 << pair for pair in range(0, design.pairs, 2))
+    select = even if number % 2 == 0 else even ^ ((1 << design.pairs) - 1)
     for lane in "eo":
-        pattern.set(f"u_core.u_compare_{lane}.stage_select", 0b0101 if number % 2 == 0 else 0b1010, PAIRS)
+        pattern.set(f"u_core.u_compare_{lane}.stage_select", select, design.pairs)
+
+
+# A select slot whose bank the design leaves out has no flop in a netlist,
+# but in case one is kept it is loaded with 0.
+def select_macros(pattern, design, value):
+    for slot, present in enumerate(design.present):
+        if present:
+            pattern.set("u_mbist.bist_sel", value, offset=slot)
+        elif ("u_mbist.bist_sel", slot) in pattern.index:
+            pattern.set("u_mbist.bist_sel", 0, offset=slot)
 
 
 # BANK WORDS
@@ -97,12 +127,12 @@ def bank_control(control):
     return sum(((control >> (bit % 16)) & 1) << bit for bit in range(32))
 
 
-def bank_zero(pattern, control, mask):
+def bank_zero(pattern, design, control, mask):
     for lane in "eo":
         compare = f"u_core.u_compare_{lane}"
-        for doc in range(DOCS):
+        for doc in range(design.docs):
             pattern.set(f"{compare}.bin", pattern.get(f"{compare}.bin", 8, 8 * doc) | 0x01, 8, 8 * doc)
-        for pair in range(PAIRS):
+        for pair in range(design.pairs):
             word = control[lane][pair]
             pattern.set(f"{compare}.pair_threshold", 0, 8, 8 * pair)
             pattern.set(f"{compare}.pair_valid", (word >> 1) & 1, offset=pair)
@@ -113,8 +143,8 @@ def bank_zero(pattern, control, mask):
             pattern.set(f"{compare}.pair_fail_data", mask[lane][pair] ^ bank_control(word), 32, 32 * pair)
 
 
-def bank_memory_test(pattern, address, read, write, data_code, mask_code):
-    pattern.set("u_mbist.bist_sel", 0xFFFFFF, 24)
+def bank_memory_test(pattern, design, address, read, write, data_code, mask_code):
+    select_macros(pattern, design, 1)
     march = "u_mbist.u_march_rf"
     pattern.set(f"{march}.op_addr", address, 7)
     pattern.set(f"{march}.op_read", read)
@@ -159,36 +189,36 @@ def leaf_ports(pattern, half, lane, rows):
     pattern.set(f"{extract}.leaf_read_row", rows[1], 8)
 
 
-def build(flops, index, seed):
+def build(flops, index, seed, design):
     rng = random.Random(seed)
     patterns = []
-    random_words = lambda bits: {lane: [rng.getrandbits(bits) for _ in range(PAIRS)] for lane in "eo"}
+    random_words = lambda bits: {lane: [rng.getrandbits(bits) for _ in range(design.pairs)] for lane in "eo"}
     rows = [[rng.getrandbits(8) for _ in range(3)] for _ in range(5)]
     controls = [random_words(16) for _ in range(2)]
     masks = [random_words(32) for _ in range(2)]
-    flat = lambda value: {lane: [value] * PAIRS for lane in "eo"}
+    flat = lambda value: {lane: [value] * design.pairs for lane in "eo"}
 
     for number in range(10):
         base, inverse = number % 5, number >= 5
         pattern = Pattern(f"p{number}", flops, index, rng)
-        common(pattern, number)
+        common(pattern, number, design)
         complement = (lambda value, bits: value ^ ((1 << bits) - 1)) if inverse else (lambda value, bits: value)
         store_rows = [complement(row, 8) for row in rows[base]]
 
         if base == 0:
-            bank_zero(pattern, flat(0xFFFF if inverse else 0), flat(0xFFFFFFFF if inverse else 0))
+            bank_zero(pattern, design, flat(0xFFFF if inverse else 0), flat(0xFFFFFFFF if inverse else 0))
         elif base in (1, 3):
             pick = base // 2
             control = {lane: [complement(word, 16) for word in controls[pick][lane]] for lane in "eo"}
             mask = {lane: [complement(word, 32) for word in masks[pick][lane]] for lane in "eo"}
-            bank_zero(pattern, control, mask)
+            bank_zero(pattern, design, control, mask)
 
         if base == 4:
             # the memory-test side of every macro mux, zeros then ones
             if inverse:
-                bank_memory_test(pattern, 0x7F, 1, 1, 0, 1)
+                bank_memory_test(pattern, design, 0x7F, 1, 1, 0, 1)
             else:
-                bank_memory_test(pattern, 0, 0, 0, 0, 0)
+                bank_memory_test(pattern, design, 0, 0, 0, 0, 0)
             pattern.set("u_core.u_extract.block_half", number % 2)
         else:
             feature_ports(pattern, base, store_rows)
@@ -202,7 +232,9 @@ def main():
     parser.add_argument("chains", help="chain list written by the scan stitch stage")
     parser.add_argument("-o", "--out", required=True, help="folder for the pattern file and the includes")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--docs", type=int, default=16, help="documents a batch of the design, DOCS of its top")
     args = parser.parse_args()
+    design = Design(args.docs)
 
     chains = read_chains(args.chains)
     count = len(chains)
@@ -282,7 +314,7 @@ def main():
     # its loaded value in one bit, to see whether the bit reaches a capture.
     # A force needs a static right-hand side, hence forced_value.
     signals = []
-    for wrapper in WRAPPERS:
+    for wrapper in design.wrappers:
         macro = macro_name(wrapper)
         ports = REGFILE_PORTS if "bank" in macro else SRAM_PORTS
         signals += [(macro, pin, f"dut.{wrapper}.{signal}", width) for pin, signal, width in ports]
@@ -306,7 +338,7 @@ def main():
         "\n    endcase\nendtask\n")
 
     # PATTERNS
-    patterns = build(flops, index, args.seed)
+    patterns = build(flops, index, args.seed, design)
     lines = []
     for pattern in patterns:
         state = "".join(str(bit) for bit in reversed(pattern.state))
@@ -317,7 +349,8 @@ def main():
     (out / "patterns.txt").write_text("\n".join(lines) + "\n")
     (out / "flops.txt").write_text("".join(f"{number}\t{chain}\t{instance}\n"
                                            for number, (chain, instance, _) in enumerate(flops)))
-    print(f"{len(patterns)} patterns of {total} flops in {count} chains and {INPUT_BITS} input bits, seed {args.seed}")
+    print(f"{len(patterns)} patterns of {total} flops in {count} chains and {INPUT_BITS} input bits, seed {args.seed}"
+          + ("" if args.docs == 16 else f", {args.docs} documents a batch"))
 
 
 if __name__ == "__main__":
