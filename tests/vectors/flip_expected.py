@@ -10,7 +10,11 @@ def main():
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--cycle", type=int, help="cycle to change, by default the last compared cycle that expects 1")
     parser.add_argument("--section", help="take that cycle from the section whose comment line holds this text")
+    parser.add_argument("--from-end", type=int, default=1,
+                        help="without --cycle, take the compared cycle that expects 1 this many from the end")
     args = parser.parse_args()
+    if args.from_end < 1:
+        sys.exit(f"flip_expected: --from-end {args.from_end} is below 1")
 
     lines = Path(args.vectors).read_text().splitlines()
     vectors = []
@@ -25,12 +29,15 @@ def main():
         sys.exit(f"flip_expected: {args.vectors} holds no vector" + (f" in a section '{args.section}'" if args.section else ""))
 
     chosen = None
+    ones = []
     for index in vectors:
         cycle, tms, tdi, tdo, mask = lines[index].split()
         if args.cycle is None and mask == "1" and tdo == "1":
-            chosen = index
+            ones.append(index)
         elif args.cycle is not None and int(cycle) == args.cycle:
             chosen = index
+    if len(ones) >= args.from_end:
+        chosen = ones[-args.from_end]
     if chosen is None:
         sys.exit(f"flip_expected: no cycle to change in {args.vectors}")
 

@@ -36,6 +36,18 @@ STATUS_SYNC_TCK = 3    # done synchronizer in the TAP and the Capture-DR edge
 # tms at 1 have passed, so tdo means nothing in those cycles.
 RESET_CYCLES = 5
 
+# BANKS AT FEWER DOCUMENTS
+# A design of fewer than 16 documents a batch has DOCS / 2 banks in each lane.
+# The status slots of the banks it leaves out read done 1 and fail 0 at all
+# times, and the test of all macros selects only those that exist.
+BANK_SLOTS = 8
+
+
+def present_macros(docs):
+    banks = docs // 2
+    return [macro for macro in range(MACROS)
+            if macro in STORE_MACROS or (macro - len(STORE_MACROS)) % BANK_SLOTS < banks]
+
 
 def fail(message):
     sys.exit(f"make_vectors: {message}")
@@ -66,8 +78,8 @@ def parse_idcode(text):
         fail(f"IDCODE {text} is not a number")
 
 
-def test_core_cycles(select):
-    macros = range(MACROS) if select >= MACROS else [select]
+def test_core_cycles(select, present):
+    macros = present if select >= MACROS else [select]
     store = any(macro in STORE_MACROS for macro in macros)
     bank = any(macro not in STORE_MACROS for macro in macros)
     operations = max(STORE_WORDS * MARCH_OPERATIONS if store else 0,
@@ -128,16 +140,20 @@ class Vectors:
                 cycle += 1
 
 
-def wait_cycles(select, spent_tck, ratio, margin):
+def wait_cycles(select, present, spent_tck, ratio, margin):
     """tck cycles to stay in Run-Test/Idle so that the status capture comes after the done bits."""
-    core = test_core_cycles(select)
+    core = test_core_cycles(select, present)
     needed = math.ceil(core * (1 + margin) / ratio) + STATUS_SYNC_TCK
     return max(needed - spent_tck, 0), core
 
 
-def memory_test(vectors, select, previous_select, done_before, ratio, margin):
-    mask = (1 << MACROS) - 1 if select >= MACROS else 1 << select
-    name = "all 24 macros" if select >= MACROS else f"macro {select}"
+def all_name(present):
+    return f"all {len(present)} macros"
+
+
+def memory_test(vectors, select, present, previous_select, done_before, ratio, margin):
+    mask = sum(1 << macro for macro in present) if select >= MACROS else 1 << select
+    name = all_name(present) if select >= MACROS else f"macro {select}"
 
     vectors.section(f"memory test of {name}: MBIST_CTRL = 0x{START | select:02X}, capture shows select {previous_select}")
     vectors.ir(IR_MBIST_CTRL)
@@ -152,7 +168,7 @@ def memory_test(vectors, select, previous_select, done_before, ratio, margin):
 
     # The Capture-DR edge of the next status read is the third cycle after the wait.
     spent = vectors.cycle + 2 - update
-    wait, core = wait_cycles(select, spent, ratio, margin)
+    wait, core = wait_cycles(select, present, spent, ratio, margin)
     vectors.section(f"wait {wait} tck cycles in Run-Test/Idle for a test of {core} core cycles")
     vectors.idle(wait)
 
@@ -173,9 +189,16 @@ def main():
     source = parser.add_mutually_exclusive_group()
     source.add_argument("--idcode", help=f"expected IDCODE, 0x{IDCODE:08X} by default")
     source.add_argument("--idcode-from", nargs="+", metavar="RTL", help="RTL files, one of which defines the TAP IDCODE")
+    parser.add_argument("--docs", type=int, default=16, help="documents a batch of the design, DOCS of its top")
     args = parser.parse_args()
     if not 0 <= args.macro < MACROS:
         fail(f"macro {args.macro} is not 0 to {MACROS - 1}")
+    if args.docs % 2 or not 2 <= args.docs <= 16:
+        fail(f"{args.docs} documents a batch, an even number from 2 to 16 expected")
+    present = present_macros(args.docs)
+    absent = [macro for macro in range(MACROS) if macro not in present]
+    if args.macro in absent:
+        fail(f"macro {args.macro} is not built at {args.docs} documents a batch")
     if args.ratio <= 0 or args.margin < 0:
         fail("the ratio must be above 0 and the margin at least 0")
     idcode, origin = IDCODE, "default"
@@ -195,8 +218,9 @@ def main():
     vectors.section(f"IDCODE 0x{idcode:08X} as the reset instruction, 8 more bits show the register length")
     vectors.dr(IDCODE_BITS + 8, LENGTH_MARKER, idcode | (LENGTH_MARKER << IDCODE_BITS))
 
-    done, single = memory_test(vectors, args.macro, 0, 0, args.ratio, args.margin)
-    done, every = memory_test(vectors, ALL_SELECT, args.macro, done, args.ratio, args.margin)
+    done = sum(1 << macro for macro in absent)
+    done, single = memory_test(vectors, args.macro, present, 0, done, args.ratio, args.margin)
+    done, every = memory_test(vectors, ALL_SELECT, present, args.macro, done, args.ratio, args.margin)
 
     vectors.section("IDCODE by IR, then TAP reset")
     vectors.ir(IR_IDCODE)
@@ -223,10 +247,15 @@ def main():
         "in that order, trst_n while tck is low and tms is 1. trst_n then stays 1 and tck runs",
         "without a stop to the last cycle.",
         "",
+    ]
+    if absent:
+        header += [f"{args.docs} documents a batch: macros {' '.join(map(str, absent))} are not built, and their",
+                   "status slots read done 1 and fail 0.", ""]
+    header += [
         f"{total} tck cycles, {compared} compared.",
         f"Memory test of macro {args.macro}: start at Update-DR in cycle {single['update']}, status capture in"
         f" cycle {single['capture']}.",
-        f"Memory test of all 24 macros: start at Update-DR in cycle {every['update']}, status capture in"
+        f"Memory test of {all_name(present)}: start at Update-DR in cycle {every['update']}, status capture in"
         f" cycle {every['capture']}.",
         "",
     ]
@@ -234,7 +263,7 @@ def main():
 
     print(f"IDCODE 0x{idcode:08X} ({origin})")
     for test in (single, every):
-        name = "all 24 macros" if test["select"] >= MACROS else f"macro {test['select']}"
+        name = all_name(present) if test["select"] >= MACROS else f"macro {test['select']}"
         print(f"{name}: update at cycle {test['update']}, status capture at cycle {test['capture']}, "
               f"{test['capture'] - test['update']} tck cycles for a test of {test['core']} core cycles")
     print(f"{total} tck cycles, {compared} compared, written to {args.output}")

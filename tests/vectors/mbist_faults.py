@@ -24,7 +24,7 @@ SUMMARY = re.compile(r"^replay: (\d+) tck cycles, (\d+) compared, (\d+) mismatch
 MISMATCH = re.compile(r"^mismatch in tck cycle (\d+): tdo is (\S+), expected (\S+)$", re.M)
 VERDICT = re.compile(r"^VECTORS (?:PASS|FAIL)$", re.M)
 MODEL_ERROR = re.compile(r"^.*March element.*$", re.M)
-STATUS_TITLE = re.compile(r"^MBIST_STATUS (while|after) (all 24 macros|macro \d+).*: done 0x([0-9A-F]+), fail 0$")
+STATUS_TITLE = re.compile(r"^MBIST_STATUS (while|after) (all \d+ macros|macro \d+).*: done 0x([0-9A-F]+), fail 0$")
 
 # Undetected faults whose cause is known from the March elements and the
 # macro wrappers, by pin, stuck value and whether the net has other loads.
@@ -77,7 +77,7 @@ def status_reads(path, macro):
         if not match:
             continue
         when, test, done = match.groups()
-        if test != "all 24 macros" and test != f"macro {macro}":
+        if not test.startswith("all ") and test != f"macro {macro}":
             fail(f"{path}: section '{title}' is not a test of macro {macro}")
         scan = vectors[-STATUS_BITS - 2:]
         if len(scan) != STATUS_BITS + 2 or [tms for _, tms, *_ in scan] != [0] * (STATUS_BITS - 1) + [1, 1, 0]:
