@@ -6,6 +6,10 @@ CHAINS ?= $(BUILD)/scan_chains.txt
 SCAN_DIR ?= $(BUILD)/scan
 SCAN_THREADS ?= 4
 SCAN_SIM := poppy sim
+# Top module of the netlist and of the capture RTL. The testbenches take
+# levee_rnk where it is empty.
+SCAN_DUT ?=
+SCAN_DEFINES = $(if $(SCAN_DUT),+define+LEVEE_DUT=$(SCAN_DUT))
 
 # CELL MODELS
 # The kit's RVT models are read where they lie, and the LVT models are
@@ -34,7 +38,7 @@ scan-shift:
 	python3 tests/scan/chain_params.py $$run/in/scan_chains.txt -o $$run/in/scan_chains.svh > $$run/chains.txt; \
 	sed 's/^/[scan-shift] /' $$run/chains.txt; \
 	python3 tests/scan/lvt_models.py $(filter %.v,$(SCAN_KIT_MODELS)) -o $$run/in/lvt_models.v; \
-	printf '%s\n' --timescale 1ns/1ps -nospecify +incdir+$$run/in --top scan_shift_tb \
+	printf '%s\n' --timescale 1ns/1ps -nospecify +incdir+$$run/in $(SCAN_DEFINES) --top scan_shift_tb \
 	  $(SCAN_KIT_MODELS) $$run/in/lvt_models.v $(SCAN_MACRO_MODELS) $$run/in/netlist.v tests/scan/scan_shift_tb.sv > $$run/scan.f; \
 	\
 	start=$$(date +%s); status=0; \
@@ -52,6 +56,9 @@ CAPTURE_DIR ?= $(BUILD)/scan_capture
 CAPTURE_SEED ?= 1
 CAPTURE_RTL ?= $(RTL_FILES)
 CAPTURE_CELL_MODELS ?= tests/models/asap7_cells.sv
+# Documents a batch of the design, for the macros and widths that the patterns
+# load; empty for the 16 of the released parts.
+CAPTURE_DOCS ?=
 # Each full-run job keeps about two cores busy even with one simulation
 # thread, so two jobs make the four threads of the scan runs.
 CAPTURE_JOBS ?= 2
@@ -78,13 +85,14 @@ scan-capture:
 	sha256sum $(NETLIST) $(CHAINS) $(CAPTURE_RTL) > $$run/inputs.sha256; \
 	echo "[scan-capture] $(NETLIST) with $(CHAINS) in $$run, RTL from $(sort $(dir $(CAPTURE_RTL)))"; \
 	\
-	python3 tests/scan/capture_patterns.py $$run/in/scan_chains.txt -o $$run/in --seed $(CAPTURE_SEED) | sed 's/^/[scan-capture] /'; \
+	python3 tests/scan/capture_patterns.py $$run/in/scan_chains.txt -o $$run/in --seed $(CAPTURE_SEED) \
+	  $(if $(CAPTURE_DOCS),--docs $(CAPTURE_DOCS)) | sed 's/^/[scan-capture] /'; \
 	python3 tests/scan/capture_faults.py $$run/in/netlist.v $$run/in/flops.txt -o $$run/in --seed $(CAPTURE_SEED) \
 	  | sed 's/^/[scan-capture] /'; \
 	python3 tests/scan/lvt_models.py $(filter %.v,$(SCAN_KIT_MODELS)) -o $$run/in/lvt_models.v; \
-	printf '%s\n' --timescale 1ns/1ps --no-assert +incdir+$$run/in --top capture_rtl_tb \
+	printf '%s\n' --timescale 1ns/1ps --no-assert +incdir+$$run/in $(SCAN_DEFINES) --top capture_rtl_tb \
 	  $(CAPTURE_CELL_MODELS) $(SCAN_MACRO_MODELS) $(CAPTURE_RTL) tests/scan/capture_rtl_tb.sv > $$run/rtl.f; \
-	printf '%s\n' --timescale 1ns/1ps -nospecify +incdir+$$run/in --top scan_capture_tb \
+	printf '%s\n' --timescale 1ns/1ps -nospecify +incdir+$$run/in $(SCAN_DEFINES) --top scan_capture_tb \
 	  $(SCAN_KIT_MODELS) $$run/in/lvt_models.v $(SCAN_MACRO_MODELS) $$run/in/netlist.v tests/scan/scan_capture_tb.sv > $$run/scan.f; \
 	\
 	start=$$(date +%s); status=0; \

@@ -12,6 +12,12 @@ VECTORS_SIM := poppy sim
 # The generator, whose memory-test lengths follow the release (a patched copy
 # for release 1.2).
 VECTORS_GENERATOR ?= tests/vectors/make_vectors.py
+# Top module of the netlist (levee_rnk where empty), and the documents a batch
+# that decide which bank macros exist (16 where empty).
+VECTORS_DUT ?= $(SCAN_DUT)
+VECTORS_DEFINES = $(if $(VECTORS_DUT),+define+LEVEE_DUT=$(VECTORS_DUT))
+VECTORS_DOCS ?=
+VECTORS_DOCS_ARGS = $(if $(VECTORS_DOCS),--docs $(VECTORS_DOCS))
 
 # The expected IDCODE is read from the TAP RTL of the run's file list, so
 # that each release's vectors carry its own. VECTORS_IDCODE overrides it.
@@ -29,7 +35,7 @@ test-vectors:
 	@test -n "$(VECTORS_IDCODE)$(strip $(VECTORS_RTL))" || { echo "test-vectors: no RTL files to read the IDCODE from"; exit 1; }
 	@mkdir -p $(dir $(VECTORS_FILE))
 	@python3 $(VECTORS_GENERATOR) -o $(VECTORS_FILE) --macro $(VECTORS_MACRO) --ratio $(VECTORS_RATIO) \
-	  $(VECTORS_IDCODE_ARGS) | sed 's/^/[test-vectors] /'; exit $${PIPESTATUS[0]}
+	  $(VECTORS_IDCODE_ARGS) $(VECTORS_DOCS_ARGS) | sed 's/^/[test-vectors] /'; exit $${PIPESTATUS[0]}
 
 # One replay: $(1) run name, $(2) vector file, $(3) clk period in ns. It leaves
 # the exit code in status and the last line of the log in last.
@@ -56,7 +62,7 @@ test-vectors-replay: test-vectors
 	cp $(VECTORS_NETLIST) $$run/in/netlist.v; \
 	sha256sum $(VECTORS_NETLIST) $(VECTORS_FILE) > $$run/inputs.sha256; \
 	python3 tests/scan/lvt_models.py $(filter %.v,$(VECTORS_KIT_MODELS)) -o $$run/in/lvt_models.v; \
-	printf '%s\n' --timescale 1ns/1ps -nospecify --top vectors_tb \
+	printf '%s\n' --timescale 1ns/1ps -nospecify $(VECTORS_DEFINES) --top vectors_tb \
 	  $(VECTORS_KIT_MODELS) $$run/in/lvt_models.v $(VECTORS_MACRO_MODELS) $$run/in/netlist.v tests/vectors/vectors_tb.sv \
 	  > $$run/vectors.f; \
 	echo "[test-vectors] $(VECTORS_NETLIST) with $(VECTORS_FILE) in $$run"; \
@@ -69,12 +75,16 @@ test-vectors-replay: test-vectors
 	if [ $$failed -ne 0 ]; then echo "[test-vectors] failed, see $$run/replay.log and $$run/replay_slow.log"; exit 1; fi
 
 # The replay must fail on the same file with one expected bit inverted, and
-# name that cycle. The bit is the last done bit of the final status read.
+# name that cycle. The bit is the last bit of the final status read that
+# expects 1 (a done bit), or the Nth such bit from its end where
+# VECTORS_FLIP_FROM_END is N.
 VECTORS_FLIP_SECTION ?= MBIST_STATUS after all 24 macros
+VECTORS_FLIP_FROM_END ?= 1
 
 test-vectors-fail: test-vectors-replay
 	@set -e; run=$(VECTORS_DIR); \
-	flipped=$$(python3 tests/vectors/flip_expected.py $(VECTORS_FILE) -o $$run/flipped.vec --section "$(VECTORS_FLIP_SECTION)"); \
+	flipped=$$(python3 tests/vectors/flip_expected.py $(VECTORS_FILE) -o $$run/flipped.vec --section "$(VECTORS_FLIP_SECTION)" \
+	  --from-end $(VECTORS_FLIP_FROM_END)); \
 	echo "[test-vectors] flipped.vec: $$flipped"; \
 	cycle=$$(echo "$$flipped" | sed -n 's/^cycle \([0-9]*\):.*/\1/p'); \
 	set +e; \
@@ -101,6 +111,8 @@ MBIST_GRADE_PLUSARGS ?=
 # runs take no cache, because every netlist copy differs and the simulator
 # keys its cache by the whole design.
 MBIST_GRADE_JOBS ?= 2
+# Macros with a vector file of their own; a design with fewer banks lists those it has.
+MBIST_GRADE_MACROS ?= $(shell seq 0 23)
 
 .PHONY: mbist-grade
 mbist-grade:
@@ -117,12 +129,12 @@ mbist-grade:
 	sha256sum $(VECTORS_NETLIST) $(VECTORS_MACRO_MODELS) tests/vectors/vectors_tb.sv > $$run/inputs.sha256; \
 	echo "[mbist-grade] $(VECTORS_NETLIST) against $(MBIST_GRADE_CAPTURE)/undetected.txt in $$run"; \
 	python3 tests/scan/lvt_models.py $(filter %.v,$(VECTORS_KIT_MODELS)) -o $$run/in/lvt_models.v; \
-	printf '%s\n' --timescale 1ns/1ps -nospecify --top vectors_tb $(VECTORS_KIT_MODELS) $$run/in/lvt_models.v \
+	printf '%s\n' --timescale 1ns/1ps -nospecify $(VECTORS_DEFINES) --top vectors_tb $(VECTORS_KIT_MODELS) $$run/in/lvt_models.v \
 	  $(addprefix $$run/in/,$(notdir $(VECTORS_MACRO_MODELS))) $$run/in/netlist.v $(abspath tests/vectors/vectors_tb.sv) \
 	  > $$run/vectors.f; \
-	for macro in $$(seq 0 23); do \
+	for macro in $(MBIST_GRADE_MACROS); do \
 	  python3 $(VECTORS_GENERATOR) -o $$run/vectors/macro$$macro.vec --macro $$macro --ratio $(MBIST_GRADE_RATIO) \
-	    $(VECTORS_IDCODE_ARGS) > /dev/null; done; \
+	    $(VECTORS_IDCODE_ARGS) $(VECTORS_DOCS_ARGS) > /dev/null; done; \
 	sed -n '/^# IDCODE/{s/^# /[mbist-grade] vectors: /p;q}' $$run/vectors/macro0.vec; \
 	start=$$(date +%s); \
 	python3 tests/vectors/mbist_faults.py --sim "$(VECTORS_SIM) -f {files} --threads 1 --build-threads 1" \
