@@ -158,3 +158,126 @@ fails = "bench"
 patch = "tests/faults/regfile_write_mask.patch"
 build = "make d8-src D8_PATCH_FLAGS=--no-backup-if-mismatch"
 fails = "bench"
+
+# The grid as built on the placed trial, written by make d8-bump-sources.
+[power]
+sources.VDD = [
+  ["M9", 19.460, 30.240], ["M9", 19.460, 34.240], ["M9", 19.460, 38.240], ["M9", 19.460, 42.240],   # bump (26.17, 36.24)
+  ["M9", 20.580, 30.240], ["M9", 20.580, 34.240], ["M9", 20.580, 38.240], ["M9", 20.580, 42.240],
+  ["M9", 21.700, 30.240], ["M9", 21.700, 34.240], ["M9", 21.700, 38.240], ["M9", 21.700, 42.240],
+  ["M9", 22.820, 30.240], ["M9", 22.820, 34.240], ["M9", 22.820, 38.240], ["M9", 22.820, 42.240],
+  ["M9", 23.940, 30.240], ["M9", 23.940, 34.240], ["M9", 23.940, 38.240], ["M9", 23.940, 42.240],
+  ["M9", 25.060, 30.240], ["M9", 25.060, 34.240], ["M9", 25.060, 38.240], ["M9", 25.060, 42.240],
+  ["M9", 26.180, 30.240], ["M9", 26.180, 34.240], ["M9", 26.180, 38.240], ["M9", 26.180, 42.240],
+  ["M9", 27.300, 30.240], ["M9", 27.300, 34.240], ["M9", 27.300, 38.240], ["M9", 27.300, 42.240],
+  ["M9", 28.420, 30.240], ["M9", 28.420, 34.240], ["M9", 28.420, 38.240], ["M9", 28.420, 42.240],
+  ["M9", 29.540, 30.240], ["M9", 29.540, 34.240], ["M9", 29.540, 38.240], ["M9", 29.540, 42.240],
+  ["M9", 30.660, 30.240], ["M9", 30.660, 34.240], ["M9", 30.660, 38.240], ["M9", 30.660, 42.240],
+  ["M9", 31.780, 30.240], ["M9", 31.780, 34.240], ["M9", 31.780, 38.240], ["M9", 31.780, 42.240],
+  ["M9", 32.900, 30.240], ["M9", 32.900, 34.240], ["M9", 32.900, 38.240], ["M9", 32.900, 42.240],
+  ["M9", 19.460, 130.240], ["M9", 19.460, 134.240], ["M9", 19.460, 138.240], ["M9", 19.460, 142.240],   # bump (26.17, 136.24)
+  ["M9", 20.580, 130.240], ["M9", 20.580, 134.240], ["M9", 20.580, 138.240], ["M9", 20.580, 142.240],
+  ["M9", 21.700, 130.240], ["M9", 21.700, 134.240], ["M9", 21.700, 138.240], ["M9", 21.700, 142.240],
+  ["M9", 22.820, 130.240], ["M9", 22.820, 134.240], ["M9", 22.820, 138.240], ["M9", 22.820, 142.240],
+  ["M9", 23.940, 130.240], ["M9", 23.940, 134.240], ["M9", 23.940, 138.240], ["M9", 23.940, 142.240],
+  ["M9", 25.060, 130.240], ["M9", 25.060, 134.240], ["M9", 25.060, 138.240], ["M9", 25.060, 142.240],
+  ["M9", 26.180, 130.240], ["M9", 26.180, 134.240], ["M9", 26.180, 138.240], ["M9", 26.180, 142.240],
+  ["M9", 27.300, 130.240], ["M9", 27.300, 134.240], ["M9", 27.300, 138.240], ["M9", 27.300, 142.240],
+  ["M9", 28.420, 130.240], ["M9", 28.420, 134.240], ["M9", 28.420, 138.240], ["M9", 28.420, 142.240],
+  ["M9", 29.540, 130.240], ["M9", 29.540, 134.240], ["M9", 29.540, 138.240], ["M9", 29.540, 142.240],
+  ["M9", 30.660, 130.240], ["M9", 30.660, 134.240], ["M9", 30.660, 138.240], ["M9", 30.660, 142.240],
+  ["M9", 31.780, 130.240], ["M9", 31.780, 134.240], ["M9", 31.780, 138.240], ["M9", 31.780, 142.240],
+  ["M9", 32.900, 130.240], ["M9", 32.900, 134.240], ["M9", 32.900, 138.240], ["M9", 32.900, 142.240],
+  ["M9", 69.860, 80.240], ["M9", 69.860, 84.240], ["M9", 69.860, 88.240], ["M9", 69.860, 92.240],   # bump (76.17, 86.24)
+  ["M9", 70.980, 80.240], ["M9", 70.980, 84.240], ["M9", 70.980, 88.240], ["M9", 70.980, 92.240],
+  ["M9", 72.100, 80.240], ["M9", 72.100, 84.240], ["M9", 72.100, 88.240], ["M9", 72.100, 92.240],
+  ["M9", 73.220, 80.240], ["M9", 73.220, 84.240], ["M9", 73.220, 88.240], ["M9", 73.220, 92.240],
+  ["M9", 74.340, 80.240], ["M9", 74.340, 84.240], ["M9", 74.340, 88.240], ["M9", 74.340, 92.240],
+  ["M9", 75.460, 80.240], ["M9", 75.460, 84.240], ["M9", 75.460, 88.240], ["M9", 75.460, 92.240],
+  ["M9", 76.580, 80.240], ["M9", 76.580, 84.240], ["M9", 76.580, 88.240], ["M9", 76.580, 92.240],
+  ["M9", 77.700, 80.240], ["M9", 77.700, 84.240], ["M9", 77.700, 88.240], ["M9", 77.700, 92.240],
+  ["M9", 78.820, 80.240], ["M9", 78.820, 84.240], ["M9", 78.820, 88.240], ["M9", 78.820, 92.240],
+  ["M9", 79.940, 80.240], ["M9", 79.940, 84.240], ["M9", 79.940, 88.240], ["M9", 79.940, 92.240],
+  ["M9", 81.060, 80.240], ["M9", 81.060, 84.240], ["M9", 81.060, 88.240], ["M9", 81.060, 92.240],
+  ["M9", 82.180, 80.240], ["M9", 82.180, 84.240], ["M9", 82.180, 88.240], ["M9", 82.180, 92.240],
+  ["M9", 83.300, 80.240], ["M9", 83.300, 84.240], ["M9", 83.300, 88.240], ["M9", 83.300, 92.240],
+  ["M9", 119.140, 30.240], ["M9", 119.140, 34.240], ["M9", 119.140, 38.240], ["M9", 119.140, 42.240],   # bump (126.17, 36.24)
+  ["M9", 120.260, 30.240], ["M9", 120.260, 34.240], ["M9", 120.260, 38.240], ["M9", 120.260, 42.240],
+  ["M9", 121.380, 30.240], ["M9", 121.380, 34.240], ["M9", 121.380, 38.240], ["M9", 121.380, 42.240],
+  ["M9", 122.500, 30.240], ["M9", 122.500, 34.240], ["M9", 122.500, 38.240], ["M9", 122.500, 42.240],
+  ["M9", 123.620, 30.240], ["M9", 123.620, 34.240], ["M9", 123.620, 38.240], ["M9", 123.620, 42.240],
+  ["M9", 124.740, 30.240], ["M9", 124.740, 34.240], ["M9", 124.740, 38.240], ["M9", 124.740, 42.240],
+  ["M9", 125.860, 30.240], ["M9", 125.860, 34.240], ["M9", 125.860, 38.240], ["M9", 125.860, 42.240],
+  ["M9", 126.980, 30.240], ["M9", 126.980, 34.240], ["M9", 126.980, 38.240], ["M9", 126.980, 42.240],
+  ["M9", 128.100, 30.240], ["M9", 128.100, 34.240], ["M9", 128.100, 38.240], ["M9", 128.100, 42.240],
+  ["M9", 129.220, 30.240], ["M9", 129.220, 34.240], ["M9", 129.220, 38.240], ["M9", 129.220, 42.240],
+  ["M9", 130.340, 30.240], ["M9", 130.340, 34.240], ["M9", 130.340, 38.240], ["M9", 130.340, 42.240],
+  ["M9", 131.460, 30.240], ["M9", 131.460, 34.240], ["M9", 131.460, 38.240], ["M9", 131.460, 42.240],
+  ["M9", 132.580, 30.240], ["M9", 132.580, 34.240], ["M9", 132.580, 38.240], ["M9", 132.580, 42.240],
+  ["M9", 119.140, 130.240], ["M9", 119.140, 134.240], ["M9", 119.140, 138.240], ["M9", 119.140, 142.240],   # bump (126.17, 136.24)
+  ["M9", 120.260, 130.240], ["M9", 120.260, 134.240], ["M9", 120.260, 138.240], ["M9", 120.260, 142.240],
+  ["M9", 121.380, 130.240], ["M9", 121.380, 134.240], ["M9", 121.380, 138.240], ["M9", 121.380, 142.240],
+  ["M9", 122.500, 130.240], ["M9", 122.500, 134.240], ["M9", 122.500, 138.240], ["M9", 122.500, 142.240],
+  ["M9", 123.620, 130.240], ["M9", 123.620, 134.240], ["M9", 123.620, 138.240], ["M9", 123.620, 142.240],
+  ["M9", 124.740, 130.240], ["M9", 124.740, 134.240], ["M9", 124.740, 138.240], ["M9", 124.740, 142.240],
+  ["M9", 125.860, 130.240], ["M9", 125.860, 134.240], ["M9", 125.860, 138.240], ["M9", 125.860, 142.240],
+  ["M9", 126.980, 130.240], ["M9", 126.980, 134.240], ["M9", 126.980, 138.240], ["M9", 126.980, 142.240],
+  ["M9", 128.100, 130.240], ["M9", 128.100, 134.240], ["M9", 128.100, 138.240], ["M9", 128.100, 142.240],
+  ["M9", 129.220, 130.240], ["M9", 129.220, 134.240], ["M9", 129.220, 138.240], ["M9", 129.220, 142.240],
+  ["M9", 130.340, 130.240], ["M9", 130.340, 134.240], ["M9", 130.340, 138.240], ["M9", 130.340, 142.240],
+  ["M9", 131.460, 130.240], ["M9", 131.460, 134.240], ["M9", 131.460, 138.240], ["M9", 131.460, 142.240],
+  ["M9", 132.580, 130.240], ["M9", 132.580, 134.240], ["M9", 132.580, 138.240], ["M9", 132.580, 142.240],
+]
+sources.VSS = [
+  ["M9", 20.020, 80.240], ["M9", 20.020, 84.240], ["M9", 20.020, 88.240], ["M9", 20.020, 92.240],   # bump (26.17, 86.24)
+  ["M9", 21.140, 80.240], ["M9", 21.140, 84.240], ["M9", 21.140, 88.240], ["M9", 21.140, 92.240],
+  ["M9", 22.260, 80.240], ["M9", 22.260, 84.240], ["M9", 22.260, 88.240], ["M9", 22.260, 92.240],
+  ["M9", 23.380, 80.240], ["M9", 23.380, 84.240], ["M9", 23.380, 88.240], ["M9", 23.380, 92.240],
+  ["M9", 24.500, 80.240], ["M9", 24.500, 84.240], ["M9", 24.500, 88.240], ["M9", 24.500, 92.240],
+  ["M9", 25.620, 80.240], ["M9", 25.620, 84.240], ["M9", 25.620, 88.240], ["M9", 25.620, 92.240],
+  ["M9", 26.740, 80.240], ["M9", 26.740, 84.240], ["M9", 26.740, 88.240], ["M9", 26.740, 92.240],
+  ["M9", 27.860, 80.240], ["M9", 27.860, 84.240], ["M9", 27.860, 88.240], ["M9", 27.860, 92.240],
+  ["M9", 28.980, 80.240], ["M9", 28.980, 84.240], ["M9", 28.980, 88.240], ["M9", 28.980, 92.240],
+  ["M9", 30.100, 80.240], ["M9", 30.100, 84.240], ["M9", 30.100, 88.240], ["M9", 30.100, 92.240],
+  ["M9", 31.220, 80.240], ["M9", 31.220, 84.240], ["M9", 31.220, 88.240], ["M9", 31.220, 92.240],
+  ["M9", 32.340, 80.240], ["M9", 32.340, 84.240], ["M9", 32.340, 88.240], ["M9", 32.340, 92.240],
+  ["M9", 69.300, 30.240], ["M9", 69.300, 34.240], ["M9", 69.300, 38.240], ["M9", 69.300, 42.240],   # bump (76.17, 36.24)
+  ["M9", 70.420, 30.240], ["M9", 70.420, 34.240], ["M9", 70.420, 38.240], ["M9", 70.420, 42.240],
+  ["M9", 71.540, 30.240], ["M9", 71.540, 34.240], ["M9", 71.540, 38.240], ["M9", 71.540, 42.240],
+  ["M9", 72.660, 30.240], ["M9", 72.660, 34.240], ["M9", 72.660, 38.240], ["M9", 72.660, 42.240],
+  ["M9", 73.780, 30.240], ["M9", 73.780, 34.240], ["M9", 73.780, 38.240], ["M9", 73.780, 42.240],
+  ["M9", 74.900, 30.240], ["M9", 74.900, 34.240], ["M9", 74.900, 38.240], ["M9", 74.900, 42.240],
+  ["M9", 76.020, 30.240], ["M9", 76.020, 34.240], ["M9", 76.020, 38.240], ["M9", 76.020, 42.240],
+  ["M9", 77.140, 30.240], ["M9", 77.140, 34.240], ["M9", 77.140, 38.240], ["M9", 77.140, 42.240],
+  ["M9", 78.260, 30.240], ["M9", 78.260, 34.240], ["M9", 78.260, 38.240], ["M9", 78.260, 42.240],
+  ["M9", 79.380, 30.240], ["M9", 79.380, 34.240], ["M9", 79.380, 38.240], ["M9", 79.380, 42.240],
+  ["M9", 80.500, 30.240], ["M9", 80.500, 34.240], ["M9", 80.500, 38.240], ["M9", 80.500, 42.240],
+  ["M9", 81.620, 30.240], ["M9", 81.620, 34.240], ["M9", 81.620, 38.240], ["M9", 81.620, 42.240],
+  ["M9", 82.740, 30.240], ["M9", 82.740, 34.240], ["M9", 82.740, 38.240], ["M9", 82.740, 42.240],
+  ["M9", 69.300, 130.240], ["M9", 69.300, 134.240], ["M9", 69.300, 138.240], ["M9", 69.300, 142.240],   # bump (76.17, 136.24)
+  ["M9", 70.420, 130.240], ["M9", 70.420, 134.240], ["M9", 70.420, 138.240], ["M9", 70.420, 142.240],
+  ["M9", 71.540, 130.240], ["M9", 71.540, 134.240], ["M9", 71.540, 138.240], ["M9", 71.540, 142.240],
+  ["M9", 72.660, 130.240], ["M9", 72.660, 134.240], ["M9", 72.660, 138.240], ["M9", 72.660, 142.240],
+  ["M9", 73.780, 130.240], ["M9", 73.780, 134.240], ["M9", 73.780, 138.240], ["M9", 73.780, 142.240],
+  ["M9", 74.900, 130.240], ["M9", 74.900, 134.240], ["M9", 74.900, 138.240], ["M9", 74.900, 142.240],
+  ["M9", 76.020, 130.240], ["M9", 76.020, 134.240], ["M9", 76.020, 138.240], ["M9", 76.020, 142.240],
+  ["M9", 77.140, 130.240], ["M9", 77.140, 134.240], ["M9", 77.140, 138.240], ["M9", 77.140, 142.240],
+  ["M9", 78.260, 130.240], ["M9", 78.260, 134.240], ["M9", 78.260, 138.240], ["M9", 78.260, 142.240],
+  ["M9", 79.380, 130.240], ["M9", 79.380, 134.240], ["M9", 79.380, 138.240], ["M9", 79.380, 142.240],
+  ["M9", 80.500, 130.240], ["M9", 80.500, 134.240], ["M9", 80.500, 138.240], ["M9", 80.500, 142.240],
+  ["M9", 81.620, 130.240], ["M9", 81.620, 134.240], ["M9", 81.620, 138.240], ["M9", 81.620, 142.240],
+  ["M9", 82.740, 130.240], ["M9", 82.740, 134.240], ["M9", 82.740, 138.240], ["M9", 82.740, 142.240],
+  ["M9", 119.700, 80.240], ["M9", 119.700, 84.240], ["M9", 119.700, 88.240], ["M9", 119.700, 92.240],   # bump (126.17, 86.24)
+  ["M9", 120.820, 80.240], ["M9", 120.820, 84.240], ["M9", 120.820, 88.240], ["M9", 120.820, 92.240],
+  ["M9", 121.940, 80.240], ["M9", 121.940, 84.240], ["M9", 121.940, 88.240], ["M9", 121.940, 92.240],
+  ["M9", 123.060, 80.240], ["M9", 123.060, 84.240], ["M9", 123.060, 88.240], ["M9", 123.060, 92.240],
+  ["M9", 124.180, 80.240], ["M9", 124.180, 84.240], ["M9", 124.180, 88.240], ["M9", 124.180, 92.240],
+  ["M9", 125.300, 80.240], ["M9", 125.300, 84.240], ["M9", 125.300, 88.240], ["M9", 125.300, 92.240],
+  ["M9", 126.420, 80.240], ["M9", 126.420, 84.240], ["M9", 126.420, 88.240], ["M9", 126.420, 92.240],
+  ["M9", 127.540, 80.240], ["M9", 127.540, 84.240], ["M9", 127.540, 88.240], ["M9", 127.540, 92.240],
+  ["M9", 128.660, 80.240], ["M9", 128.660, 84.240], ["M9", 128.660, 88.240], ["M9", 128.660, 92.240],
+  ["M9", 129.780, 80.240], ["M9", 129.780, 84.240], ["M9", 129.780, 88.240], ["M9", 129.780, 92.240],
+  ["M9", 130.900, 80.240], ["M9", 130.900, 84.240], ["M9", 130.900, 88.240], ["M9", 130.900, 92.240],
+  ["M9", 132.020, 80.240], ["M9", 132.020, 84.240], ["M9", 132.020, 88.240], ["M9", 132.020, 92.240],
+  ["M9", 133.140, 80.240], ["M9", 133.140, 84.240], ["M9", 133.140, 88.240], ["M9", 133.140, 92.240],
+]
