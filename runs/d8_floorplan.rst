@@ -294,6 +294,14 @@ Synthesis took 3 s, the floorplan 1 s, the other stages through placement 8 s an
 placement report 1 s. The two path reports took about 15 s each, the IR estimate 58 s and the
 early run 2 min.
 
+Released parts
+--------------
+
+Without ``LEVEE_PART`` every setting keeps its released value. ``make check-digests
+DIGESTS_PART=sdc`` with the new settings (the four released layouts taken as built, 7 min)
+gave ``release digests: 8 passed, 0 failed``, and the 1.0 floorplan stage, run again from the
+1.0 netlist, wrote the same DEF and report byte for byte.
+
 Checks that fail on a bad input
 -------------------------------
 
