@@ -189,7 +189,7 @@ def leaf_ports(pattern, half, lane, rows):
     pattern.set(f"{extract}.leaf_read_row", rows[1], 8)
 
 
-def build(flops, index, seed, design):
+def build(flops, index, seed, design, count):
     rng = random.Random(seed)
     patterns = []
     random_words = lambda bits: {lane: [rng.getrandbits(bits) for _ in range(design.pairs)] for lane in "eo"}
@@ -198,8 +198,10 @@ def build(flops, index, seed, design):
     masks = [random_words(32) for _ in range(2)]
     flat = lambda value: {lane: [value] * design.pairs for lane in "eo"}
 
-    for number in range(10):
-        base, inverse = number % 5, number >= 5
+    # Each group of ten holds the five kinds, plain and then inverted, with
+    # states and inputs drawn afresh.
+    for number in range(count):
+        base, inverse = number % 5, number % 10 >= 5
         pattern = Pattern(f"p{number}", flops, index, rng)
         common(pattern, number, design)
         complement = (lambda value, bits: value ^ ((1 << bits) - 1)) if inverse else (lambda value, bits: value)
@@ -233,7 +235,10 @@ def main():
     parser.add_argument("-o", "--out", required=True, help="folder for the pattern file and the includes")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--docs", type=int, default=16, help="documents a batch of the design, DOCS of its top")
+    parser.add_argument("--patterns", type=int, default=10, help="number of patterns, a multiple of 10 up to 60")
     args = parser.parse_args()
+    if args.patterns % 10 or not 10 <= args.patterns <= 60:
+        fail(f"{args.patterns} patterns, a multiple of 10 from 10 to 60 expected")
     design = Design(args.docs)
 
     chains = read_chains(args.chains)
@@ -338,7 +343,7 @@ def main():
         "\n    endcase\nendtask\n")
 
     # PATTERNS
-    patterns = build(flops, index, args.seed, design)
+    patterns = build(flops, index, args.seed, design, args.patterns)
     lines = []
     for pattern in patterns:
         state = "".join(str(bit) for bit in reversed(pattern.state))
