@@ -57,8 +57,10 @@ CAPTURE_SEED ?= 1
 CAPTURE_RTL ?= $(RTL_FILES)
 CAPTURE_CELL_MODELS ?= tests/models/asap7_cells.sv
 # Documents a batch of the design, for the macros and widths that the patterns
-# load; empty for the 16 of the released parts.
+# load, and the number of patterns; empty for the 16 documents and 10
+# patterns of the released parts.
 CAPTURE_DOCS ?=
+CAPTURE_PATTERNS ?=
 # Each full-run job keeps about two cores busy even with one simulation
 # thread, so two jobs make the four threads of the scan runs.
 CAPTURE_JOBS ?= 2
@@ -86,7 +88,8 @@ scan-capture:
 	echo "[scan-capture] $(NETLIST) with $(CHAINS) in $$run, RTL from $(sort $(dir $(CAPTURE_RTL)))"; \
 	\
 	python3 tests/scan/capture_patterns.py $$run/in/scan_chains.txt -o $$run/in --seed $(CAPTURE_SEED) \
-	  $(if $(CAPTURE_DOCS),--docs $(CAPTURE_DOCS)) | sed 's/^/[scan-capture] /'; \
+	  $(if $(CAPTURE_DOCS),--docs $(CAPTURE_DOCS)) $(if $(CAPTURE_PATTERNS),--patterns $(CAPTURE_PATTERNS)) \
+	  | sed 's/^/[scan-capture] /'; \
 	python3 tests/scan/capture_faults.py $$run/in/netlist.v $$run/in/flops.txt -o $$run/in --seed $(CAPTURE_SEED) \
 	  | sed 's/^/[scan-capture] /'; \
 	python3 tests/scan/lvt_models.py $(filter %.v,$(SCAN_KIT_MODELS)) -o $$run/in/lvt_models.v; \
