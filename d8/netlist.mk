@@ -18,6 +18,13 @@ D8_NETLIST_TESTS := scan-shift scan-capture scan-capture-full d8-netlist-four-st
 D8_NETLIST_TOP := levee_rnk_d8
 D8_NETLIST_DOCS := 8
 
+# Twice the released 10 capture patterns. On the derivative's placed
+# netlist, 10 patterns left two faults on nets with other loads undetected
+# (lv_e0 addr_in[2] at 1, lv_o0 we_in at 0): the bypass mix reads such a net
+# only for some values of its other inputs, and no pattern set them. The
+# shorter chains keep 20 patterns near the released run time.
+D8_NETLIST_PATTERNS := 20
+
 # The TAP builds its IDCODE from a part number that DOCS selects, which the
 # vector generator cannot read from the RTL, so the expected value is given
 # here. The replay of a file with the 1.2 IDCODE must then fail on the
@@ -60,7 +67,8 @@ D8_NETLIST_GRADE_JOBS ?= 4
 D8_NETLIST_ARGS = DESIGN_JSON=$(D8_DESIGN) RTL_FILES="$(D8_NETLIST_RTL)" \
   NETLIST=$(D8_NETLIST) CHAINS=$(D8_NETLIST_CHAINS) SCAN_DUT=$(D8_NETLIST_TOP) \
   SCAN_MACRO_MODELS="$(D8_NETLIST_MACRO_MODELS)" CAPTURE_CELL_MODELS=$(D8_SRC)/tests/models/asap7_cells.sv \
-  CAPTURE_RTL="$(D8_NETLIST_RTL)" CAPTURE_DOCS=$(D8_NETLIST_DOCS) SIM_MODELS="$(D8_NETLIST_MODELS)" \
+  CAPTURE_RTL="$(D8_NETLIST_RTL)" CAPTURE_DOCS=$(D8_NETLIST_DOCS) CAPTURE_PATTERNS=$(D8_NETLIST_PATTERNS) \
+  SIM_MODELS="$(D8_NETLIST_MODELS)" \
   VECTORS_NETLIST=$(D8_NETLIST) VECTORS_IDCODE=$(D8_NETLIST_IDCODE) VECTORS_DOCS=$(D8_NETLIST_DOCS) \
   VECTORS_GENERATOR=$(D8_NETLIST_GENERATOR) VECTORS_MACRO_MODELS="$(D8_NETLIST_MACRO_MODELS)" \
   VECTORS_MACRO=$(D8_NETLIST_MACRO) \
