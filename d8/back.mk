@@ -42,16 +42,17 @@ $(D8_LOCKUPS)/eco1_scan.odb: $(D8_LOCKUPS)/eco1_scan.inputs
 # SPARE CELLS
 # The 1.2 plan on the derivative's placement, with the small clusters in the
 # pin channels that its floorplan reserves room for. The clusters keep out of
-# the bins of the worst placed paths. The placed rows hold no fill yet, so
-# empty sites count as free.
-D8_SPARES_PLAN_ARGS ?= --free-sites --density 0.80 --bin 5 --snap 10
+# the bins of the placed paths within 35 ps of zero. The placed rows hold no fill yet, so
+# empty sites count as free, each row segment on its own, since the macros
+# cut the rows. A 45 um grid gives about 1.5% of the logic cells.
+D8_SPARES_PLAN_ARGS ?= --free-sites --row-segments --worst-limit 35 --grid 45 --density 0.80 --bin 5 --snap 10
 D8_SPARES_RUN = STAGE_DIR=$(D8_FRONT) SPARES_PLAN=$(D8_FRONT)/spare_plan.txt SPARES_THREADS=$(D8_THREADS) \
   LEVEE_PART=d8 LEVEE_THREADS=$(D8_THREADS) $(PNR_RUN)
 
 $(D8_FRONT)/reports/place_worst.rpt: d8-place scripts/report_paths.tcl
 	@echo "[d8 worst placed paths] scripts/report_paths.tcl"
 	@PATHS_DEF=$(D8_FRONT)/place.def PATHS_SPEF=estimate PATHS_SDC=$(D8_FUNC_SDC) PATHS_CORNER=SS PATHS_SIDE=max \
-	  PATHS_LIMIT=20 PATHS_OUT=$(D8_FRONT)/reports/place_worst.txt PATHS_CHECKS=$@.new STAGE_DIR=$(D8_FRONT) LEVEE_PART=d8 \
+	  PATHS_LIMIT=35 PATHS_OUT=$(D8_FRONT)/reports/place_worst.txt PATHS_CHECKS=$@.new STAGE_DIR=$(D8_FRONT) LEVEE_PART=d8 \
 	  $(CHECK) scripts/report_paths.tcl > $(D8_FRONT)/logs/place_worst.log 2>&1 || { tail -5 $(D8_FRONT)/logs/place_worst.log; exit 1; }
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 

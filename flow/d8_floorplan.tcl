@@ -172,14 +172,19 @@ proc reserve_channel {inputs x0 x1 y0 y1} {
 # stacks, E over O, face to face at the west edge; the leaf-value stores form
 # two pairs at the east edge. The kit's pins are on the west edge of each
 # macro, so a west macro is mirrored (MY) to face east.
+# The O store stands one macro grid step below the E store, because abutting
+# stores put the top pin of one and the bottom pin of the other 48 nm apart on
+# M4, and their wires then break the M4 spacing rule.
 set store_y [expr {$core_uy - $store_height}]
+set stack_gap $macro_grid_y
+set feature_o_y [expr {$store_y - $stack_gap}]
 set x $core_lx
 place_at [dict get $stores fse0] $x [expr {$store_y + $feature_height}] MY
-place_at [dict get $stores fso0] $x $store_y MY
+place_at [dict get $stores fso0] $x $feature_o_y MY
 set x [expr {$x + $store_width + $feature_channel}]
 place_at [dict get $stores fse1] $x [expr {$store_y + $feature_height}] R0
-place_at [dict get $stores fso1] $x $store_y R0
-set feature_density [reserve_channel [dict get $channels feature inputs] [expr {$x - $feature_channel}] $x $store_y $core_uy]
+place_at [dict get $stores fso1] $x $feature_o_y R0
+set feature_density [reserve_channel [dict get $channels feature inputs] [expr {$x - $feature_channel}] $x $feature_o_y $core_uy]
 set store_west_end [expr {$x + $store_width}]
 
 set store_east_start [expr {$core_ux - 4 * $store_width - 2 * $leaf_channel}]
@@ -200,7 +205,8 @@ set room [expr {$store_y - $core_ly - $bank_height}]
 set tier_gap [snap_up [expr {max($tier_gap_min, $room / 3.0)}] $macro_grid_y]
 set south_band [snap_down [expr {$room - $tier_gap}] $macro_grid_y]
 set bank_y [expr {$core_ly + $south_band}]
-set tier_gap [expr {$store_y - $bank_y - $bank_height}]
+# The gap is least under the feature stacks.
+set tier_gap [expr {$feature_o_y - $bank_y - $bank_height}]
 
 # Four face-to-face pairs, bank E west and bank O east, each lane flush with
 # its core edge. The middle holds compare, row registers, BIST and select.

@@ -145,6 +145,8 @@ def main():
     parser.add_argument("--snap", type=float, default=5.0, help="how far a grid point may move to free sites, um")
     parser.add_argument("--free-sites", action="store_true",
                         help="take every empty site as free, for a placed layout that has no fill yet")
+    parser.add_argument("--row-segments", action="store_true",
+                        help="with --free-sites, clip the free runs of each row segment to the segment")
     parser.add_argument("--no-channels", action="store_true",
                         help="no clusters in the pin channels, which keep their room for the hold buffers to come")
     parser.add_argument("--plan", required=True)
@@ -191,6 +193,14 @@ def main():
             i = row_index[r[1]]
             start, end = r[0] / dbu, (r[0] + r[2] * r[3]) / dbu
             for a, b in sorted(taken_rows[i]):
+                # With --row-segments only the cells that overlap this segment
+                # count. Without it, a cell past the segment's end adds a run
+                # that ends before it starts, which fails every window that
+                # holds it, as the 1.3 plan was made.
+                if args.row_segments and b <= start + 1e-6:
+                    continue
+                if args.row_segments and a >= end - 1e-6:
+                    break
                 if a > start + 1e-6:
                     fill_rows[i].append((start, min(a, end)))
                 start = max(start, b)
