@@ -223,16 +223,18 @@ SIGNOFF_OUT := build/signoff
 # and the route check of the 1.2 layout and the frozen and equivalence checks
 # of the base and of 1.2, and the digests of the released builds. Beside them
 # the 1.5 GHz grade is built at full size to GDS, with its early run, route
-# check and equivalence check, and then, once 1.2 is built, its frozen check
-# against the 1.2 layout and the comparison with the digests of release 1.3.
+# check and equivalence check, and the eight-document derivative with its
+# function checks and its flow to GDS, and then, once 1.2 is built, the
+# grade's frozen check against the 1.2 layout and the comparison with the
+# digests of release 1.3.
 # The lock fixes the inputs of 1.0 and 1.1, whose sign-offs run in make
 # signoff-1.0 and make signoff-1.1.
 check: model-test
 	$(MAKE) --no-print-directory eco1-src eco2-src
-	$(MAKE) --no-print-directory -j 3 ci-function ci-layout ci-grade
+	$(MAKE) --no-print-directory -j 4 ci-function ci-layout ci-grade ci-d8
 	$(MAKE) --no-print-directory grade-check-frozen check-digests-1.3
 
-.PHONY: ci-function ci-layout ci-grade
+.PHONY: ci-function ci-layout ci-grade ci-d8
 ci-function:
 	$(MAKE) --no-print-directory eco2-check-function
 
@@ -247,6 +249,15 @@ ci-layout:
 ci-grade:
 	$(MAKE) --no-print-directory grade-flow
 	$(MAKE) --no-print-directory grade-check-early grade-check-route grade-check-equiv
+
+# The derivative: its patch proved at 16 documents, its model, bench and
+# function checks at 8, then its flow through GDS with the early run, the
+# route check and equivalence.
+ci-d8:
+	$(MAKE) --no-print-directory d8-src d8-src16
+	$(MAKE) --no-print-directory d8-model-test d8-check-equiv-16 d8-check-function
+	$(MAKE) --no-print-directory d8-gds
+	$(MAKE) --no-print-directory d8-check-early d8-check-route d8-check-equiv
 
 # The test runs on the final netlist: scan capture with its fault grading, the
 # vector replay and its failing copy, and the hand-off views with their check.
@@ -265,15 +276,17 @@ check-early: $(BUILD)/place.odb
 # Everything again from an empty build folder: 1.0 and 1.1 as the starts,
 # then the base with spare cells and 1.2, whose digests must equal those of
 # the release, and the 1.5 GHz grade, whose digests must equal those of 1.3,
-# with its own scripts and its whole sign-off (grade-signoff). signoff-1.0,
+# with its own scripts and its whole sign-off (grade-signoff), then the
+# derivative with its own scripts and sign-off (d8-signoff). signoff-1.0,
 # signoff-1.1 and signoff-1.2 sign off the earlier releases.
 signoff:
-	rm -rf $(BUILD) $(SIM_DIR) $(ECO1) $(SPARES) $(ECO2) $(GRADE)
+	rm -rf $(BUILD) $(SIM_DIR) $(ECO1) $(SPARES) $(ECO2) $(GRADE) $(D8)
 	$(MAKE) --no-print-directory gds eco1-gds spares-gds eco2-gds
 	$(MAKE) --no-print-directory check-digests
 	$(MAKE) --no-print-directory grade-gds
 	$(MAKE) --no-print-directory check-digests-1.3
 	$(MAKE) --no-print-directory grade-signoff
+	$(MAKE) --no-print-directory d8-signoff
 
 .PHONY: signoff-1.0 signoff-1.1
 signoff-1.0:
