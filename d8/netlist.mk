@@ -50,10 +50,17 @@ D8_NETLIST_MACRO := 11
 # (fakeram_256x128) before the feature stores (fakeram_256x64), so the store
 # numbers differ from those of 1.2. The names are checked against the list
 # before the grading.
+# - banks E0 and O3, the first and last of the 8: write mask bit 63 at 0 and
+#   write enable at 1
+# - the stores whose write enable net feeds the macro and no compare enable:
+#   we_in at 1 (lv_e0, lv_e1, lv_o1, fs_e0, fs_e1)
+# - the stores whose write enable net also feeds the store's compare enable
+#   within three cells (lv_o0, fs_o0, fs_o1): we_in at 0. At 1 the net holds
+#   the compare off, so the memory test cannot see it (17 and 77 in 1.2).
 D8_NETLIST_CONTROLS := 286:bank_e0:wmask_in:63:0 319:bank_e0:wen_in:0:1 \
-  17:lv_e0:we_in:0:1 37:lv_e1:we_in:0:1 57:lv_o0:we_in:0:1 77:lv_o1:we_in:0:1 \
-  97:fs_e0:we_in:0:1 117:fs_e1:we_in:0:1 137:fs_o0:we_in:0:1 157:fs_o1:we_in:0:1 \
-  1406:bank_o3:wmask_in:63:0 1439:bank_o3:wen_in:0:1
+  1406:bank_o3:wmask_in:63:0 1439:bank_o3:wen_in:0:1 \
+  17:lv_e0:we_in:0:1 37:lv_e1:we_in:0:1 77:lv_o1:we_in:0:1 97:fs_e0:we_in:0:1 117:fs_e1:we_in:0:1 \
+  56:lv_o0:we_in:0:0 136:fs_o0:we_in:0:0 156:fs_o1:we_in:0:0
 d8_comma := ,
 d8_empty :=
 d8_space := $(d8_empty) $(d8_empty)
