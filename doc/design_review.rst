@@ -418,3 +418,80 @@ for ordinary operation, limits, mode changes and the timing budget: every path l
        measured time.
      - CI time part by part on a fresh clone, with what leaves CI written down.
      - run record CI run time, release 1.3
+
+Release 1.4 derivative
+----------------------
+
+Release 1.4 adds the eight-document derivative (``levee_rnk_d8``) at 1.41 GHz with 256x64 feature
+stores, eight bank macros and its own outline. Its plan (Levee-RNK implementation plan, Release
+1.4, and the architecture's section of the same name) and locked limits were read against the
+block implementation specification, the signed-off D = 16 RTL, testbench, constraints and
+floorplan record, and the kit's macro views. The RTL's parameterization at D = 8, equivalence at
+D = 16, the cell estimate, the chain lengths, the memory test's length, the 35 ps bar of the
+placed trial, the names and the south pin pitch held without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - serious
+     - The locked bench cannot run D = 8: it fails on any ``ID`` other than 0x4C52_0310, expects
+       ``IDCODE`` 0x34C5_2001, instantiates ``levee_rnk``, plants its memory-test fault in bank
+       E6 (macro 14), which D = 8 lacks, and expects absent slots to clear, while they read done.
+       A wrapper top would prefix every flat name that the constraints use.
+     - A bench patch with its reasons: DUT, D, ``ID``, ``IDCODE`` and present mask from bench
+       defines, the fault on bank E3, absent slots expected at done 1 and fail 0 on every read,
+       nothing removed or loosened. The top is the renamed module with ``DOCS`` at 8.
+     - ``make d8-bench`` (12 runs and 3 extra, batch 15,773 cycles, memory test 4,584) and the
+       derivative's function check; ``make d8-bench-16`` on the 1.2 RTL (15,777 and 4,584, as
+       1.2); ``make d8-bench-id-mutant``: an ``ID`` of 0x4C52_0309 fails all 12 runs; coverage
+       99.6% of lines and 97.7% of branches, mutants 30 of 30 and 19 of 20 (survivor
+       ``ring_seen``, as in every release)
+   * - H2
+     - serious
+     - Released files name the 24-macro set: the locked environment file derates only
+       fakeram_256x128 and fakeregfile_128x64, so a feature-store read is 228.9 ps instead of
+       239.8 and the sign-off's ``sdc`` item fails; the floorplan check expects 24 macros; the
+       scan and capture benches instantiate ``levee_rnk``; the capture grading, the model lists
+       and the GDS merge lack the 256x64 store and the top name.
+     - The derivative's mode files read the released ones and add the 256x64 derate. The
+       floorplan check, the benches, the grading, the vector generator and the GDS merge take
+       settings whose defaults are the released values; the floorplan is a script of the
+       derivative's own.
+     - Path report of the placed trial: 239.8 ps clock to output; the early run's ``sdc`` (40 of
+       40) and the first pass's sign-off; ``make check-digests`` and ``make check-digests-1.3``
+       unchanged (run record Release digests)
+   * - H3
+     - serious
+     - The square's tiers did not add up: the stacked feature-store channel needs about 11.5 um,
+       so the store-tier middle is about 14.4 um, not 18; a 30 um south band left 0.8 um for the
+       tier gap; rounding the height up gives an 11.7 um middle.
+     - Keep the 1.0 core height and take the width from 63% of the netlist: gap about 12 um,
+       south band 17.28 um, middle about 15 um; budget the south band and move what need not sit
+       at the pins to the bank-tier middle.
+     - The derivative's fit report (run record Release 1.4: the derivative's floorplan and
+       placed trial): middle 14.05 um only after widening the core to 148.014 um (62.7%), tier
+       gap 9.84 um under the feature stacks, south band 29.6% dense after placement, bank
+       channels 40% filled, global route without overflow on the trial. The row registers,
+       compare enables and memory-test engines are left to the placer and measured, not
+       steered.
+   * - H4
+     - minor
+     - "Well under 2.4%" was not shown: about 86 mW on 3 x 3 bumps puts about 21.6 mW on each bump
+       of the rail with four, against 19.7 mW a bump for 1.91% in 1.2.
+     - A bump pattern that keeps a bump of the rail with fewer bumps over the bank tier, and a
+       drop estimate on the placed trial.
+     - VSS has four bumps, one over the bank tier; the placed estimate, scaled on the 1.0 and
+       1.2 drops, is 2.37% on VDD and 2.14% on VSS; the sign-off's ir on the first routed layout
+       (run record Release 1.4: the derivative's first full pass)
+   * - H5
+     - minor
+     - At D = 8 ``feat_data[127:64]`` are unread inputs, which the sign-off flags.
+     - An allowed unread input with its reason in the derivative's configuration.
+     - The derivative's structure check in the first pass's sign-off

@@ -427,3 +427,158 @@ as it is and keeps rebuilding exactly.
   stay in signoff/pending, and a change of RTL becomes a separate plan.
 
 The run record Release 1.3: the 1.5 GHz grade gives the trials and the paths by class.
+
+Release 1.4: the eight-document derivative
+------------------------------------------
+
+Releases 1.2 and 1.3 stay the parts in service. Release 1.4 adds a third part for a smaller
+accelerator: the same slice at ``DOCS`` = 8, the bottom of the accepted range, at 1.41 GHz,
+with half-width feature stores, eight bank macros and its own outline. It is built from the 1.2
+patched RTL with one more patch, in its own build folder, and releases 1.0 to 1.3 keep
+rebuilding exactly (their digests are compared in CI and in ``make signoff``).
+
+Names
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.4
+     - 1.2
+   * - Top cell in every view
+     - ``levee_rnk_d8``, with the hierarchy of ``levee_rnk`` below it
+     - ``levee_rnk``
+   * - ``ID``
+     - 0x4C52_0308
+     - 0x4C52_0310
+   * - ``IDCODE`` (part number)
+     - 0x34C5_8001 (0x4C58)
+     - 0x34C5_2001 (0x4C52)
+   * - Sign-off configuration
+     - ``signoff/levee_rnk_d8.toml``
+     - ``signoff/levee_rnk_eco2.toml``
+
+Clocks, modes, ports and port budgets are those of 1.0. The top is the patched top module
+renamed, with ``DOCS`` at 8 by default, and not a wrapper, so that every flat name that the
+constraints use (``u_regs.u_sync_request.sync_q1*``, ``u_tap.*``) stays as it is.
+
+Function and patch
+~~~~~~~~~~~~~~~~~~
+
+The function is that of 1.2 at D = 8. ``d8/rtl.patch`` makes the feature stores as wide as the
+documents' bins (256x64 at D = 8, 256x128 above), so that bytes 8 to 15 of a feature beat are
+ignored and ``feat_data[127:64]`` is unread, and gives ``IDCODE`` the part number 0x4C58 at D = 8.
+The memory test sends pattern codes that each store wrapper widens to its own word, so the
+256x64 stores get the same March test with no change to the engines. ``d8/top.patch`` renames the
+top. With ``DOCS`` at 16 and the released top, the patched RTL is proved equal to the 1.2
+patched RTL (``make d8-check-equiv-16``, in CI). The bank macros that D = 8 leaves out are not
+built, and their slots in the memory-test status always read done 1 and fail 0. The interface
+(Release 1.4) gives the status layout and the ignored bytes.
+
+The locked testbench expects the 1.2 names and values, so the derivative runs it through
+``d8/tb.patch``: the DUT name, D, ``ID``, ``IDCODE`` and the present-macro mask come from bench
+defines with the 1.2 values as defaults, the memory-test run plants its fault in bank E3
+(macro 11), and absent slots are expected at done 1 and fail 0 on every status read. The
+patched bench passes the 1.2 RTL at D = 16, with the same batch and memory-test cycles as 1.2.
+
+Memories and size
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Size (um)
+   * - Feature stores
+     - fakeram_256x64
+     - 4
+     - 16.72 x 42.0
+   * - Leaf-value stores
+     - fakeram_256x128
+     - 4
+     - 16.72 x 84.0
+   * - Bitvector banks
+     - fakeregfile_128x64
+     - 8
+     - 8.36 x 33.6
+
+The macros take 10,674 um2. The 256x64 store has a typical view only, like the others, so it
+takes the same 10% derate (``constraints/*_d8.sdc`` read the released mode files and add it),
+and the project's own model ``tests/models/fakeram_256x64.sv`` serves simulation.
+
+We estimated about 25,000 cells and 3,200 um2 of logic. The first synthesis at 709.2 ps gave
+23,371 cells (16 of them macros, 3,424 registers) and 2,748 um2 of logic by Liberty (2,964 um2
+by LEF size), 7% under the estimate. The estimate needs no correction for the outline, but the
+store-tier middle depended on it (below).
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+At 63% a 1.5:1 core cannot hold the 1.0 tiers (84 um stores, the tier gap, the 33.6 um bank
+tier and a south band stack to over 140 um), and a single tier needs about 225 um of width. The
+derivative therefore keeps the 1.0 core height, 146.88 um (34 steps of 4.32 um), and takes its
+width from the netlist. ``flow/d8_floorplan.tcl`` finds the macros by master and name and draws:
+
+- the store tier flush with the north edge: two stacks of feature stores, E over O, face to face
+  around an 11.50 um channel (4 x 138 pins), the O store one 2.16 um grid step below the E
+  store, and two face-to-face leaf-value pairs with 11.07 um channels at the east edge. The
+  middle holds the TAP near its north pins.
+- the bank tier: four face-to-face pairs, E west and O east, with 10.10 um channels, and a
+  middle of 40.74 um for compare, row registers, memory test and select.
+- a tier gap of 9.84 um under the feature stacks and 12.00 um under the leaf-value stores (floor
+  8.64 um), and a 17.28 um south band under the 394 south pins, which keep the frozen bus order
+  at 0.371 um on M5.
+- the ring in on the west and out on the east, TAP and scan pins on the north edge.
+
+The channels follow the 1.0 method (hold buffers at 5 an input, a share of the tracks for the
+router). At 63% the width would be 147.420 um, which leaves the store-tier middle 13.46 um,
+under its 14 um floor. The script widens the core to the floor, 148.014 um, and the start
+utilization falls to 62.7%, inside the floorplan check's tolerance of half a point. The fit
+report, the placed trial and the reasons are in the run record Release 1.4: the derivative's
+floorplan and placed trial.
+
+The grid is that of 1.0 on 3 x 3 bump sites, VDD on five and VSS on four, with a VSS bump over
+the bank tier. On the placed trial the drop was estimated at about 2.4% on VDD and 2.1% on VSS,
+so the first routed layout's sign-off decides it (same record).
+
+Timing, test and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The placed trial at SS with scan flops, clock gates, OCV and uncertainty has no path within
+  the plan's 35 ps of zero that is negative, and a feature-store read of 239.8 ps clock to
+  output with the 10% derate (228.9 ps without it).
+- Scan: 16 chains of 202 to 203 flops, lockups from the 1.1 lockup stage with every hop in scope
+  (32 on the first pass), spare flops in no chain.
+- Spares by the 1.2 plan before the clock tree, as for 1.3, with a small cluster in each of the
+  8 pin channels this time: 386 spares in 22 clusters, 1.47% of the logic cells on the first
+  pass.
+- Power counts 2.0 mW a bank and 2.5 mW a store of either width (the 256x128 figure as an upper
+  estimate for the 256x64 store).
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL (the 1.2 patched RTL with ``d8/rtl.patch`` and ``d8/top.patch``) is frozen
+from the first full pass on (run record Release 1.4: the derivative's first full pass). Its
+outline is fixed in ``flow/settings.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 152.334 x 151.200 um, 23,033 um2
+   * - Core
+     - 148.014 x 146.880 um, 21,740 um2 (2.16 um margin)
+   * - Start utilization
+     - 62.7% (2,964 um2 of cells by LEF size and 10,674 um2 of macros)
+   * - Netlist measured
+     - synthesis at 709.2 ps, 23,371 cells
+
+A later change to the derivative's RTL needs a reason from a report, a review or a failing
+test, named in its commit. The outline is to join the derivative's limits as a goal on the die
+area with its closure.
