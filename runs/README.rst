@@ -333,6 +333,52 @@ the synthesized cell count is given for each.
      - 0
      - 21,523
      - Sign-off runs, run record Release 1.3: the 1.5 GHz grade
+   * - d8-place-1
+     - 23,371 (1.4, D = 8)
+     - placed trial of the derivative: no path negative within 35 ps, register +6.5
+     - +6.5
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - not read
+     - Release 1.4: the derivative's floorplan and placed trial
+   * - d8-1
+     - 23,371 (1.4)
+     - GDS on the d8-place-1 floorplan, spares without channel clusters: 2 M4 spacing
+       violations at the abutted feature stacks; the spare plan failed with channels
+     - +23.7
+     - 0
+     - +14.8
+     - 0
+     - 2
+     - not read
+     - Release 1.4: the derivative's first full pass
+   * - d8-place-2
+     - 23,371 (1.4)
+     - placed trial with the O feature stores 2.16 um lower: register +24.1
+     - +24.1
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - 14,126
+     - Release 1.4: the derivative's floorplan and placed trial
+   * - d8-2, d8-signoff-1
+     - 23,371 (1.4)
+     - first full pass to GDS, 386 spares, 32 lockups; every own script passes; sign-off 29
+       passed, record failed for want of a row
+     - +4.2 (sign-off +13.0)
+     - 0
+     - +8.0 (sign-off +6.2)
+     - 1 track after repair
+     - 0
+     - 14,304
+     - Release 1.4: the derivative's first full pass
+
+The derivative's runs (d8-1 and the others) are at D = 8 against ``constraints/func_d8.sdc``. Their placed
+slacks are those of the project's path report on estimated wires, and the routed ones the
+flow's own at SS on the final extraction, hold at FF, with the sign-off's figures in brackets.
 
 The grade runs' setup slacks are the flow's own at SS after the final stage (grade1, grade2)
 and the project's path report on the final extraction (grade4), hold at FF. Their area is that

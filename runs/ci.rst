@@ -3,6 +3,45 @@ CI run time
 
 CI runs ``.ci/run``, which installs what the checks use and then runs ``make check``.
 
+Release 1.4, first step
+-----------------------
+
+CI now runs four make jobs side by side after the model's tests: the function checks of 1.2, the
+layout chain, the grade and the derivative (``ci-d8``). The derivative's job proves its patch at
+16 documents, runs its model at 8 and its function check, builds its flow to GDS and runs its
+early run, route check and equivalence. The comparison of the 1.3 digests joins the grade's
+frozen check at the end. ``.ci/run`` on a fresh clone of commit ``eb878fa`` with an empty HOME
+and an empty build folder, beside a whole sign-off of the derivative (d8-signoff-1), passed in
+26 min 34 s with 2.7 GB at most (17:05:44 to 17:32:18 UTC). The time is an upper bound, since
+the sign-off took 8 jobs of the machine for all of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Ended (minutes from the start)
+   * - derivative: patched sources
+     - 0.1
+   * - derivative: model, equivalence at 16 documents, function check (lock, design, bench)
+     - 6.7
+   * - derivative: flow to GDS
+     - 9.2
+   * - derivative: route check and equivalence of the final netlist
+     - 11.8
+   * - derivative: early run
+     - 14.8
+   * - grade: flow to GDS, early run
+     - 12.3
+   * - layout chain: 1.2 GDS, then its checks and the 1.2 digests
+     - 21.3
+   * - function checks of 1.2 (lock, design, bench, coverage, mutants)
+     - 21.6
+   * - grade's frozen check, 1.3 digests
+     - 26.6
+
+The function checks of 1.2 and the layout chain still set the length; the derivative's job
+ended about 7 minutes before them. Its final DEF equals that of the development build.
+
 Release 1.3
 -----------
 

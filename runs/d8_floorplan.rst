@@ -1,5 +1,5 @@
 Release 1.4: the derivative's floorplan and placed trial
-=======================================================
+========================================================
 
 The eight-document derivative (``levee_rnk_d8``) keeps the 1.0 tiers in a narrower core:
 four 256x64 feature stores in two stacks and four 256x128 leaf-value stores across the north
@@ -319,3 +319,41 @@ Not checked
   south band.
 - The IR figures are estimates on a placement with the power spread by area, and the scaling
   rests on one layout of 1.0. Hold, the clock tree and routed timing come with the back end.
+
+d8-place-2: the stacks one grid step apart
+------------------------------------------
+
+The first back end on d8-place-1 left two M4 spacing violations where the E and O feature stores
+of a stack abut (run record Release 1.4: the derivative's first full pass). In d8-place-2
+(commit a0ff4fd) each O store stands 2.16 um lower, so the tier gap under the feature stacks is
+9.84 um and the south band keeps 17.28 um. The placed trial was taken again
+(``make d8-place-paths d8-place-tiers``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints within 35 ps, func (mbist the same)
+     - Worst slack (ps)
+     - Path
+   * - register
+     - 9
+     - +24.1
+     - ``u_extract.stage_step[16]`` to ``u_extract.value_o[103]``
+   * - macro
+     - 3
+     - +31.6
+     - bank E2 read to ``u_extract.leaf_e[21]``
+   * - port
+     - 1
+     - +32.6
+     - ``feat_valid`` to ``u_feature_loader.feat_ready``
+   * - crossing
+     - 0
+     -
+     -
+
+No path is negative, so d8-place-2 meets the bar too. The south band holds 29.6% of cells, the
+bank-tier middle 58.1%, the store-tier middle 15.1%, and a feature-store read is still 239.8 ps
+clock to output. The IR estimate was not taken again; the routed sign-off's ir of the first
+full pass passed.

@@ -19,6 +19,9 @@ Two parts of the same function take the same place in the chip:
   that it drops into the place of 1.2. Its sign-off is **SIGNOFF PASS levee_rnk_1500** in
   signoff-12 on commit 0d472e3, and the release run on it passed.
 
+A third part, the eight-document derivative of release 1.4 (`levee_rnk_d8`), is work in
+progress and not signed off (section Release 1.4 below).
+
 `ID` and `IDCODE` are the same in both (version 3, 0x34C5_2001): the part marking tells them
 apart. Each has its own chain list, and the TAP vector file for the nominal clocks of 1.3
 serves 1.3 only (integration notes, Release 1.3).
@@ -80,7 +83,7 @@ of signoff-12 are equal where both exist.
 | Router DRC, kit DRC deck, LVS trace | 0 | 0, 0 (74 of 368 windows), pass | 0, 0, pass | signoff-12 | met |
 | Equivalence of the final netlist | proved | proved against the 1.2 RTL and the grade's synthesis | proved | signoff-12 equiv, rtl; `make grade-check-equiv` | met |
 | Release digests of 1.0, 1.1, the base and 1.2 | equal | 20 of 20 equal | | signoff-12 | met |
-| CI (`.ci/run` on a fresh clone) | 30 minutes | 18 min 35 s (commit 0d472e3, beside a whole `make signoff`) | 19 min 5 s (commit 807a39d) | run record CI run time | met |
+| CI (`.ci/run` on a fresh clone) | 30 minutes | 26 min 34 s with the derivative (commit eb878fa, beside a whole sign-off of the derivative); 18 min 35 s before it (0d472e3) | 19 min 5 s (commit 807a39d) | run record CI run time | met |
 
 Every figure that rests on the macros' typical-only Liberty (macro paths, power, IR) is an
 estimate.
@@ -113,6 +116,63 @@ Open:
   with the GDS by LVS (integration notes, Views).
 - The 1.0 layout has 43 scan hops over the lockup distance without a lockup; signoff/pending
   lists them for the 1.0 checks (`scan-hops-1.0`).
+- The spare plan script, run on a placed layout (`--free-sites`), counted the free sites of a
+  row cut by macros wrongly and so failed every window that held such a run. The derivative
+  passes `--row-segments`, which clips the runs; without it the 1.3 plan is reproduced byte
+  for byte. On the grade's own inputs the clipped runs would give 621 spares (1.53%) instead of
+  391, so this fault is part of why 1.3 stays under 1%. Release 1.3 is left as signed off
+  (run record Release 1.4: the derivative's first full pass).
+
+## Release 1.4, in progress: the eight-document derivative
+
+The derivative is the same slice at `DOCS` = 8, the bottom of the specification's range, for a
+smaller accelerator: 1.41 GHz, 256x64 feature stores, 4 leaf-value stores and 8 bank macros (16
+macros), its own outline, and its own top cell `levee_rnk_d8` in every view, with `ID`
+0x4C52_0308 and `IDCODE` 0x34C5_8001. It is the 1.2 patched RTL with the patches in `d8/`, built
+by the released stages with `LEVEE_PART=d8` and its own floorplan script, into `build/d8/`
+(plan, Release 1.4). Its RTL is frozen with the outline: die 152.334 x 151.200 um (23,033 um2),
+core 148.014 x 146.880 um, starting at 62.7%.
+
+![Routed derivative, first full pass](runs/levee_rnk_d8_route.png)
+
+The first full pass (d8-2, commit a0ff4fd's flow; the final DEF is the same at 980adab and in
+CI), drawn by `make d8-picture`.
+
+| Target | Limit | Derivative, first pass | Run | State |
+|---|---|---|---|---|
+| Setup, all four modes | 0 ps | +13.0 ps (sign-off); +4.2 ps by the flow at SS | d8-signoff-1, d8-2 | met |
+| Hold, all four modes | 0 ps | +6.2 ps (sign-off); +8.0 ps by the route check | d8-signoff-1, d8-2 | met |
+| Batch against a 1,000-tree model | under 17,000 cycles | 15,773 cycles | d8-signoff-1 bench | met |
+| MBIST of the 16 macros through the TAP | 40,000 core cycles | 4,584 in the bench; 2,845 start to done in the vector replay of the final netlist | d8-signoff-1, netlist tests | met |
+| Static IR drop | 2.4% | passed the sign-off's ir; placed estimate 2.37% VDD, 2.14% VSS | d8-signoff-1, d8-place-1 | met (estimate: typical-only macro views) |
+| SLVT share | 25% | 0.0% | `make d8-checks` (d8-2) | met |
+| Scan wiring of routed wirelength | 8% | 6.79% | `make d8-checks` (d8-2) | met |
+| Scan chains within 1% | 1% | 202 to 203 flops (0.49%), 32 lockups | `make d8-checks`, scan shift (d8-2) | met |
+| Synthesized cells | 33,000 limit, 25,000 planned | 23,371 (23,355 counted by the sign-off) | d8-signoff-1 size | met |
+| Power on the workload | | 86.8 mW | d8-signoff-1 power | |
+| Spares (the 1.2 plan) | 1 to 1.5% of logic cells | 386 in 22 clusters, 8 in the pin channels: 1.56% of the placed logic cells, 1.47% of the final | `make d8-spare-list` (d8-2) | just over by the plan's count, open |
+| Coverage, mutants | 90%; 85% and 70% | 99.6%, 97.7%; 100%, 95% | d8-signoff-1 | met |
+| Router DRC, kit DRC deck, LVS trace | 0 | 0, 0 (52 of 256 windows), pass | d8-signoff-1 | met |
+
+Closed in this step: the 1.3 digests in CI and `make signoff`; the derivative's patches, bench
+patch, model, design file and sign-off configuration; equivalence of the patch at D = 16 (in
+CI); bench, four-state, coverage and mutants at D = 8 and the patched bench on 1.2 at D = 16;
+the floorplan with its fit report, the bump pattern and the placed trial within 35 ps; the first
+full pass with every own script and netlist test passing; CI with the derivative; review rows H1
+to H5 (design review, Release 1.4 derivative).
+
+Open:
+
+- The derivative is not signed off. Its first whole sign-off (d8-signoff-1) passed 29 checks and
+  failed only record, for want of its row in `runs/signoff.csv`; d8-signoff-2 runs with
+  `--record` (run record Release 1.4: the derivative's first full pass). `make signoff` has
+  not yet been run from a clean checkout with the derivative in it.
+- The outline has not joined the derivative's limits as a goal on the die area; that comes with
+  its closure, in the locked limits.
+- The start utilization is 62.7%, not 63%, because the store tier's middle needs 14 um.
+- The row registers, compare enables and memory-test engines are left to the placer, not
+  steered to the bank-tier middle.
+- No views, integration notes or release run yet.
 
 ## Release 1.2
 
@@ -157,6 +217,7 @@ and `make signoff-1.1` sign them off again; the record Sign-off runs holds their
 | `flow/` | the flow, one Tcl script per stage, in OpenROAD's commands, with the stages of ECO 1 (`eco1_*`), of the base (`spares_*`), of ECO 2 (`eco2_*`) and the grade's own (`grade_*`) |
 | `eco/` | the RTL, testbench and model patches of ECO 1 (1.1) and ECO 2 (1.2), their design files and make includes, and the make include of the base |
 | `grade/` | the 1.5 GHz grade (1.3): its design file and make includes for the flow, own checks and netlist tests |
+| `d8/` | the eight-document derivative (1.4): its RTL and bench patches, design file and make includes for the sources, function checks, flow, own checks and netlist tests |
 | `release/` | the comparison of the released builds' digests |
 | `scripts/` | the project's own checks of the layout (floorplan, chains, cells, scan wire, clocks, bumps, routing, lockup paths) and of the hand-off views, the spare plan and list, the changed-layer report and the path report by class |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with its own README |
@@ -180,14 +241,17 @@ checks, 1.1, the base and 1.2 through the incremental route, the comparison of t
 registers and its failing copy, the early run and the route check of the 1.2 layout, the
 frozen and equivalence checks of the base and of 1.2, then the comparison of the release
 digests); and the 1.5 GHz grade at full size to GDS with its early run, route check and
-equivalence check. Its frozen check against 1.2 follows once 1.2 is built (run record CI run
-time).
+equivalence check; and the derivative, with its patch proved at 16 documents, its model and
+function checks at 8, and its flow to GDS with the early run, route check and equivalence. The
+grade's frozen check against 1.2 and the comparison of the 1.3 digests follow once 1.2 is built
+(run record CI run time).
 
 `make signoff` rebuilds everything from a clean checkout: 1.0, 1.1, the base and 1.2, whose
 digests it compares with the release's, then the grade with every own script (layout checks,
 cells at every stage, route check, scan check and its failing copy, lockup proof,
 equivalence, spare list, and the netlist tests at 0.6666 ns with the TAP vectors at ratios 1
-and 15, the memory-test grading and the views) and its whole sign-off. `make signoff-1.0`,
+and 15, the memory-test grading and the views) and its whole sign-off, and last the
+derivative with every own script and netlist test and its whole sign-off (`make d8-signoff`). `make signoff-1.0`,
 `make signoff-1.1` and `make signoff-1.2` sign off the earlier releases. `make grade-gds` stops
 at the grade's GDS, `make grade-netlist-tests` runs its netlist tests, `make grade-views` writes
 its hand-off views into `build/grade/views/`, `make grade-spare-list` its spare list,
