@@ -364,10 +364,10 @@ the synthesized cell count is given for each.
      - not routed
      - 14,126
      - Release 1.4: the derivative's floorplan and placed trial
-   * - d8-2, d8-signoff-1
+   * - d8-2, d8-signoff-1, d8-signoff-2
      - 23,371 (1.4)
      - first full pass to GDS, 386 spares, 32 lockups; every own script passes; sign-off 29
-       passed, record failed for want of a row
+       passed, record failed for want of a row; with ``--record``: SIGNOFF PASS levee_rnk_d8
      - +4.2 (sign-off +13.0)
      - 0
      - +8.0 (sign-off +6.2)

@@ -16,8 +16,8 @@ Runs named here:
   is equal to that of the CI run on a fresh clone of eb878fa and to that of the rebuild after
   the outline was fixed (commit 980adab).
 - d8-signoff-1: ``signoff run signoff/levee_rnk_d8.toml`` on d8-2, 16:49 to 17:36 UTC.
-- d8-signoff-2: the same with ``--record``, which writes the derivative's row of
-  ``runs/signoff.csv``.
+- d8-signoff-2: the same with ``--record`` on the rebuild of commit 980adab (the same final DEF),
+  17:43 to 18:38 UTC, which wrote the derivative's row of ``runs/signoff.csv``.
 
 d8-1: two faults
 ----------------
@@ -121,8 +121,19 @@ the derivative yet:
 
    error run: runs/signoff.csv has no row for levee_rnk_d8: run once with --record, and commit it
 
-The sign-off's setup figure is 13.0 ps and its hold figure 6.2 ps, from its own extraction. The
-macro paths, power and IR rest on typical-only macro views and are estimates.
+d8-signoff-2 then recorded the figures and passed, in 54 min 33 s and 4.5 GB, alone on the
+machine but for the end of the netlist tests:
+
+.. code-block:: text
+
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS levee_rnk_d8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The sign-off's setup figure is 13.0 ps and its hold figure 6.2 ps, from its own extraction, and
+its static drop 2.23% (15.6 mV) against 2.4%, close to the placed estimate. The macro paths,
+power and IR rest on typical-only macro views and are estimates. The first pass is on the
+development build; ``make signoff`` from a clean checkout, the signing run, has not been made
+with the derivative in it.
 
 Own scripts
 -----------

@@ -819,3 +819,17 @@ netlist test of the base and of 1.2 and gave:
    SIGNOFF PASS levee_rnk_eco2: 31 passed; not applicable: antenna, rebuilt, levels
 
 It was not run on a fresh clone.
+
+Release 1.4, the derivative's first full pass
+---------------------------------------------
+
+d8-signoff-1 (16:49 to 17:36 UTC) and d8-signoff-2 (``--record``, 17:43 to 18:38 UTC) ran
+``signoff run signoff/levee_rnk_d8.toml -j 8`` on the derivative's first full pass in the
+development build (final DEF of commit a0ff4fd's flow, unchanged at 980adab). The first passed 29
+checks and failed only record, because ``runs/signoff.csv`` had no row of ``levee_rnk_d8``. The
+second wrote the row and gave **SIGNOFF PASS levee_rnk_d8** (29 passed; frozen, antenna,
+rebuilt, levels and record not applicable): setup +13.0 ps, hold +6.2 ps, 86.8 mW, drop
+2.23%, batch 15,773 cycles, memory test 4,584, 23,355 synthesized cells. The run record
+Release 1.4: the derivative's first full pass gives the report lines. Neither is a signing run:
+``make signoff`` from a clean checkout has not yet run with the derivative.
+

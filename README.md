@@ -20,7 +20,8 @@ Two parts of the same function take the same place in the chip:
   signoff-12 on commit 0d472e3, and the release run on it passed.
 
 A third part, the eight-document derivative of release 1.4 (`levee_rnk_d8`), is work in
-progress and not signed off (section Release 1.4 below).
+progress: its first full pass gives SIGNOFF PASS levee_rnk_d8 on the development build, and
+its signing run, views and release are still to come (section Release 1.4 below).
 
 `ID` and `IDCODE` are the same in both (version 3, 0x34C5_2001): the part marking tells them
 apart. Each has its own chain list, and the TAP vector file for the nominal clocks of 1.3
@@ -140,11 +141,11 @@ CI), drawn by `make d8-picture`.
 
 | Target | Limit | Derivative, first pass | Run | State |
 |---|---|---|---|---|
-| Setup, all four modes | 0 ps | +13.0 ps (sign-off); +4.2 ps by the flow at SS | d8-signoff-1, d8-2 | met |
-| Hold, all four modes | 0 ps | +6.2 ps (sign-off); +8.0 ps by the route check | d8-signoff-1, d8-2 | met |
+| Setup, all four modes | 0 ps | +13.0 ps (sign-off); +4.2 ps by the flow at SS | d8-signoff-2, d8-2 | met |
+| Hold, all four modes | 0 ps | +6.2 ps (sign-off); +8.0 ps by the route check | d8-signoff-2, d8-2 | met |
 | Batch against a 1,000-tree model | under 17,000 cycles | 15,773 cycles | d8-signoff-1 bench | met |
 | MBIST of the 16 macros through the TAP | 40,000 core cycles | 4,584 in the bench; 2,845 start to done in the vector replay of the final netlist | d8-signoff-1, netlist tests | met |
-| Static IR drop | 2.4% | passed the sign-off's ir; placed estimate 2.37% VDD, 2.14% VSS | d8-signoff-1, d8-place-1 | met (estimate: typical-only macro views) |
+| Static IR drop | 2.4% | 2.23% (15.6 mV); placed estimate 2.37% VDD, 2.14% VSS | d8-signoff-2 ir, d8-place-1 | met (estimate: typical-only macro views) |
 | SLVT share | 25% | 0.0% | `make d8-checks` (d8-2) | met |
 | Scan wiring of routed wirelength | 8% | 6.79% | `make d8-checks` (d8-2) | met |
 | Scan chains within 1% | 1% | 202 to 203 flops (0.49%), 32 lockups | `make d8-checks`, scan shift (d8-2) | met |
@@ -163,10 +164,12 @@ to H5 (design review, Release 1.4 derivative).
 
 Open:
 
-- The derivative is not signed off. Its first whole sign-off (d8-signoff-1) passed 29 checks and
-  failed only record, for want of its row in `runs/signoff.csv`; d8-signoff-2 runs with
-  `--record` (run record Release 1.4: the derivative's first full pass). `make signoff` has
-  not yet been run from a clean checkout with the derivative in it.
+- The derivative is not yet signed off as a release. Its first full pass gives **SIGNOFF PASS
+  levee_rnk_d8** (d8-signoff-2, `--record`, 29 checks passed, 17:43 to 18:38 UTC on the
+  development build of commit 980adab), after d8-signoff-1 had failed only record for want of
+  its row in `runs/signoff.csv`. The signing run, `make signoff` from a clean checkout with the
+  derivative in it, has not been made, nor a release run (run record Release 1.4: the
+  derivative's first full pass).
 - The outline has not joined the derivative's limits as a goal on the die area; that comes with
   its closure, in the locked limits.
 - The start utilization is 62.7%, not 63%, because the store tier's middle needs 14 um.
