@@ -42,6 +42,10 @@ the sign-off took 8 jobs of the machine for all of it.
 The function checks of 1.2 and the layout chain still set the length; the derivative's job
 ended about 7 minutes before them. Its final DEF equals that of the development build.
 
+It ran again alone on a fresh clone of commit ``6ddccef``, with the derivative's outline fixed
+and its sign-off row recorded, and passed in 22 min 24 s (18:42:21 to 19:04:45 UTC), with the
+same final DEF of the derivative.
+
 Release 1.3
 -----------
 

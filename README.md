@@ -84,7 +84,7 @@ of signoff-12 are equal where both exist.
 | Router DRC, kit DRC deck, LVS trace | 0 | 0, 0 (74 of 368 windows), pass | 0, 0, pass | signoff-12 | met |
 | Equivalence of the final netlist | proved | proved against the 1.2 RTL and the grade's synthesis | proved | signoff-12 equiv, rtl; `make grade-check-equiv` | met |
 | Release digests of 1.0, 1.1, the base and 1.2 | equal | 20 of 20 equal | | signoff-12 | met |
-| CI (`.ci/run` on a fresh clone) | 30 minutes | 26 min 34 s with the derivative (commit eb878fa, beside a whole sign-off of the derivative); 18 min 35 s before it (0d472e3) | 19 min 5 s (commit 807a39d) | run record CI run time | met |
+| CI (`.ci/run` on a fresh clone) | 30 minutes | 22 min 24 s with the derivative (commit 6ddccef, alone; 26 min 34 s on eb878fa beside a sign-off); 18 min 35 s before it (0d472e3) | 19 min 5 s (commit 807a39d) | run record CI run time | met |
 
 Every figure that rests on the macros' typical-only Liberty (macro paths, power, IR) is an
 estimate.
