@@ -44,8 +44,11 @@ $(D8_LOCKUPS)/eco1_scan.odb: $(D8_LOCKUPS)/eco1_scan.inputs
 # pin channels that its floorplan reserves room for. The clusters keep out of
 # the bins of the placed paths within 35 ps of zero. The placed rows hold no fill yet, so
 # empty sites count as free, each row segment on its own, since the macros
-# cut the rows. A 45 um grid gives about 1.5% of the logic cells.
-D8_SPARES_PLAN_ARGS ?= --free-sites --row-segments --worst-limit 35 --grid 45 --density 0.80 --bin 5 --snap 10
+# cut the rows. A 45 um grid gave 386 spares, 1.56% of the logic cells as the
+# plan counts them (the basis of the 1.2 and 1.3 figures), over the plan's 1 to
+# 1.5%; --max-share 1.5 drops the grid cluster nearest another (g1, 12 um from
+# its neighbour), which leaves 363 spares, 1.47%.
+D8_SPARES_PLAN_ARGS ?= --free-sites --row-segments --worst-limit 35 --grid 45 --density 0.80 --bin 5 --snap 10 --max-share 1.5
 D8_SPARES_RUN = STAGE_DIR=$(D8_FRONT) SPARES_PLAN=$(D8_FRONT)/spare_plan.txt SPARES_THREADS=$(D8_THREADS) \
   LEVEE_PART=d8 LEVEE_THREADS=$(D8_THREADS) $(PNR_RUN)
 

@@ -553,8 +553,11 @@ Timing, test and power
 - Scan: 16 chains of 202 to 203 flops, lockups from the 1.1 lockup stage with every hop in scope
   (32 on the first pass), spare flops in no chain.
 - Spares by the 1.2 plan before the clock tree, as for 1.3, with a small cluster in each of the
-  8 pin channels this time: 386 spares in 22 clusters, 1.47% of the logic cells on the first
-  pass.
+  8 pin channels this time. On the basis of the 1.2 (510, 1.19%) and 1.3 (391, 0.96%) figures,
+  the plan's own count of logic cells on the layout that it reads, the first pass had 386
+  spares, 1.56%, over the plan's 1 to 1.5%; the derivative's own setting (``--max-share 1.5``,
+  the released plans unchanged) drops the one grid cluster nearest another and leaves 363
+  spares in 21 clusters, 1.47% (1.39% of the final logic cells).
 - Power counts 2.0 mW a bank and 2.5 mW a store of either width (the 256x128 figure as an upper
   estimate for the 256x64 store).
 

@@ -149,6 +149,9 @@ def main():
                         help="with --free-sites, clip the free runs of each row segment to the segment")
     parser.add_argument("--no-channels", action="store_true",
                         help="no clusters in the pin channels, which keep their room for the hold buffers to come")
+    parser.add_argument("--max-share", type=float, default=None, metavar="PCT",
+                        help="drop grid clusters, the one nearest another cluster first, until the spares are "
+                             "at most PCT%% of the logic cells")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -409,6 +412,28 @@ def main():
             gx += args.grid
         gy += args.grid
 
+    # SHARE
+    # With --max-share, grid clusters are dropped until the spares are at most
+    # that share of the logic cells. The one dropped first is the grid cluster
+    # whose nearest other cluster is closest, so that the rest keep their
+    # reach.
+    dropped = []
+    if args.max_share is not None:
+        def spare_count():
+            return sum(len(SMALL) + 2 if c[1] == "channel" else sum(n for _, _, n in FULL) + 2 for c in clusters)
+
+        while 100.0 * spare_count() / len(logic) > args.max_share:
+            grid = [c for c in clusters if c[1] == "grid"]
+            if not grid:
+                fail(f"no grid cluster left to drop, and the spares are still over {args.max_share}%")
+
+            def nearest(c):
+                return min(abs(c[2] - o[2]) + abs(c[3] - o[3]) for o in clusters if o is not c)
+
+            drop = min(grid, key=lambda c: (nearest(c), c[0]))
+            dropped.append((drop[0], nearest(drop)))
+            clusters.remove(drop)
+
     # CELLS
     # Each cell gets a target of its own on a square grid over the inner part
     # of its window, the kinds interleaved, so that the detailed placer
@@ -458,6 +483,11 @@ def main():
         f"{by_type.get('control', 0)} full in control logic, {by_type.get('channel', 0)} small in pin channels",
         f"full clusters {full}, grid share {100.0 * by_type.get('grid', 0) / max(full, 1):.0f}%",
         f"sites a full cluster {full_sites}, a small cluster {small_sites}",
+    ]
+    for name, d in dropped:
+        lines.append(f"grid cluster {name} dropped for the share of at most {args.max_share}%: "
+                     f"another cluster {d:.1f} um away (Manhattan)")
+    lines += [
         f"spare cells {len(cells)} ({len(cells) - 2 * len(clusters)} gates and flops, {2 * len(clusters)} ties), "
         f"{100.0 * len(cells) / len(logic):.2f}% of the logic cells",
     ]
@@ -467,7 +497,8 @@ def main():
         lines.append(f"cluster {name:7s} {kind:8s} ({x:7.2f}, {y:7.2f}) window {2 * half:.1f} um, "
                      f"{free:.0f} free sites; {note}")
     Path(args.report).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines[:3] + lines[3 + len(worst):3 + len(worst) + 4]))
+    summary = lines[:3] + lines[3 + len(worst):]
+    print("\n".join(summary[:next(k for k, line in enumerate(summary) if line.startswith("spare cells")) + 1]))
 
 
 if __name__ == "__main__":
