@@ -328,3 +328,4 @@ include grade/netlist.mk
 -include d8/back.mk
 -include d8/checks.mk
 -include d8/netlist.mk
+-include d8/views.mk

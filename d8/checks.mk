@@ -82,7 +82,7 @@ d8-check-early: $(D8)/place.odb
 # fails at the end if one did. D8_SIGNOFF_ARGS=--record renews runs/signoff.csv.
 D8_SIGNOFF_ARGS ?=
 D8_OWN_SCRIPTS := d8-check-floorplan d8-checks d8-check-route d8-check-scan-fail d8-check-lockups d8-check-equiv \
-  d8-spare-list d8-netlist-tests
+  d8-spare-list d8-netlist-tests d8-views
 d8-signoff:
 	$(MAKE) --no-print-directory d8-gds
 	@summary=$(D8)/reports/own_scripts.txt; rm -f $$summary; failed=""; \
