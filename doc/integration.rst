@@ -4,8 +4,11 @@ Levee-RNK integration notes
 Levee-RNK is one of the 32 scoring slices of the search ranking accelerator, built as one flat
 ASAP7 block with ``DOCS`` = 16, 24 SRAM macros, 16 scan chains, memory BIST and an IEEE 1149.1
 TAP. The chip places it against its slice buffer, on the register ring and under the bump
-array. These notes describe release 1.2, the layout of release 1.1 with 510 spare cells (the
-base) and a metal-only change of the memory test and the version fields (ECO 2). Positions come
+array. These notes cover three parts. Most of them describe release 1.2, the layout of release
+1.1 with 510 spare cells (the base) and a metal-only change of the memory test and the version
+fields (ECO 2). The 1.5 GHz grade (release 1.3) and the eight-document derivative (release 1.4)
+each have a section of their own between this introduction and the 1.2 sections. The section of
+the derivative (Release 1.4, the eight-document derivative) follows the grade's. Positions come
 from the routed layout of release 1.2 (``build/eco2/final.def``) as the signing run signoff-11
 built it, and the figures from signoff-11 unless a row names an earlier run. signoff-10 built
 the same layout and gave the same figures. The ports,
@@ -143,6 +146,511 @@ Power
 The 32 slices of the accelerator draw about 4.7 W on this workload with the 1.3 part. Like the 1.2
 figures, the macro power is the macro Liberty's energy a clock edge and the specification's
 macro power, here scaled to 1.5 GHz (2.13 mW a bank, 2.66 mW a store), so it is an estimate.
+
+Release 1.4, the eight-document derivative
+------------------------------------------
+
+Release 1.4 is a third part, for a smaller accelerator. It is the slice of release 1.2 built with
+``DOCS`` = 8 at 1.41 GHz, with the top cell ``levee_rnk_d8``, half-width feature stores, eight
+bank macros and an outline of its own. It holds 16 macros: four feature stores
+``fakeram_256x64``, four leaf-value stores ``fakeram_256x128`` and the banks E0 to E3 and O0 to
+O3 (``fakeregfile_128x64``). Banks E4 to E7 and O4 to O7 are not built. The part takes a slot of
+its own in the chip floorplan and does not replace a 1.2 or 1.3 slice.
+
+The layout facts of this section come from the development build of commit 593769c, whose final
+DEF has a sha256 beginning 22e8131047b9d66d, and from its views (``make d8-views``). The
+derivative's sign-off figures belong to the signing run signoff-13 (Power). Names, memories and
+floorplan are those of the implementation plan (Levee-RNK implementation plan, Release 1.4: the
+eight-document derivative), and the ports those of the interface document (Levee-RNK interface,
+Release 1.4). The 1.2 sections after this one hold for the derivative, apart from the positions,
+sizes and counts that this section gives again.
+
+Ports
+~~~~~
+
+Every port has the name, width, direction, clock and edge of releases 1.0 and 1.2. A batch
+takes 8 documents and gives 4 score beats. Bytes 8 to 15 of a feature beat
+(``feat_data[127:64]``) are never read. They are not stored and any value on them leaves the
+scores unchanged. In the final DEF these 64 pins have no wire and no cell behind them, so the
+slice buffer may drive them with anything, and the chip may instead tie them. The unused bits
+of the model beat must still be 0, as in 1.2.
+
+Telling the parts apart
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has its own ``ID`` and ``IDCODE``. The low byte of ``ID`` carries D, and the
+``IDCODE`` part number is 0x4C58 in place of 0x4C52, so both the register ring and the TAP tell
+it from releases 1.2 and 1.3. A test program that checks the whole ``IDCODE`` must expect the
+value of the part it meets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.2 and 1.3
+     - Release 1.4
+   * - Top cell
+     - ``levee_rnk``
+     - ``levee_rnk_d8``, with the hierarchy of ``levee_rnk`` below it
+   * - ``ID``
+     - 0x4C52_0310
+     - 0x4C52_0308
+   * - TAP ``IDCODE``
+     - 0x34C5_2001 (part number 0x4C52)
+     - 0x34C5_8001 (part number 0x4C58)
+   * - Macros
+     - 24
+     - 16
+   * - Chain list
+     - 16 chains of 304 to 307 flops (1.2), 305 to 306 (1.3)
+     - 16 chains of 202 to 203 flops, ``levee_rnk_d8.scan_chains.txt``
+   * - TAP and memory-test vector file
+     - tests macro 14, expects 0x34C5_2001
+     - tests macro 11 (bank E3), expects 0x34C5_8001 and done 1 in the eight absent slots
+   * - Spare list
+     - 510 spares, 9 used (1.2), 391 spares (1.3)
+     - 363 spares in 21 clusters, none used
+
+The chain list and the vector file belong to the part. Scan patterns built from the 1.2 or 1.3
+list do not fit the derivative's chains, and a tester shifts 203 cycles a pattern in place of 307
+on 1.2. The vector files of 1.2 and 1.3 expect the other ``IDCODE`` and done 0 in the absent
+slots, so they must not go to a 1.4 part. The derivative's files were not replayed on a 1.2 or
+1.3 netlist.
+
+Outline
+~~~~~~~
+
+The derivative keeps the core height of 1.0 and is narrower. Coordinates are in um from the
+lower left corner of its die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 152.334 x 151.200 um (23,033 um2)
+   * - Core
+     - 148.014 x 146.880 um at (2.16, 2.16)
+   * - Margin between die edge and core
+     - 2.16 um on every side
+   * - Feature stacks (4 x ``fakeram_256x64``, 16.72 x 42.0 um)
+     - E stores at y 107.04 to 149.04 over O stores at y 62.88 to 104.88, in two columns at
+       x 2.16 to 18.88 and 30.38 to 47.10 facing each other across an 11.50 um channel
+   * - Leaf-value stores (4 x ``fakeram_256x128``, 16.72 x 84.0 um)
+     - y 65.04 to 149.04, x 61.15 to 150.17, two face-to-face pairs with 11.07 um channels
+   * - Store-tier middle, with the TAP
+     - x 47.10 to 61.15, open to the north edge
+   * - Bank tier (8 x ``fakeregfile_128x64``, 8.36 x 33.6 um)
+     - y 19.44 to 53.04. E0 to E3 at x 2.16 to 55.80 and O0 to O3 at x 96.54 to 150.17, each
+       side two face-to-face pairs with 10.10 um channels
+   * - Bank-tier middle (compare, row registers, memory test, select)
+     - x 55.80 to 96.54
+   * - Gap between the tiers
+     - 9.84 um under the feature stacks, 12.00 um under the leaf-value stores
+   * - South band (ingest, loaders, score output, ring stop)
+     - y 2.16 to 19.44
+   * - Metal
+     - as in 1.2, signals on M2 to M7 with cell pins on M1, supplies on M1, M2 and M5 to M9
+
+Each O feature store stands one 2.16 um grid step below the E store above it, because abutted
+stores put two M4 pin wires closer than the spacing rule allows (run record Release 1.4: the
+derivative's first full pass). The macros are flush with the core edge along the north edge
+outside x 47.10 to 61.15, on the west edge from y 107.04 to 149.04, 62.88 to 104.88 and 19.44 to
+53.04, and on the east edge from y 65.04 to 149.04 and 19.44 to 53.04.
+
+Pins
+~~~~
+
+The 503 signal pins have the shapes of 1.2, 0.024 um wide and 0.5 um deep, fixed at the die
+edge. Each bus keeps the frozen order of 1.2 and ascending bit order, followed by its handshake
+bits. The south edge is 71.172 um shorter than that of 1.2, so its 394 pins stand at a mean
+pitch of about 0.371 um in place of 0.553 um. The pitch within a bus varies from 0.336 to
+0.816 um, because a track beside a supply strap of M5 is skipped.
+
+South edge, on M5 from y 0 to 0.5 um, west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin or bus
+     - Pins
+     - x (um)
+   * - ``mdl_data[0]`` to ``[127]``
+     - 128
+     - 3.180 to 50.220
+   * - ``mdl_valid``, ``mdl_ready``
+     - 2
+     - 50.556, 50.892
+   * - ``lv_data[0]`` to ``[63]``
+     - 64
+     - 51.612 to 74.748
+   * - ``lv_valid``, ``lv_ready``
+     - 2
+     - 75.084, 75.420
+   * - ``clk``
+     - 1
+     - 75.756
+   * - ``rst_n``
+     - 1
+     - 76.140
+   * - ``feat_data[0]`` to ``[127]``
+     - 128
+     - 76.476 to 123.948
+   * - ``feat_valid``, ``feat_ready``
+     - 2
+     - 124.284, 124.620
+   * - ``score_data[0]`` to ``[63]``
+     - 64
+     - 124.956 to 148.092
+   * - ``score_valid``, ``score_ready``
+     - 2
+     - 148.812, 149.148
+
+``feat_data[64]`` to ``[127]``, the unread half, stand at x 100.812 to 123.948.
+
+The ring enters on the west edge and leaves on the east edge, on M4, beside the south band. West
+pins lie from x 0 to 0.5 um and east pins from x 151.834 to 152.334 um. Every ring pin stands at
+the height of its 1.2 counterpart, so the ring rows and the 0.864 um jog between facing slices
+are those of 1.2 (Register ring). South to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pin or bus
+     - Pins
+     - y (um)
+   * - West
+     - ``rr_clk``, ``rr_rst_n``
+     - 2
+     - 3.180, 3.612
+   * - West
+     - ``rr_in_data[0]`` to ``[31]``
+     - 32
+     - 4.044 to 17.532
+   * - West
+     - ``rr_in_valid``, ``rr_in_sof``
+     - 2
+     - 17.964, 18.396
+   * - East
+     - ``rr_out_data[0]`` to ``[31]``
+     - 32
+     - 3.180 to 17.484
+   * - East
+     - ``rr_out_valid``, ``rr_out_sof``
+     - 2
+     - 17.916, 18.396
+
+The TAP and scan pins stand on the north edge over the store-tier middle, 39 pins on M5 from
+y 150.7 to 151.2 um at a pitch of 0.288 to 0.768 um. West to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin or bus
+     - Pins
+     - x (um)
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - 5
+     - 48.108, 48.396, 48.684, 48.972, 49.308
+   * - ``test_mode``, ``scan_en``
+     - 2
+     - 49.596, 49.884
+   * - ``scan_in[0]`` to ``[15]``
+     - 16
+     - 50.172 to 54.972
+   * - ``scan_out[0]`` to ``[15]``
+     - 16
+     - 55.260 to 60.108
+
+No pin stands on the north edge outside x 48.11 to 60.11, on the west and east edges above
+y 18.4, or on the south edge outside x 3.18 to 149.15. The slice buffer of a 1.2 slice does not
+match this south edge. A buffer that abuts without a channel must put its M5 pins on the x
+positions above, and otherwise the chip needs a routing channel for the 394 nets.
+
+Supplies and bumps
+~~~~~~~~~~~~~~~~~~
+
+The grid is that of 1.2, VDD and VSS at 0.7 V, ending at the core edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps of each net
+   * - M1, M2
+     - rails on the rows, 0.018 um
+   * - M5
+     - 30 of 0.12 um at 5.4 um
+   * - M6
+     - 55 of 0.288 um at 2.7 um
+   * - M7
+     - 28 of 0.544 um at 5.4 um
+   * - M8 (horizontal), M9 (vertical)
+     - 131 on M8 and 132 on M9, 0.48 um wide, VDD and VSS alternating at 1.12 um from one strap
+       of a net to the next
+
+The supply enters from 9 bumps on the 50 um grid, each with a 16 um pad that lies wholly on the
+block. The three columns are centred on the die, the first 26.17 um from the west edge in place
+of 12.32 um on 1.2, and the rows keep the 1.2 heights:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - x 26.17
+     - x 76.17
+     - x 126.17
+   * - 136.24
+     - VDD
+     - VSS
+     - VDD
+   * - 86.24
+     - VSS
+     - VDD
+     - VSS
+   * - 36.24
+     - VDD
+     - VSS
+     - VDD
+
+That is 5 VDD and 4 VSS bumps, with a VSS bump over the bank-tier middle at (76.17, 36.24). The
+sign-off configuration of the derivative feeds each bump at four points 4 um apart, 2 and 6 um
+above and below its row, on each M9 strap of its net near the pad centre. That is 13 straps a
+bump, and 12 for the VSS bump at (26.17, 86.24). That makes 260 feed points on VDD and 204 on
+VSS, and the bump check of the development build finds all 9 bumps fed. The chip's bump
+connection must reach those straps, and each slice must be placed so that its bumps land on
+these positions. Another bump position needs a new feed table and a new drop analysis.
+
+Timing models
+~~~~~~~~~~~~~
+
+The clocks and modes are those of 1.2: ``clk`` at 0.7092 ns, ``rr_clk`` at 4.0 ns and ``tck``
+at 10.0 ns, in func, shift, capture and mbist. The port budgets are those of 1.2 (Port budgets).
+The constraints of each mode are the released ones with a 10% derate on the 256x64 store, which
+has a typical view only, like the other macros.
+
+``make d8-views`` writes the views into ``build/d8/views/`` and the work files and the check
+report into ``build/d8/views_work/``. The files are those of the 1.2 table (Views) with the top
+name ``levee_rnk_d8``. Every mode has its SDC (``levee_rnk_d8.MODE.sdc``), a Liberty model at SS
+and at FF (``levee_rnk_d8.MODE.ss.lib``, ``.ff.lib``) and a latency file for each model
+(``levee_rnk_d8.MODE.CORNER.latency.txt``). The abstract holds the 503 signal pins on M4 (west,
+east) and M5 (south, north), VDD and VSS on 526 straps of M8 and M9, and blockages on M1 to M7
+over the whole block. The views are made by the same steps as those of 1.3, so the three points
+of Views on timing the block from its models (the OCV derates, the reference registers, the
+driving cells) hold for them.
+
+In func and mbist at SS the ``clk`` reference is ``u_core.u_ingest.node1[37]``, reached 198.0 ps
+early and 235.1 ps late after the pin, and the ``rr_clk`` reference ``u_ring.wdata[12]`` at
+98.4 and 116.9 ps. In shift and capture at SS the ``tck`` reference is
+``u_core.u_leaf_loader.low_data[43]``, at 240.5 and 283.2 ps.
+
+The views check passed with 0 failures. No model arc is over its budget, and the 78 unread
+inputs (``feat_data[127:64]`` and 14 bits of ``mdl_data``) have no arcs. The least margins in
+func (mbist gives the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - func at SS
+     - func at FF
+   * - Input setup
+     - 38.2 ps (``mdl_valid``)
+     - 196.7 ps (``mdl_valid``)
+   * - Input hold
+     - 35.6 ps (``rr_in_valid``)
+     - 13.5 ps (``tms``)
+   * - Output setup
+     - 39.8 ps (``lv_ready``)
+     - 128.9 ps (``tdo``)
+   * - Output hold
+     - 123.0 ps (``lv_ready``)
+     - 51.8 ps (``score_data[22]``)
+   * - Minimum period of ``clk``
+     - 15.2 ps
+     - 233.1 ps
+
+In shift and capture the least margin is the input hold of ``scan_in[13]``, 3.6 ps at SS and
+1.0 ps at FF. The check takes an outside minimum delay of 0 from the rising edge of ``tck``. The
+test procedures change ``scan_in`` at the falling edge, half a period later, so the small margin
+matters only where the chip launches ``scan_in`` on the rising edge.
+
+Memory test at D = 8
+~~~~~~~~~~~~~~~~~~~~
+
+``MBIST_STATUS`` keeps its 24 slots (done ``[23:0]``, fail ``[47:24]``). The slots of the absent
+banks read done 1 and fail 0 from reset on and through every test, and a start does not clear
+them. The present macros form the mask 0x0F_0FFF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slots
+     - Macros
+     - At D = 8
+   * - 0 to 3
+     - feature stores ``fs_e0``, ``fs_e1``, ``fs_o0``, ``fs_o1``
+     - built, 256x64
+   * - 4 to 7
+     - leaf-value stores ``lv_e0``, ``lv_e1``, ``lv_o0``, ``lv_o1``
+     - built, 256x128
+   * - 8 to 11
+     - banks E0 to E3
+     - built
+   * - 12 to 15
+     - banks E4 to E7
+     - absent, done 1 and fail 0
+   * - 16 to 19
+     - banks O0 to O3
+     - built
+   * - 20 to 23
+     - banks O4 to O7
+     - absent, done 1 and fail 0
+
+The sequence of the test procedures (Levee-RNK test procedures, Memory test) holds with these
+changes:
+
+- After reset ``MBIST_STATUS`` reads done 0xF0_F000 and fail 0.
+- A single-macro test selects one of the 16 built macros, 0 to 11 or 16 to 19. Macro 14 of the
+  1.2 example is absent, and the derivative's vector file tests macro 11 (``MBIST_CTRL`` =
+  0x2B), after which done reads 0xF0_F800.
+- A start that selects an absent slot runs no March element, holds the datapath in reset from
+  core edge 4 to 29 and changes no done or fail bit. The tester must not take it as a test.
+- Select 24 to 31 (0x38) tests the 16 built macros, and afterwards done must read 0xFF_FFFF and
+  fail 0, as on 1.2.
+
+The 256x64 stores have as many words as the 256x128 stores and take the same March. In the
+replay of the ratio-1 file on the final netlist the test of bank E3 took 1,949 core cycles from
+start to done and the test of all 16 macros 2,845, the figures of 1.2.
+
+Chain list and vector files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tester takes the chain list ``levee_rnk_d8.scan_chains.txt`` from the views, in the form of
+the 1.2 chain list (Views). It holds 16 chains of 202 to 203 flops, 3,238 in all (3,111 on the
+core tree and 127 on the ring tree), and 32 lockup latches. The 26 spare flops are in no chain.
+The flow's copy ``build/d8/scan_chains.txt`` holds the same elements in the form of the test
+procedures, but its first three comment lines are left from the grade's stages and name the
+1.5 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Lockup latches
+     - Clock trees
+     - ``scan_out``
+   * - 0, 1
+     - 203
+     - 1
+     - core
+     - inverted
+   * - 2
+     - 203
+     - 0
+     - core
+     - inverted
+   * - 3, 4, 5
+     - 203
+     - 3, 4, 2
+     - core and ring
+     - inverted
+   * - 6, 7
+     - 202
+     - 2, 3
+     - core and ring
+     - as shifted in
+   * - 8 to 11
+     - 202
+     - 0
+     - core
+     - as shifted in
+   * - 12, 13, 14, 15
+     - 202
+     - 1, 9, 1, 5
+     - core
+     - as shifted in
+
+The views hold the TAP and memory-test vector files of the part. Both test bank E3 (macro 11)
+alone and then all 16 macros, and expect ``IDCODE`` 0x34C5_8001. They were written and replayed
+on the final netlist by the derivative's netlist tests (``make d8-netlist-tests``) and copied into
+the views only after their replays passed. Each replay ran at ``clk`` 0.7092 ns and again at the
+file's lowest ratio, without cell delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Written for
+     - ``tck`` cycles (compared)
+     - Replays
+     - Failing copy
+   * - ``levee_rnk_d8.tap_r1.vec``
+     - f_clk / f_tck from 1 to below 24
+     - 5,297 (5,287)
+     - 0 mismatches in both
+     - fails at cycle 5,213
+   * - ``levee_rnk_d8.tap_r14.vec``
+     - f_clk / f_tck from 14 to below 24 (the nominal clocks give 14.1)
+     - 617 (607)
+     - 0 mismatches in both
+     - fails at cycle 533
+
+The failing copy inverts the done bit of bank O3 in the final status read, because the last
+done bit, slot 23, is a constant 1 at D = 8. A third file written to expect the 1.2 ``IDCODE``
+0x34C5_2001 failed both replays with 4 mismatches each, in ``tck`` cycles 22, 24, 590 and 592,
+all within the two ``IDCODE`` scans. The netlist therefore returns the derivative's value.
+
+Power
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Source
+   * - SLVT share of the logic cells
+     - 0.0% (23,215 RVT and 2,905 LVT cells)
+     - final DEF of the development build
+   * - Macro power counted
+     - 2.0 mW a bank, 2.5 mW a store of either width
+     - Levee-RNK implementation plan, Release 1.4: the eight-document derivative (Timing, test
+       and power)
+
+The power on the workload and the worst static drop of the derivative, and with it the share of
+the chip's 2.4% budget that the block takes, are figures of signoff-13 and are not in this table
+yet. Until they are, the chip cannot size the drop that its package, bumps and supply may add
+over this block. The 2.5 mW a store is the 256x128 figure and an upper estimate for the 256x64
+store, so the macro power is an estimate, like that of 1.2.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare list (``make d8-spare-list``, ``build/d8/spare_list.txt``) holds 363 spares in 21
+clusters, all free. Thirteen full clusters of 23 cells stand in the logic, 6 on the grid and 7 in
+the control logic (``cext``, ``cing``, ``cmram``, ``cmrf``, ``cregs``, ``cscore``, ``ctap``). A
+full cluster holds two each of INV, BUF, NAND2, NOR2 and the scan flop SDFH, one each of NAND3,
+NOR3, AND2, OR2, AOI21, OAI21, AOI22, OAI22, AO22, XOR2 and XNOR2, and a TIELO and a TIEHI. Eight
+small clusters of INV, BUF, NAND2, NOR2, AOI21, OAI21, TIELO and TIEHI stand one in each pin
+channel: four in the bank channels (``pb0`` to ``pb3``), one in each leaf-value channel and one
+beside each feature stack in the feature channel (``ps0`` to ``ps3``). As on 1.2, every spare
+input is on its cluster's TIELO net and every output is open, and a fix in metal takes spares as
+Spare cells describes.
+
+Not done
+~~~~~~~~
+
+- No chip design has read the views.
+- The supply netlist ``levee_rnk_d8.pg.v`` has not been compared with the GDS by LVS.
+- The power and drop figures of signoff-13 are missing from these notes (Power).
+- The vector files were replayed without cell delays, at their two ratios only, and not on a
+  1.2 or 1.3 netlist.
+- The 256x64 store has a typical view only, so its delays rest on the 10% derate.
+- No DRC has run on the block abutted to a slice buffer or to another slice.
 
 Outline
 -------
