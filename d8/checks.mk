@@ -95,3 +95,42 @@ d8-signoff:
 	if [ -n "$$failed" ]; then echo "[d8 own scripts] failed:$$failed"; exit 1; fi; \
 	exit $$status
 endif
+
+# PATHS BY CLASS
+# Every endpoint within D8_PATHS_LIMIT ps (setup) or D8_HOLD_LIMIT ps (hold) of zero on the routed derivative,
+# by class, on its extracted wires and propagated clocks, one corner a
+# session: setup at SS in func and mbist, hold at FF in every mode. A path
+# that starts or ends at a lockup latch (scan_chain*_lockup*) is counted as a
+# lockup path besides its class. The paths into the lockups' D pins are listed
+# on their own (paths_lockup_to_*); the paths out of them end on a scan input
+# and fall into the scan class. Timing paths through the latches' Q pins
+# instead (-through) did not end within 40 minutes, because the timer then
+# enumerates the transparent paths too. The tables go into $(D8)/reports/paths_*.txt.
+# Shift and capture read the route check's copies of the sequential Liberty
+# (PATHS_GATE_LIBERTY), as the route check and the sign-off time them. Hold
+# lists the endpoints within D8_HOLD_LIMIT ps, since at FF most lie within 35.
+D8_HOLD_LIMIT ?= 20
+D8_PATHS_RUNS := func:SS:max mbist:SS:max func:FF:min shift:FF:min capture:FF:min mbist:FF:min
+.PHONY: d8-paths
+d8-paths: $(D8)/final.odb
+	@test -d $(D8)/check_route/liberty || { echo "[d8 paths] no $(D8)/check_route/liberty: run make d8-check-route"; exit 1; }
+	@for run in $(D8_PATHS_RUNS); do \
+	  IFS=: read mode corner side <<< "$$run"; \
+	  out=$(D8)/reports/paths_$${mode}_$${corner}_$${side}; \
+	  limit=$$( [ $$side = max ] && echo $(D8_PATHS_LIMIT) || echo $(D8_HOLD_LIMIT) ); \
+	  gate=$$( [ $$mode = shift ] || [ $$mode = capture ] && echo $(D8)/check_route/liberty ); \
+	  PATHS_DEF=$(D8)/final.def PATHS_SPEF=$(D8)/final.spef PATHS_SDC=constraints/$${mode}_d8.sdc PATHS_CORNER=$$corner \
+	    PATHS_GATE_LIBERTY=$$gate PATHS_SIDE=$$side PATHS_LIMIT=$$limit PATHS_OUT=$$out.txt $(D8_CHECK) scripts/report_paths.tcl > $$out.log 2>&1 \
+	    || { tail -5 $$out.log; echo "[d8 paths] $$run failed, see $$out.log"; exit 1; }; \
+	  lockups=$$(grep -v '^#' $$out.txt | awk -F'\t' '$$3 ~ /_lockup[0-9]/ || $$4 ~ /_lockup[0-9]/' | wc -l); \
+	  echo "[d8 paths] $$mode $$corner $$side: $$(sed -n 's/^# \([0-9]* endpoints under.*\)/\1/p' $$out.txt), $$(grep -E '^# (port|macro|crossing|register|scan)\s' $$out.txt | sed 's/^# //; s/\t/ /' | tr '\n' ' ')lockup $$lockups"; \
+	done
+	@for run in shift:FF:min capture:FF:min; do \
+	  IFS=: read mode corner side <<< "$$run"; \
+	  out=$(D8)/reports/paths_lockup_to_$${mode}_$${corner}_$${side}; \
+	  PATHS_TO="scan_chain*_lockup*/D" PATHS_DEF=$(D8)/final.def PATHS_SPEF=$(D8)/final.spef \
+	    PATHS_SDC=constraints/$${mode}_d8.sdc PATHS_CORNER=$$corner PATHS_GATE_LIBERTY=$(D8)/check_route/liberty \
+	    PATHS_SIDE=$$side PATHS_COUNT=5 PATHS_OUT=$$out.txt $(D8_CHECK) scripts/report_paths.tcl > $$out.log 2>&1 \
+	    || { tail -5 $$out.log; echo "[d8 paths] lockups $$run failed, see $$out.log"; exit 1; }; \
+	  echo "[d8 paths] $$mode $$corner $$side to the lockups' D: $$(sed -n 1p $$out.txt | sed 's/^# //'), worst $$(grep -v '^#' $$out.txt | head -1 | cut -f1-4 | tr '\t' ' ')"; \
+	done

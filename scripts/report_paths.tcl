@@ -32,6 +32,17 @@ foreach vt $cell_vts {
   set vt_name [expr {$vt eq "SL" ? "SLVT" : "${vt}VT"}]
   dict for {group date} $liberty_dates {
     set file $lib_dir/asap7sc7p5t_${group}_${vt_name}_${tag}_nldm_$date.lib
+    # PATHS_GATE_LIBERTY names the folder of the route check's copies of the
+    # sequential Liberty, whose open clock gate arc has no condition: with
+    # scan_en held at 1 the kit's own files lose tck behind the clock gate,
+    # and shift and capture then time only the TAP.
+    if {$group eq "SEQ" && [info exists ::env(PATHS_GATE_LIBERTY)] && $::env(PATHS_GATE_LIBERTY) ne ""} {
+      set file $::env(PATHS_GATE_LIBERTY)/[file tail $file]
+      if {![file readable $file]} {
+        puts "FAIL: cannot read $file"
+        exit 1
+      }
+    }
     if {![file exists $file]} { set file $file.gz }
     read_liberty $file
   }
@@ -106,6 +117,16 @@ if {[info exists ::env(PATHS_FROM)] && $::env(PATHS_FROM) ne ""} {
     exit 1
   }
   set from [list -from $from_ports]
+}
+# PATHS_TO keeps the paths to the pins that it matches (the lockup latches'
+# D pins, say).
+if {[info exists ::env(PATHS_TO)] && $::env(PATHS_TO) ne ""} {
+  set to_pins [get_pins -quiet $::env(PATHS_TO)]
+  if {[llength $to_pins] == 0} {
+    puts "FAIL: PATHS_TO matches no pin: $::env(PATHS_TO)"
+    exit 1
+  }
+  lappend from -to $to_pins
 }
 set paths [sta::find_timing_paths {*}$from -path_delay $side -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
 set rows {}
