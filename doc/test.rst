@@ -276,6 +276,27 @@ and replay the file at ratio 15 (``build/grade/tests_netlist/vectors_r15/``) and
 equal ratios the files of 1.2 and 1.3 are equal. A ratio-14 file of release 1.2 is valid on 1.3,
 whose ratio is higher; the ratio-15 file of 1.3 is not valid on 1.2.
 
+Release 1.4, the eight-document derivative, has 16 macros. The banks E4 to E7 and O4 to O7
+(macros 12 to 15 and 20 to 23) are not built, and their status slots read done 1 and fail 0 at
+all times, so ``MBIST_STATUS`` never reads done 0 in all 24 bits. The sequence differs from that
+of 1.2 in three places besides the present-macro mask:
+
+- ``IDCODE`` is 0x34C5_8001, the part number 0x4C58, in both ``IDCODE`` reads.
+- The one-macro test takes bank E3 (macro 11, ``MBIST_CTRL`` = 0x2B), because macro 14 is not
+  built. A start on an absent macro's select runs no engine (Levee-RNK interface, Release 1.4).
+- The expected status follows the mask. With macro 11 running, done reads 0xF0_F000, after it
+  0xF0_F800, with all 16 running 0xF0_F000 again, and after them 0xFF_FFFF, fail 0 throughout.
+  The test of all macros still starts with ``MBIST_CTRL`` = 0x38.
+
+The waits are those of 1.2 (1,987 and 2,928 ``tck`` cycles at ratio 1), because the feature
+stores keep 256 words and the engines' lengths do not change with the store width. The files
+have the 1.2 length, 5,297 ``tck`` cycles at ratio 1 and 617 at ratio 14. In their replays on
+the derivative's final netlist the test of macro 11 took 1,949 core cycles and the test of all
+16 took 2,845, from the ``tck`` edge that starts it to its done bits (run record Release 1.4:
+the derivative's netlist tests). ``make d8-netlist-tests`` writes and replays both files with
+the derivative's generator, and ``make d8-views`` puts them beside the views as
+``levee_rnk_d8.tap_r1.vec`` and ``levee_rnk_d8.tap_r14.vec``.
+
 Vector file
 ~~~~~~~~~~~
 
