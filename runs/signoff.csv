@@ -31,19 +31,19 @@ levee_rnk_1500,timed_endpoints,54622
 levee_rnk_1500,wire_length_um,440127
 levee_rnk_d8,bench_batch_cycles,15773
 levee_rnk_d8,bench_mbist_cycles,4584
-levee_rnk_d8,cell_area_um2,3502.67
+levee_rnk_d8,cell_area_um2,3481.86
 levee_rnk_d8,core_area_um2,21740.3
 levee_rnk_d8,die_area_um2,23032.9
 levee_rnk_d8,excepted_endpoints,4432
 levee_rnk_d8,exceptions,36
-levee_rnk_d8,hold_slack_ns,0.006168
+levee_rnk_d8,hold_slack_ns,0.009113
 levee_rnk_d8,max_delays_ns,17.2092
 levee_rnk_d8,period_ns,0.7092
-levee_rnk_d8,power_mw,86.7869
-levee_rnk_d8,setup_slack_ns,0.013001
+levee_rnk_d8,power_mw,86.7076
+levee_rnk_d8,setup_slack_ns,0.018846
 levee_rnk_d8,synth_cells,23355
 levee_rnk_d8,timed_endpoints,35398
-levee_rnk_d8,wire_length_um,244921
+levee_rnk_d8,wire_length_um,244096
 levee_rnk_eco1,bench_batch_cycles,15777
 levee_rnk_eco1,bench_mbist_cycles,3837
 levee_rnk_eco1,cell_area_um2,5627.73

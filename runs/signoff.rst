@@ -833,3 +833,90 @@ rebuilt, levels and record not applicable): setup +13.0 ps, hold +6.2 ps, 86.8 m
 Release 1.4: the derivative's first full pass gives the report lines. Neither is a signing run:
 ``make signoff`` from a clean checkout has not yet run with the derivative.
 
+
+signoff-13, the signing run of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff D8_SIGNOFF_ARGS=--record`` ran on a fresh clone of ``593769c`` in ``/work/so14``
+beside the working checkout, with an empty build folder, from 20:26:21 to 23:04:59 UTC (2 h 38
+min 37 s, 7.9 GB peak resident memory, exit 0). Three DRC draws and the derivative's path
+tables ran beside it in the development build for the first 50 minutes. It rebuilt 1.0, 1.1, the base and 1.2 and
+compared their digests (``release digests: 20 passed, 0 failed``), built the grade, compared
+its digests (``release digests: 7 passed, 0 failed``), passed every own script and netlist test
+of the grade and signed it off (**SIGNOFF PASS levee_rnk_1500**, 31 passed, record 17 of 17
+against the 1.3 row). Then it built the derivative, whose final DEF and netlist are byte for
+byte those of the development build (d8-3), ran its own scripts and signed it off:
+
+.. code-block:: text
+
+   [d8 own scripts] d8-check-floorplan: pass, 27 s
+   [d8 own scripts] d8-checks: pass, 76 s
+   [d8 own scripts] d8-check-route: pass, 83 s
+   [d8 own scripts] d8-check-scan-fail: pass, 4 s
+   [d8 own scripts] d8-check-lockups: pass, 5 s
+   [d8 own scripts] d8-check-equiv: pass, 7 s
+   [d8 own scripts] d8-spare-list: pass, 2 s
+   [d8 own scripts] d8-netlist-tests: pass, 468 s
+   [d8 own scripts] d8-views: pass, 28 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 483 s
+   PASS  slack        90 of 90 items passed, 542 s
+   PASS  routing      6 of 6 items passed, 1627 s
+   PASS  rtl          6 of 6 items passed, 1776 s
+   PASS  power        5 of 5 items passed, 1782 s
+   PASS  bench        17 of 17 items passed, 1829 s
+   PASS  coverage     3 of 3 items passed, 1871 s
+   PASS  drc          3 of 3 items passed, 1883 s
+   PASS  ir           2 of 2 items passed, 1921 s
+   PASS  mutants      2 of 2 items passed, 1961 s
+           note: survivor 103 (control): .../d8/src/rtl/lr_regs.sv:80: u_regs.ring_seen inverted
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 719 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_batch_cycles=15773 bench_mbist_cycles=4584 synth_cells=23355 die_area_um2=23033
+     core_area_um2=21740 cell_area_um2=3481.9 wire_length_um=2.441e+05 power_mw=86.708
+     period_ns=0.7092 setup_slack_ns=0.018846 hold_slack_ns=0.009113
+   SIGNOFF PASS levee_rnk_d8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Every other check passed as well (placement, size, structure, grid, design, crossings, lvs,
+parasitics, electrical, corners, macros, clocks, constrained, exceptions, sdc, gatesim). The
+goals hold the outline: ``die_area_um2`` 23,033 against 23,028 to 23,038. The drop is 2.23% on
+VSS (15.6 mV at bank E0) and 1.21% on VDD. Setup is +18.8 ps at SS in func and mbist
+(``u_regs.batch_count[0]`` to ``batch_count[26]``, register class), and hold +9.1 ps at FF in
+shift and capture (``scan_in[15]`` to ``u_core.u_lv_o0.expect_q[1]`` SI, the first scan hop of a
+chain from its port).
+
+The run was given ``--record`` for the derivative, because the spare change of closure moved its
+figures from the row that d8-signoff-2 had written, so record reports N/A and wrote the new row.
+The release run below compares the figures with that row. The row in ``runs/signoff.csv`` is
+the one that signoff-13 wrote:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - d8-signoff-2 (d8-2)
+     - signoff-13 (d8-3)
+     - Why it moved
+   * - ``setup_slack_ns``
+     - 0.013001
+     - 0.018846
+     - one grid cluster of spares fewer near the extraction registers, and a new placement
+   * - ``hold_slack_ns``
+     - 0.006168 (``scan_in[13]``)
+     - 0.009113 (``scan_in[15]``)
+     - the placement and hold buffers of d8-3
+   * - ``cell_area_um2``
+     - 3502.67
+     - 3481.86
+     - 23 spares fewer
+   * - ``power_mw``
+     - 86.7869
+     - 86.7076
+     - fewer cells and wire
+   * - ``wire_length_um``
+     - 244921
+     - 244096
+     - the new placement
+
+Every other figure is unchanged.
