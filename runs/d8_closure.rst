@@ -125,7 +125,11 @@ The hold margin of the first pass's sign-off (+6.2 ps in d8-signoff-2) was the s
 from ``scan_in[13]`` to ``u_core.u_extract.value_o[101]`` SI at FF, a scan hop from a port. On
 d8-3 the same endpoint reads +10.6 ps in the path report and +10.5 ps in the route check; the
 sign-off's own extraction reads hold paths about 4 ps worse than the flow's (d8-2: +8.0 in the
-route check, +6.2 in the sign-off). Every class is met, so nothing was changed for timing.
+route check, +6.2 in the sign-off). In the signing run signoff-13 on the same layout the
+hold margin is +9.1 ps in shift and capture at FF, on ``scan_in[15]`` to
+``u_core.u_lv_o0.expect_q[1]`` SI, again the first hop of a chain from its north pin (scan hop
+from a port), and setup +18.8 ps on the batch counter (register class). Every class is met, so
+nothing was changed for timing.
 
 Timing paths through the latches' Q pins (``-through``) did not end within 40 minutes, because
 the timer then enumerates the transparent paths as well, so that run was stopped and left out.

@@ -901,7 +901,9 @@ the one that signoff-13 wrote:
    * - ``setup_slack_ns``
      - 0.013001
      - 0.018846
-     - one grid cluster of spares fewer near the extraction registers, and a new placement
+     - the placement after the spare change; the worst path moved from the extraction's pair
+       sums (``value_o[33]`` to ``pair_sum[49]``) to the batch counter. The cause of the gain
+       was not traced further.
    * - ``hold_slack_ns``
      - 0.006168 (``scan_in[13]``)
      - 0.009113 (``scan_in[15]``)
