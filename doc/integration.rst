@@ -620,11 +620,23 @@ Power
      - 2.0 mW a bank, 2.5 mW a store of either width
      - Levee-RNK implementation plan, Release 1.4: the eight-document derivative (Timing, test
        and power)
+   * - Power on the workload at TT, func, 1.41 GHz
+     - 86.7 mW (1.2: 138.4 mW)
+     - signoff-13 power
+   * - Worst static drop, worse rail
+     - 2.23% on VSS (15.6 mV, at bank E0), 1.21% on VDD (8.5 mV)
+     - signoff-13 ir
+   * - Share of the 2.4% drop budget
+     - 93% on VSS, 50% on VDD
+     - signoff-13 ir
 
-The power on the workload and the worst static drop of the derivative, and with it the share of
-the chip's 2.4% budget that the block takes, are figures of signoff-13 and are not in this table
-yet. Until they are, the chip cannot size the drop that its package, bumps and supply may add
-over this block. The 2.5 mW a store is the 256x128 figure and an upper estimate for the 256x64
+The drop is taken from ideal supplies at the 9 bump sites (260 VDD and 204 VSS feed points on
+the M9 straps under the pads), so it is the block's own drop below the bumps. Only 0.17% of the
+2.4% budget (1.2 mV) is left on VSS for the chip's bumps, package and supply, against 0.49% on
+1.2. At 1.25 times the power the VSS drop scales to about 2.79% (19.5 mV, derived), 0.21% under
+the 3% limit. The VSS rail has 4 bumps against 5 on VDD, and bank E0, at (6.34, 36.0), lies in
+the south-west corner under a VDD bump, about 54 um from the nearest VSS bump at (26.17,
+86.24). The 2.5 mW a store is the 256x128 figure and an upper estimate for the 256x64
 store, so the macro power is an estimate, like that of 1.2.
 
 Spare cells
@@ -646,7 +658,6 @@ Not done
 
 - No chip design has read the views.
 - The supply netlist ``levee_rnk_d8.pg.v`` has not been compared with the GDS by LVS.
-- The power and drop figures of signoff-13 are missing from these notes (Power).
 - The vector files were replayed without cell delays, at their two ratios only, and not on a
   1.2 or 1.3 netlist.
 - The 256x64 store has a typical view only, so its delays rest on the 10% derate.
