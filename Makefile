@@ -232,7 +232,7 @@ SIGNOFF_OUT := build/signoff
 check: model-test
 	$(MAKE) --no-print-directory eco1-src eco2-src
 	$(MAKE) --no-print-directory -j 4 ci-function ci-layout ci-grade ci-d8
-	$(MAKE) --no-print-directory grade-check-frozen check-digests-1.3
+	$(MAKE) --no-print-directory -j 3 grade-check-frozen check-digests-1.3 check-digests-1.4
 
 .PHONY: ci-function ci-layout ci-grade ci-d8
 ci-function:
@@ -277,7 +277,8 @@ check-early: $(BUILD)/place.odb
 # then the base with spare cells and 1.2, whose digests must equal those of
 # the release, and the 1.5 GHz grade, whose digests must equal those of 1.3,
 # with its own scripts and its whole sign-off (grade-signoff), then the
-# derivative with its own scripts and sign-off (d8-signoff). signoff-1.0,
+# derivative, whose digests must equal those of 1.4, with its own scripts,
+# views and sign-off (d8-signoff). signoff-1.0,
 # signoff-1.1 and signoff-1.2 sign off the earlier releases.
 signoff:
 	rm -rf $(BUILD) $(SIM_DIR) $(ECO1) $(SPARES) $(ECO2) $(GRADE) $(D8)
@@ -286,6 +287,8 @@ signoff:
 	$(MAKE) --no-print-directory grade-gds
 	$(MAKE) --no-print-directory check-digests-1.3
 	$(MAKE) --no-print-directory grade-signoff
+	$(MAKE) --no-print-directory d8-gds
+	$(MAKE) --no-print-directory check-digests-1.4
 	$(MAKE) --no-print-directory d8-signoff
 
 .PHONY: signoff-1.0 signoff-1.1

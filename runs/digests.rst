@@ -204,3 +204,53 @@ development build were equal to those of signoff-12:
    FAIL grade/mbist.sdc: committed bef0cf2cea6cbba67c08de6d58941ce40389f8c6a1ae8f835aba3529a125010d, now ee030722d2668b75c0b547703495842eb30f222cccc86de2b50554140498a0fa
    PASS grade/shift.sdc
    release digests: 5 passed, 2 failed
+
+Release 1.4
+-----------
+
+The derivative's release build is the one that ``make signoff`` made in run signoff-13 on a
+fresh clone of commit 593769c (``/var/cache/levee_rnk/so14_build``), on which the release run
+passed as well. Its final DEF, netlist and GDS and the SDC of its four modes are hashed into
+``signoff/release_digests_1.4.txt``::
+
+   python3 scripts/release_digests.py write --release 1.4 --root /var/cache/levee_rnk/so14_build \
+     --commit 593769c --work /var/cache/levee_rnk/digests_so14/1.4 --jobs 2 \
+     --output signoff/release_digests_1.4.txt
+
+For 1.4 the SDC sessions read the derivative's four mode files (``func_d8.sdc`` and the others)
+with ``LEVEE_PART=d8``, so that the settings give the derivative's macro list and the 256x64
+derate is in. The write took about 140 s at two sessions at a time and gave 7 entries, equal
+to those written from the development build (d8-3, the same final DEF). As in every release,
+func and mbist have one SDC digest.
+
+``make check-digests-1.4`` compares ``build/d8``. CI calls it after the derivative's flow,
+beside the grade's frozen check and the 1.3 digests, and ``make signoff`` calls it after
+building the derivative and before its own scripts and sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layouts and checkout
+     - Command
+     - Result
+   * - development build, committed checkout
+     - ``make check-digests-1.4``
+     - 7 passed, 0 failed
+   * - development build, checkout with the 256x64 store's late derate changed from 1.10 to
+       1.11 in ``constraints/func_d8.sdc``
+     - ``make check-digests-1.4``
+     - 6 passed, 1 failed (exit 2 from make)
+
+The failing run named the one mode file that was changed, since ``mbist_d8.sdc`` sets its own
+derate:
+
+.. code-block:: text
+
+   PASS d8/capture.sdc
+   PASS d8/final.def
+   PASS d8/final.gds
+   PASS d8/final.v
+   FAIL d8/func.sdc: committed 1a11bebf2ff106106de910140096d0dfe4b4fa117f8433c40fde47929900a62b, now 697338b6dca36ec1b939fcec3d025a4d0fdb1fc2c2c764131aca3b6deaa10248
+   PASS d8/mbist.sdc
+   PASS d8/shift.sdc
+   release digests: 6 passed, 1 failed

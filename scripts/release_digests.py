@@ -17,13 +17,17 @@ MODES = ("func", "shift", "capture", "mbist")
 # RELEASES
 # 1.2 holds the four layouts that release shipped (1.0, 1.1, the 1.2 base,
 # 1.2) and the mode SDC of 1.0 and 1.2. 1.3, the 1.5 GHz grade, reads its
-# own func and mbist files and the grade's settings.
+# own func and mbist files and the grade's settings. 1.4, the eight-document
+# derivative, reads its own four mode files and the derivative's settings.
 RELEASES = {
     "1.2": {"layouts": ("levee_rnk", "eco1", "spares", "eco2"), "sdc_layouts": ("levee_rnk", "eco2"),
             "mode_files": {}, "environment": {}},
     "1.3": {"layouts": ("grade",), "sdc_layouts": ("grade",),
             "mode_files": {"func": "func_1500.sdc", "mbist": "mbist_1500.sdc"},
             "environment": {"LEVEE_GRADE": "1500"}},
+    "1.4": {"layouts": ("d8",), "sdc_layouts": ("d8",),
+            "mode_files": {mode: f"{mode}_d8.sdc" for mode in MODES},
+            "environment": {"LEVEE_PART": "d8"}},
 }
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SDC_SCRIPT = os.path.join(REPOSITORY, "scripts", "write_mode_sdc.tcl")
