@@ -922,3 +922,21 @@ the one that signoff-13 wrote:
      - the new placement
 
 Every other figure is unchanged.
+
+The release bars of 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/levee_rnk_d8.toml --release -j 8`` ran in the clone and build of
+signoff-13 after it, from 00:22:44 to 01:00:48 UTC (38 min, 4.7 GB peak, exit 0), with the row
+that signoff-13 had written:
+
+.. code-block:: text
+
+   PASS  crossings    16 of 16 items passed, 787 s
+   PASS  equiv        6 of 6 items passed, 794 s
+   PASS  slack        90 of 90 items passed, 1258 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS levee_rnk_d8: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures are those of signoff-13, and record compared them with its row. Release 1.4 is the
+commit that adds the 1.4 digests (``bbbaafc``) with the records that follow it.
