@@ -585,3 +585,14 @@ outline is fixed in ``flow/settings.tcl``:
 A later change to the derivative's RTL needs a reason from a report, a review or a failing
 test, named in its commit. The outline is to join the derivative's limits as a goal on the die
 area with its closure.
+
+Sign-off of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's outline joined its locked limits as a goal on the die area (23,028 to 23,038
+um2). Closure changed one setting, the spare plan's share (``--max-share 1.5``, 363 spares,
+1.47%), and no RTL. The signing run signoff-13 (``make signoff`` on a fresh clone of 593769c)
+gave SIGNOFF PASS levee_rnk_d8 with the outline goal (23,033 um2), setup +18.8 ps, hold +9.1 ps,
+86.7 mW and a drop of 2.23%, and the release run on its build passed. Release 1.4 is commit
+bbbaafc with its digests, compared in CI and ``make signoff`` (record Sign-off runs; run record
+Release 1.4: closure of the derivative).

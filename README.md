@@ -4,13 +4,15 @@ Levee-RNK is the boosted-tree scoring slice of a search ranking accelerator. It 
 batch of 16 documents against a gradient-boosted ensemble of trees with up to 32 leaves,
 using QuickScorer's feature-major bitvector traversal: two node records a cycle, 128 trees a
 block, 8-bit feature bins, 16-bit leaf values and 32-bit scores. It is one flat ASAP7 block
-at 1.41 GHz (release 1.2) or 1.5 GHz (release 1.3) with 24 SRAM macros, 16 scan chains, memory BIST and an IEEE 1149.1 TAP. The
+with 16 scan chains, memory BIST and an IEEE 1149.1 TAP, in three parts: 16 documents a batch
+with 24 SRAM macros at 1.41 GHz (release 1.2) and at 1.5 GHz (release 1.3), and 8 documents a
+batch with 16 SRAM macros at 1.41 GHz (release 1.4). The
 interface is specified in the Levee-RNK interface and the plan in the Levee-RNK implementation plan
 (both in `doc/`).
 
 ## Parts in service
 
-Two parts of the same function take the same place in the chip:
+Three parts are in service. The first two take the same place in the chip, and the third has a place of its own:
 
 - **Release 1.2 at 1.41 GHz** (core clock 709.2 ps): the 1.1 layout with 510 spare cells and a
   metal-only fix of the memory test, signed off in signoff-11 on commit c32f664.
@@ -19,13 +21,15 @@ Two parts of the same function take the same place in the chip:
   that it drops into the place of 1.2. Its sign-off is **SIGNOFF PASS levee_rnk_1500** in
   signoff-12 on commit 0d472e3, and the release run on it passed.
 
-A third part, the eight-document derivative of release 1.4 (`levee_rnk_d8`), is work in
-progress: its first full pass gives SIGNOFF PASS levee_rnk_d8 on the development build, and
-its signing run, views and release are still to come (section Release 1.4 below).
+- **Release 1.4, the eight-document derivative at 1.41 GHz** (`levee_rnk_d8`): the 1.2 function
+  at `DOCS` = 8 with 256x64 feature stores, 16 macros and its own outline (152.334 x 151.200
+  um), for a smaller accelerator. Its signing run signoff-13 (`make signoff` on a fresh clone of
+  commit 593769c) gave **SIGNOFF PASS levee_rnk_d8** with the outline goal, and the release run
+  on it passed. Release 1.4 is commit bbbaafc with the records that follow it.
 
-`ID` and `IDCODE` are the same in both (version 3, 0x34C5_2001): the part marking tells them
-apart. Each has its own chain list, and the TAP vector file for the nominal clocks of 1.3
-serves 1.3 only (integration notes, Release 1.3).
+`ID` and `IDCODE` are the same in 1.2 and 1.3 (version 3, 0x34C5_2001): the part marking tells
+them apart. The derivative has its own (0x4C52_0308, 0x34C5_8001). Each part has its own chain
+list and vector files (integration notes, Release 1.3 and Release 1.4).
 
 ![Routed Levee-RNK, release 1.3, the 1.5 GHz grade](runs/levee_rnk_grade_route.png)
 
@@ -124,58 +128,72 @@ Open:
   391, so this fault is part of why 1.3 stays under 1%. Release 1.3 is left as signed off
   (run record Release 1.4: the derivative's first full pass).
 
-## Release 1.4, in progress: the eight-document derivative
+## Release 1.4, the eight-document derivative
 
-The derivative is the same slice at `DOCS` = 8, the bottom of the specification's range, for a
-smaller accelerator: 1.41 GHz, 256x64 feature stores, 4 leaf-value stores and 8 bank macros (16
-macros), its own outline, and its own top cell `levee_rnk_d8` in every view, with `ID`
-0x4C52_0308 and `IDCODE` 0x34C5_8001. It is the 1.2 patched RTL with the patches in `d8/`, built
-by the released stages with `LEVEE_PART=d8` and its own floorplan script, into `build/d8/`
-(plan, Release 1.4). Its RTL is frozen with the outline: die 152.334 x 151.200 um (23,033 um2),
-core 148.014 x 146.880 um, starting at 62.7%.
+The derivative is the same slice at `DOCS` = 8, the bottom of the specification's range: 1.41
+GHz, 256x64 feature stores, 4 leaf-value stores and 8 bank macros, its own outline and its own
+top cell `levee_rnk_d8` in every view. It is the 1.2 patched RTL with the patches in `d8/`,
+built by the released stages with `LEVEE_PART=d8` and its own floorplan script into `build/d8/`
+(plan, Release 1.4). RTL and outline are frozen: die 152.334 x 151.200 um (23,033 um2), core
+148.014 x 146.880 um. The spares are 363 in 21 clusters, 1.47% of the logic cells on the basis
+of the 1.2 (510, 1.19%) and 1.3 (391, 0.96%) figures, the plan's own count on the layout that it
+reads.
 
-![Routed derivative, first full pass](runs/levee_rnk_d8_route.png)
+![Routed derivative, release 1.4](runs/levee_rnk_d8_route.png)
 
-The first full pass (d8-2, commit a0ff4fd's flow; the final DEF is the same at 980adab and in
-CI), drawn by `make d8-picture`.
+The routed layout of release 1.4, drawn by `make d8-picture` from the development build (d8-3),
+whose final DEF is byte for byte that of signoff-13.
 
-| Target | Limit | Derivative, first pass | Run | State |
+`make signoff D8_SIGNOFF_ARGS=--record` on a fresh clone of 593769c with an empty build folder
+(signoff-13, 20:26 to 23:05 UTC, 2 h 38 min, 7.9 GB peak, exit 0) rebuilt 1.0 to 1.2 (20 digests
+equal), built the grade (7 digests equal) and signed it off again (SIGNOFF PASS levee_rnk_1500),
+then built the derivative, passed every own script, netlist test and the views check, and gave
+**SIGNOFF PASS levee_rnk_d8** (29 passed; record N/A because `--record` wrote the moved row).
+`signoff run signoff/levee_rnk_d8.toml --release` in the same clone and build then gave
+**SIGNOFF PASS levee_rnk_d8**, 30 passed, record 17 of 17 (record Sign-off runs).
+
+| Target | Limit | 1.4 (8 documents, 1.41 GHz) | Run | State |
 |---|---|---|---|---|
-| Setup, all four modes | 0 ps | +13.0 ps (sign-off); +4.2 ps by the flow at SS | d8-signoff-2, d8-2 | met |
-| Hold, all four modes | 0 ps | +6.2 ps (sign-off); +8.0 ps by the route check | d8-signoff-2, d8-2 | met |
-| Batch against a 1,000-tree model | under 17,000 cycles | 15,773 cycles | d8-signoff-1 bench | met |
-| MBIST of the 16 macros through the TAP | 40,000 core cycles | 4,584 in the bench; 2,845 start to done in the vector replay of the final netlist | d8-signoff-1, netlist tests | met |
-| Static IR drop | 2.4% | 2.23% (15.6 mV); placed estimate 2.37% VDD, 2.14% VSS | d8-signoff-2 ir, d8-place-1 | met (estimate: typical-only macro views) |
-| SLVT share | 25% | 0.0% | `make d8-checks` (d8-2) | met |
-| Scan wiring of routed wirelength | 8% | 6.79% | `make d8-checks` (d8-2) | met |
-| Scan chains within 1% | 1% | 202 to 203 flops (0.49%), 32 lockups | `make d8-checks`, scan shift (d8-2) | met |
-| Synthesized cells | 33,000 limit, 25,000 planned | 23,371 (23,355 counted by the sign-off) | d8-signoff-1 size | met |
-| Power on the workload | | 86.8 mW | d8-signoff-1 power | |
-| Spares (the 1.2 plan) | 1 to 1.5% of logic cells | 386 in 22 clusters, 8 in the pin channels: 1.56% of the placed logic cells, 1.47% of the final | `make d8-spare-list` (d8-2) | just over by the plan's count, open |
-| Coverage, mutants | 90%; 85% and 70% | 99.6%, 97.7%; 100%, 95% | d8-signoff-1 | met |
-| Router DRC, kit DRC deck, LVS trace | 0 | 0, 0 (52 of 256 windows), pass | d8-signoff-1 | met |
+| Setup, all four modes, SS/TT/FF | 0 ps | +18.8 ps (batch counter, register class) | signoff-13 slack | met |
+| Hold, all four modes | 0 ps | +9.1 ps (`scan_in[15]` to the first flop of its chain, shift and capture at FF) | signoff-13 slack | met |
+| Die area (outline goal) | 23,028 to 23,038 um2 | 23,033 um2 | signoff-13 goals | met |
+| Batch against a 1,000-tree model | under 17,000 cycles | 15,773 cycles | signoff-13 bench | met |
+| MBIST of the 16 macros through the TAP | 40,000 core cycles | 4,584 in the bench; 2,845 start to done in the vector replay | signoff-13 bench, netlist tests | met |
+| Static IR drop | 2.4% | 2.23% on VSS (15.6 mV), 1.21% on VDD | signoff-13 ir | met (estimate: typical-only macro views) |
+| Power on the workload, TT | | 86.7 mW | signoff-13 power | |
+| SLVT share | 25% | 0.0% | `make d8-checks` (signoff-13) | met |
+| Scan chains within 1%, lockups | 1% | 202 to 203 flops (0.49%), 32 lockups | `make d8-checks`, views check (signoff-13) | met |
+| Spares (the 1.2 plan) | about 1 to 1.5% | 363, 1.47% on the plan's count (1.39% of final logic cells), all free | `make d8-spare-list` (signoff-13) | met |
+| Synthesized cells | 33,000 | 23,355 | signoff-13 size | met |
+| Coverage, mutants | 90%; 85% and 70% | 99.6%, 97.7%; 100%, 95% | signoff-13 | met |
+| Router DRC, kit DRC deck, LVS trace | 0 | 0, 0 (52 of 256 windows, and three more draws passed), pass | signoff-13, d8-3 draws | met |
+| Release digests of 1.0 to 1.3 | equal | 20 and 7 equal | signoff-13 | met |
+| CI (`.ci/run` on a fresh clone) | 30 minutes | 22 min 24 s before the 1.4 digests (6ddccef); not timed with them | run record CI run time | open |
 
-Closed in this step: the 1.3 digests in CI and `make signoff`; the derivative's patches, bench
-patch, model, design file and sign-off configuration; equivalence of the patch at D = 16 (in
-CI); bench, four-state, coverage and mutants at D = 8 and the patched bench on 1.2 at D = 16;
-the floorplan with its fit report, the bump pattern and the placed trial within 35 ps; the first
-full pass with every own script and netlist test passing; CI with the derivative; review rows H1
-to H5 (design review, Release 1.4 derivative).
+Closed in 1.4: the lock with the outline goal; the spares within the plan's share; the paths by
+class (`make d8-paths`, run record Release 1.4: closure of the derivative); three more DRC
+draws; the signing run and the release run; the hand-off views with their check, chain list
+and vector files (`make d8-views`, in `make signoff`); integration notes and test procedures
+for the derivative; the 1.4 digests in CI and `make signoff`, with a failing copy recorded.
 
 Open:
 
-- The derivative is not yet signed off as a release. Its first full pass gives **SIGNOFF PASS
-  levee_rnk_d8** (d8-signoff-2, `--record`, 29 checks passed, 17:43 to 18:38 UTC on the
-  development build of commit 980adab), after d8-signoff-1 had failed only record for want of
-  its row in `runs/signoff.csv`. The signing run, `make signoff` from a clean checkout with the
-  derivative in it, has not been made, nor a release run (run record Release 1.4: the
-  derivative's first full pass).
-- The outline has not joined the derivative's limits as a goal on the die area; that comes with
-  its closure, in the locked limits.
-- The start utilization is 62.7%, not 63%, because the store tier's middle needs 14 um.
-- The row registers, compare enables and memory-test engines are left to the placer, not
-  steered to the bank-tier middle.
-- No views, integration notes or release run yet.
+- CI has not been timed on a fresh clone with the 1.4 digests in. The comparison adds about
+  2.5 minutes, run beside the grade's frozen check and the 1.3 digests.
+- The DRC deck ran on 52 of the 256 windows in each sign-off; with three more draws it saw
+  between 52 and 208, not the whole die.
+- No chip design has read the derivative's views, and its supply netlist has not been compared
+  with the GDS by LVS.
+- The drop on VSS leaves 0.17% of the 2.4% budget for the chip's bumps and supply (integration
+  notes, Release 1.4).
+- The start utilization is 62.7%, not 63%, because the store tier's middle needs 14 um. The row
+  registers, compare enables and memory-test engines are left to the placer, not steered to the
+  bank-tier middle.
+- The flow's chain list keeps header lines that name the 1.5 GHz grade, whose scan-order stage
+  the derivative runs; the views' chain list is the hand-off file.
+- The lockup paths were listed only into the latches' D pins; a report through their outputs
+  did not end.
+- The mutant `ring_seen` survives, as in every release.
 
 ## Release 1.2
 
@@ -254,7 +272,8 @@ digests it compares with the release's, then the grade with every own script (la
 cells at every stage, route check, scan check and its failing copy, lockup proof,
 equivalence, spare list, and the netlist tests at 0.6666 ns with the TAP vectors at ratios 1
 and 15, the memory-test grading and the views) and its whole sign-off, and last the
-derivative with every own script and netlist test and its whole sign-off (`make d8-signoff`). `make signoff-1.0`,
+derivative, whose digests it compares with those of 1.4, with every own script, netlist test,
+its views and its whole sign-off (`make d8-signoff`). `make signoff-1.0`,
 `make signoff-1.1` and `make signoff-1.2` sign off the earlier releases. `make grade-gds` stops
 at the grade's GDS, `make grade-netlist-tests` runs its netlist tests, `make grade-views` writes
 its hand-off views into `build/grade/views/`, `make grade-spare-list` its spare list,
