@@ -232,7 +232,7 @@ SIGNOFF_OUT := build/signoff
 check: model-test
 	$(MAKE) --no-print-directory eco1-src eco2-src
 	$(MAKE) --no-print-directory -j 4 ci-function ci-layout ci-grade ci-d8
-	$(MAKE) --no-print-directory -j 3 grade-check-frozen check-digests-1.3 check-digests-1.4
+	$(MAKE) --no-print-directory grade-check-frozen check-digests-1.3 check-digests-1.4
 
 .PHONY: ci-function ci-layout ci-grade ci-d8
 ci-function:

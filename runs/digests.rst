@@ -224,7 +224,7 @@ to those written from the development build (d8-3, the same final DEF). As in ev
 func and mbist have one SDC digest.
 
 ``make check-digests-1.4`` compares ``build/d8``. CI calls it after the derivative's flow,
-beside the grade's frozen check and the 1.3 digests, and ``make signoff`` calls it after
+after the grade's frozen check and the 1.3 digests, and ``make signoff`` calls it after
 building the derivative and before its own scripts and sign-off.
 
 .. list-table::

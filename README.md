@@ -179,7 +179,7 @@ for the derivative; the 1.4 digests in CI and `make signoff`, with a failing cop
 Open:
 
 - CI has not been timed on a fresh clone with the 1.4 digests in. The comparison adds about
-  2.5 minutes, run beside the grade's frozen check and the 1.3 digests.
+  2.5 minutes, after the grade's frozen check and the 1.3 digests.
 - The DRC deck ran on 52 of the 256 windows in each sign-off; with three more draws it saw
   between 52 and 208, not the whole die.
 - No chip design has read the derivative's views, and its supply netlist has not been compared
