@@ -3,6 +3,15 @@ CI run time
 
 CI runs ``.ci/run``, which installs what the checks use and then runs ``make check``.
 
+Release 1.4, digests
+--------------------
+
+CI compares the derivative's 1.4 digests after the grade's frozen check and the 1.3 digests.
+``.ci/run`` on a fresh clone of commit ``7c2d58f`` with an empty HOME and an empty build folder,
+alone on the machine, passed in 23 min 46 s (02:44:06 to 03:07:52 UTC, exit 0), with
+``release digests: 7 passed, 0 failed`` for 1.4, against 22 min 24 s before the 1.4 digests
+(6ddccef).
+
 Release 1.4, first step
 -----------------------
 

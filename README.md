@@ -168,18 +168,16 @@ then built the derivative, passed every own script, netlist test and the views c
 | Coverage, mutants | 90%; 85% and 70% | 99.6%, 97.7%; 100%, 95% | signoff-13 | met |
 | Router DRC, kit DRC deck, LVS trace | 0 | 0, 0 (52 of 256 windows, and three more draws passed), pass | signoff-13, d8-3 draws | met |
 | Release digests of 1.0 to 1.3 | equal | 20 and 7 equal | signoff-13 | met |
-| CI (`.ci/run` on a fresh clone) | 30 minutes | 22 min 24 s before the 1.4 digests (6ddccef); not timed with them | run record CI run time | open |
+| CI (`.ci/run` on a fresh clone) | 30 minutes | 23 min 46 s with the 1.4 digests (commit 7c2d58f, alone) | run record CI run time | met |
 
 Closed in 1.4: the lock with the outline goal; the spares within the plan's share; the paths by
 class (`make d8-paths`, run record Release 1.4: closure of the derivative); three more DRC
 draws; the signing run and the release run; the hand-off views with their check, chain list
 and vector files (`make d8-views`, in `make signoff`); integration notes and test procedures
-for the derivative; the 1.4 digests in CI and `make signoff`, with a failing copy recorded.
+for the derivative; the 1.4 digests in CI and `make signoff`, with a failing copy recorded; CI timed with them.
 
 Open:
 
-- CI has not been timed on a fresh clone with the 1.4 digests in. The comparison adds about
-  2.5 minutes, after the grade's frozen check and the 1.3 digests.
 - The DRC deck ran on 52 of the 256 windows in each sign-off; with three more draws it saw
   between 52 and 208, not the whole die.
 - No chip design has read the derivative's views, and its supply netlist has not been compared
