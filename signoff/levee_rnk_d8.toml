@@ -45,7 +45,14 @@ top = "levee_rnk_tb"
 files = ["build/d8/src/tb/levee_rnk_tb.sv"]
 timescale = "1ns/1ps"
 defines = { LEVEE_DUT = "levee_rnk_d8", LEVEE_DOCS = "8", LEVEE_ID = "4C52_0308", LEVEE_IDCODE = "34C5_8001", LEVEE_PRESENT = "0F_0FFF", LEVEE_BANK = "11" }
-plusargs = ["+test=mbist +mbist_edges +watchdog_us=400", "+test=mbist +store_we_stuck=3", "+test=batches"]
+plusargs = ["+test=mbist +mbist_edges +watchdog_us=400", "+test=mbist +store_we_stuck=3", "+test=batches",
+  "+test=ring_reset_idle +period_ns=10.0",
+  "+test=ring_reset_idle +period_ns=6.0",
+  "+test=ring_reset_cut +period_ns=1.2 +trials=200",
+  "+test=ring_reset_cut +period_ns=2.5",
+  "+test=ring_reset_cut +period_ns=6.0",
+  "+test=ring_reset_cut +period_ns=10.0",
+  "+test=lost_start_edge +period_ns=0.7092"]
 
 # SCAN
 [[inserted]]
@@ -108,6 +115,11 @@ reason = "IEEE 1149.1 needs the TAP cleared with tck stopped, and trst_n is rele
 scheme = "synchroniser"
 from = ["u_ring.request", "u_regs.ack_q"]
 reason = "ring request and acknowledge toggles each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ring_seen"]
+reason = "the core's record of a ring reset into a two-flop synchronizer in the ring stop, set while the stop is in reset"
 
 [[crossing]]
 scheme = "synchroniser"
