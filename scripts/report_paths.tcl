@@ -128,6 +128,40 @@ if {[info exists ::env(PATHS_TO)] && $::env(PATHS_TO) ne ""} {
   }
   lappend from -to $to_pins
 }
+# PATHS_LOADS_OF keeps the paths to the pins that the port drives through
+# buffers and inverters (scan_en: the scan enables and clock-gate test
+# enables). A search from the port itself runs on through the transparent
+# lockup latches and did not end within 40 minutes.
+if {[info exists ::env(PATHS_LOADS_OF)] && $::env(PATHS_LOADS_OF) ne ""} {
+  set port [[ord::get_db_block] findBTerm $::env(PATHS_LOADS_OF)]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    puts "FAIL: PATHS_LOADS_OF names no connected port: $::env(PATHS_LOADS_OF)"
+    exit 1
+  }
+  set queue [list [$port getNet]]
+  set loads {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+      } else {
+        lappend loads [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $loads] == 0} {
+    puts "FAIL: $::env(PATHS_LOADS_OF) drives no load"
+    exit 1
+  }
+  puts "loads of $::env(PATHS_LOADS_OF): [llength $loads]"
+  lappend from -to [get_pins $loads]
+}
 set paths [sta::find_timing_paths {*}$from -path_delay $side -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
 set rows {}
 foreach path $paths {
