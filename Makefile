@@ -18,7 +18,7 @@ export STAGE_SDC := $(FUNC_SDC)
 export RTL_FILES
 
 .PHONY: flow synth floorplan scan place report cts route eco final gds picture checks check-floorplan check-layout check-route \
-  check check-function check-equiv check-test check-early signoff signoff-1.0 signoff-1.1 signoff-1.2 clean FORCE
+  check check-function check-equiv check-test check-early signoff clean FORCE
 flow: report $(BUILD)/eco_func.odb
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/scan_swap.odb
@@ -217,34 +217,24 @@ SIGNOFF_JOBS := 8
 SIGNOFF_OUT := build/signoff
 
 # CI
-# CI builds 1.0, 1.1, the base with spare cells and 1.2 through the
-# incremental route, and checks the release: the lock and the function checks
-# of the 1.2 patched design run beside the layout chain, then the early run
-# and the route check of the 1.2 layout and the frozen and equivalence checks
-# of the base and of 1.2, and the digests of the released builds. Beside them
-# the 1.5 GHz grade is built at full size to GDS, with its early run, route
-# check and equivalence check, and the eight-document derivative with its
-# function checks and its flow to GDS, and then, once 1.2 is built, the
-# grade's frozen check against the 1.2 layout and the comparison with the
-# digests of release 1.3.
-# The lock fixes the inputs of 1.0 and 1.1, whose sign-offs run in make
-# signoff-1.0 and make signoff-1.1.
+# CI checks the function of the patched design (lock, design, bench with the
+# 1.5 runs, coverage and mutants) beside the three parts' flows to GDS: the
+# 1.41 GHz part and the 1.5 GHz grade at full size, each with its early run,
+# route check and equivalence check, and the derivative with its patch proved
+# at 16 documents, its model and function checks at 8, and the same checks of
+# its layout. The grade's drop-in check against the 1.41 GHz part follows.
 check: model-test
-	$(MAKE) --no-print-directory eco1-src eco2-src
-	$(MAKE) --no-print-directory -j 4 ci-function ci-layout ci-grade ci-d8
-	$(MAKE) --no-print-directory grade-check-frozen check-digests-1.3 check-digests-1.4
+	$(MAKE) --no-print-directory eco2-src
+	$(MAKE) --no-print-directory -j 4 ci-function ci-p1410 ci-grade ci-d8
+	$(MAKE) --no-print-directory p1410-reference grade-check-frozen
 
-.PHONY: ci-function ci-layout ci-grade ci-d8
+.PHONY: ci-function ci-p1410 ci-grade ci-d8
 ci-function:
 	$(MAKE) --no-print-directory eco2-check-function
 
-ci-layout:
-	$(MAKE) --no-print-directory check-layout
-	$(MAKE) --no-print-directory eco2-gds
-	$(MAKE) --no-print-directory spares-check-route spares-check-frozen spares-check-equiv
-	$(MAKE) --no-print-directory eco2-verify-fail eco2-check-early eco2-check-route eco2-check-frozen eco2-check-equiv
-	$(MAKE) --no-print-directory gds eco1-gds spares-gds
-	$(MAKE) --no-print-directory check-digests
+ci-p1410:
+	$(MAKE) --no-print-directory p1410-gds
+	$(MAKE) --no-print-directory p1410-check-early p1410-check-route p1410-check-equiv
 
 ci-grade:
 	$(MAKE) --no-print-directory grade-flow
@@ -273,40 +263,16 @@ check-equiv: $(BUILD)/final.odb
 check-early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_early
 
-# Everything again from an empty build folder: 1.0 and 1.1 as the starts,
-# then the base with spare cells and 1.2, whose digests must equal those of
-# the release, and the 1.5 GHz grade, whose digests must equal those of 1.3,
-# with its own scripts and its whole sign-off (grade-signoff), then the
-# derivative, whose digests must equal those of 1.4, with its own scripts,
-# views and sign-off (d8-signoff). signoff-1.0,
-# signoff-1.1 and signoff-1.2 sign off the earlier releases.
+# Everything again from an empty build folder: each part in service with
+# every own script and its whole sign-off, first the 1.41 GHz part, whose
+# final DEF is then the drop-in reference of the 1.5 GHz grade, then the
+# grade and last the derivative.
 signoff:
-	rm -rf $(BUILD) $(SIM_DIR) $(ECO1) $(SPARES) $(ECO2) $(GRADE) $(D8)
-	$(MAKE) --no-print-directory gds eco1-gds spares-gds eco2-gds
-	$(MAKE) --no-print-directory check-digests
-	$(MAKE) --no-print-directory grade-gds
-	$(MAKE) --no-print-directory check-digests-1.3
+	rm -rf $(BUILD) $(SIM_DIR) $(ECO2) $(P1410) $(GRADE) $(D8)
+	$(MAKE) --no-print-directory p1410-signoff
+	$(MAKE) --no-print-directory p1410-reference
 	$(MAKE) --no-print-directory grade-signoff
-	$(MAKE) --no-print-directory d8-gds
-	$(MAKE) --no-print-directory check-digests-1.4
 	$(MAKE) --no-print-directory d8-signoff
-
-.PHONY: signoff-1.0 signoff-1.1
-signoff-1.0:
-	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory check-floorplan checks check-route four-state scan-shift scan-capture test-vectors-fail
-	$(MAKE) --no-print-directory views check-views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
-
-signoff-1.1:
-	$(MAKE) --no-print-directory eco1-signoff
-
-# Release 1.2: the base with its own scripts and sign-off, then 1.2.
-.PHONY: signoff-1.2
-signoff-1.2:
-	$(MAKE) --no-print-directory gds eco1-gds
-	$(MAKE) --no-print-directory spares-signoff
-	$(MAKE) --no-print-directory eco2-signoff
 
 clean:
 	rm -rf $(BUILD)
@@ -316,10 +282,8 @@ include tools/equiv.mk
 include tools/scan.mk
 include tools/vectors.mk
 include tools/views.mk
-include eco/eco1/eco1.mk
--include eco/spares/spares.mk
 include eco/eco2/eco2.mk
-include release/digests.mk
+include eco/r15/r15.mk
 include grade/grade.mk
 include grade/checks.mk
 include grade/netlist.mk

@@ -76,12 +76,31 @@ d8-check-equiv: $(D8)/final.odb
 d8-check-early: $(D8)/place.odb
 	signoff run $(D8_SIGNOFF_CONFIG) --early $(D8)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_d8_early
 
+# SCAN ENABLE
+# As for the 24-macro parts (grade-scan-en), with the derivative's mode files.
+D8_SCAN_EN_RUNS := shift:SS:max shift:FF:min capture:SS:max capture:FF:min
+.PHONY: d8-scan-en
+d8-scan-en: $(D8)/final.odb
+	@table=$(D8)/reports/scan_en.txt; \
+	echo "# Paths from scan_en: mode, corner, check, worst slack (ps), endpoint" > $$table; \
+	for run in $(D8_SCAN_EN_RUNS); do \
+	  IFS=: read mode corner side <<< "$$run"; out=$(D8)/reports/scan_en_$${mode}_$${corner}_$${side}; \
+	  PATHS_LOADS_OF=scan_en PATHS_COUNT=5 PATHS_DEF=$(D8)/final.def PATHS_SPEF=$(D8)/final.spef \
+	    PATHS_SDC=constraints/$${mode}_d8.sdc PATHS_CORNER=$$corner PATHS_SIDE=$$side PATHS_OUT=$$out.txt \
+	    $(D8_CHECK) scripts/report_paths.tcl > $$out.log 2>&1 \
+	    || { tail -5 $$out.log; echo "[d8 scan_en paths] $$run failed, see $$out.log"; exit 1; }; \
+	  worst=$$(grep -v '^#' $$out.txt | head -1); \
+	  [ -n "$$worst" ] || { echo "[d8 scan_en paths] $$run: no path in $$out.txt"; exit 1; }; \
+	  echo "$$mode	$$corner	$$side	$$(cut -f1,4 <<< "$$worst")" >> $$table; \
+	done; \
+	sed 's/^/[d8 scan_en paths] /' $$table
+
 # SIGN-OFF OF THE DERIVATIVE
 # Every own script on the derivative's layout and netlist, then its whole
 # sign-off. Each script runs even after another has failed, and the target
 # fails at the end if one did. D8_SIGNOFF_ARGS=--record renews runs/signoff.csv.
 D8_SIGNOFF_ARGS ?=
-D8_OWN_SCRIPTS := d8-check-floorplan d8-checks d8-check-route d8-check-scan-fail d8-check-lockups d8-check-equiv \
+D8_OWN_SCRIPTS := d8-check-floorplan d8-checks d8-check-route d8-scan-en d8-check-scan-fail d8-check-lockups d8-check-equiv \
   d8-spare-list d8-netlist-tests d8-views
 d8-signoff:
 	$(MAKE) --no-print-directory d8-gds

@@ -1,8 +1,9 @@
 # OWN CHECKS OF THE 1.5 GHZ GRADE
-# The scripts of 1.2 on the grade's layout and netlist. Each runs with
-# LEVEE_GRADE=1500, so that the settings read the grade's cell set (SLVT
-# included) and hold the floorplan to the grade's own utilization.
-GRADE_CHECK = STAGE_DIR=$(GRADE) STAGE_SDC=$(GRADE_FUNC_SDC) LEVEE_GRADE=1500 $(CHECK)
+# The scripts of 1.2 on the part's layout and netlist. Each runs with
+# LEVEE_GRADE set to the part's setting, so that the settings read its cell
+# set (SLVT included at 1.5 GHz) and hold the floorplan to its own start
+# utilization.
+GRADE_CHECK = STAGE_DIR=$(GRADE) STAGE_SDC=$(GRADE_FUNC_SDC) LEVEE_GRADE=$(GRADE_SETTING) $(CHECK)
 GRADE_CELL_LIBS := $(foreach vt,RVT LVT SLVT, \
   $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
@@ -87,17 +88,17 @@ $(GRADE)/spare_list.txt: $(GRADE)/final.odb scripts/spare_list.py
 # The frozen check against the 1.2 final layout, and equivalence of the final
 # netlist with the 1.2 patched RTL through the grade's own synthesis stages.
 grade-check-frozen: $(GRADE)/final.gds
-	signoff run $(GRADE_SIGNOFF_CONFIG) --only frozen -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_grade_frozen
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only frozen -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(GRADE_SIGNOFF_OUT)_frozen
 
 grade-check-equiv: $(GRADE)/final.odb
 	$(MAKE) --no-print-directory equiv NETLIST=$(GRADE)/final.v RTL_FILES="$(ECO2_RTL_FILES)" EQUIV_STAGES=$(GRADE_FRONT)/stages \
 	  EQUIV_DIR=$(GRADE)/equiv DESIGN_JSON=$(GRADE_DESIGN) EQUIV_LIBS="$(GRADE_EQUIV_LIBS)"
 
 grade-check-early: $(GRADE)/place.odb
-	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_grade_early
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(GRADE_SIGNOFF_OUT)_early
 
 grade-check-function: eco2-src
-	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_grade_function
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(GRADE_SIGNOFF_OUT)_function
 
 # PATHS BY CLASS
 # Every endpoint within GRADE_PATHS_LIMIT ps of zero on the routed grade, by
@@ -109,13 +110,34 @@ GRADE_PATHS_RUNS := func:SS:max func:FF:min mbist:SS:max mbist:FF:min
 grade-paths: $(GRADE)/final.odb
 	@for run in $(GRADE_PATHS_RUNS); do \
 	  IFS=: read mode corner side <<< "$$run"; \
-	  sdc=$$( [ $$mode = func ] && echo $(GRADE_FUNC_SDC) || echo constraints/mbist_1500.sdc ); \
+	  sdc=$$( [ $$mode = func ] && echo $(GRADE_FUNC_SDC) || echo $(GRADE_MBIST_SDC) ); \
 	  out=$(GRADE)/reports/paths_$${mode}_$${corner}_$${side}; \
 	  PATHS_DEF=$(GRADE)/final.def PATHS_SPEF=$(GRADE)/final.spef PATHS_SDC=$$sdc PATHS_CORNER=$$corner PATHS_SIDE=$$side \
 	    PATHS_LIMIT=$(GRADE_PATHS_LIMIT) PATHS_OUT=$$out.txt $(GRADE_CHECK) scripts/report_paths.tcl > $$out.log 2>&1 \
 	    || { tail -5 $$out.log; echo "[grade paths] $$run failed, see $$out.log"; exit 1; }; \
 	  echo "[grade paths] $$mode $$corner $$side: $$(sed -n 's/^# \([0-9]* endpoints under.*\)/\1/p' $$out.txt), $$(grep -E '^# (port|macro|crossing|register|scan)\s' $$out.txt | sed 's/^# //; s/\t/ /' | tr '\n' ' ')"; \
 	done
+
+# SCAN ENABLE
+# The paths from scan_en to the scan enables and clock-gate test enables in
+# shift and capture, setup at SS and hold at FF, on the extracted wires and
+# propagated clocks. The worst endpoint of each run goes into scan_en.txt.
+GRADE_SCAN_EN_RUNS := shift:SS:max shift:FF:min capture:SS:max capture:FF:min
+.PHONY: grade-scan-en
+grade-scan-en: $(GRADE)/final.odb
+	@table=$(GRADE)/reports/scan_en.txt; \
+	echo "# Paths from scan_en: mode, corner, check, worst slack (ps), endpoint" > $$table; \
+	for run in $(GRADE_SCAN_EN_RUNS); do \
+	  IFS=: read mode corner side <<< "$$run"; out=$(GRADE)/reports/scan_en_$${mode}_$${corner}_$${side}; \
+	  PATHS_LOADS_OF=scan_en PATHS_COUNT=5 PATHS_DEF=$(GRADE)/final.def PATHS_SPEF=$(GRADE)/final.spef \
+	    PATHS_SDC=constraints/$$mode.sdc PATHS_CORNER=$$corner PATHS_SIDE=$$side PATHS_OUT=$$out.txt \
+	    $(GRADE_CHECK) scripts/report_paths.tcl > $$out.log 2>&1 \
+	    || { tail -5 $$out.log; echo "[scan_en paths] $$run failed, see $$out.log"; exit 1; }; \
+	  worst=$$(grep -v '^#' $$out.txt | head -1); \
+	  [ -n "$$worst" ] || { echo "[scan_en paths] $$run: no path in $$out.txt"; exit 1; }; \
+	  echo "$$mode	$$corner	$$side	$$(cut -f1,4 <<< "$$worst")" >> $$table; \
+	done; \
+	sed 's/^/[scan_en paths] /' $$table
 
 # PORT CLASS BUDGET
 # The paths from mdl_valid at SS (setup) and FF (hold), stage by stage: on
@@ -155,8 +177,8 @@ GRADE_SIGNOFF_ARGS ?=
 .PHONY: grade-signoff
 grade-signoff:
 	$(MAKE) --no-print-directory grade-gds
-	$(MAKE) --no-print-directory grade-check-floorplan grade-checks grade-check-route grade-check-scan-fail grade-check-lockups \
+	$(MAKE) --no-print-directory grade-check-floorplan grade-checks grade-check-route grade-scan-en grade-check-scan-fail grade-check-lockups \
 	  grade-check-equiv grade-spare-list grade-netlist-tests
-	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/grade
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(GRADE_SIGNOFF_OUT)
 
 endif

@@ -1,19 +1,25 @@
-# RELEASE 1.3: THE 1.5 GHZ GRADE
-# The 1.2 patched RTL, implemented again from synthesis at 666.6 ps by the
-# released stages with LEVEE_GRADE=1500. The front stages (synthesis to
-# placement) run in $(GRADE_FRONT). The spare cells are placed and tied there
-# by the base's stages, and the result becomes the placed database from
-# which the clock tree and every later stage start in $(GRADE).
+# THE 24-MACRO PARTS: 1.5 GHZ GRADE AND 1.41 GHZ
+# The patched RTL, implemented from synthesis by the released stages with
+# LEVEE_GRADE set. The front stages (synthesis to placement) run in
+# $(GRADE_FRONT). The spare cells are placed and tied there by the base's
+# stages, and the result becomes the placed database from which the clock
+# tree and every later stage start in $(GRADE). The settings below are the
+# 1.5 GHz grade's; the 1.41 GHz part runs the same rules with its own
+# (P1410_ARGS in eco/r15/r15.mk).
 GRADE := build/grade
 GRADE_FRONT := $(GRADE)/front
+GRADE_SETTING := 1500
 GRADE_DESIGN := grade/design.json
 GRADE_SIGNOFF_CONFIG := signoff/levee_rnk_1500.toml
+GRADE_SIGNOFF_OUT := grade
 GRADE_FUNC_SDC := constraints/func_1500.sdc
+GRADE_MBIST_SDC := constraints/mbist_1500.sdc
 GRADE_SDC_FILES := $(GRADE_FUNC_SDC) constraints/func.sdc $(wildcard constraints/*.tcl)
+GRADE_VTS := R L SL
 GRADE_THREADS ?= 8
-GRADE_MAKE = $(MAKE) --no-print-directory LEVEE_GRADE=1500 DESIGN_JSON=$(GRADE_DESIGN) FUNC_SDC=$(GRADE_FUNC_SDC) \
-  SDC_FILES="$(GRADE_SDC_FILES)" GDS_VTS="R L SL" SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG)
-GRADE_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+GRADE_MAKE = $(MAKE) --no-print-directory LEVEE_GRADE=$(GRADE_SETTING) DESIGN_JSON=$(GRADE_DESIGN) FUNC_SDC=$(GRADE_FUNC_SDC) \
+  SDC_FILES="$(GRADE_SDC_FILES)" GDS_VTS="$(GRADE_VTS)" SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG)
+GRADE_LEFS := $(foreach vt,$(GRADE_VTS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
 
 .PHONY: grade-place grade-spares grade-flow grade-gds
@@ -29,19 +35,20 @@ grade-place: eco2-src
 # The plan of the base, by the same rule, on the grade's placement. Its
 # clusters keep out of the bins of the grade's own worst placed paths.
 # The placed rows hold no fill yet, so empty sites count as free, and the
-# windows may reach the placement's own density. The pin channels get no
+# windows may reach the placement's own density, with each row's free runs
+# clipped to its segments between the macros. The pin channels get no
 # cluster: their room is kept for the macro inputs' hold buffers, which come
 # with the clock tree.
-GRADE_SPARES_PLAN_ARGS ?= --free-sites --no-channels --density 0.80 --bin 5 --snap 10
+GRADE_SPARES_PLAN_ARGS ?= --free-sites --row-segments --no-channels --density 0.80 --bin 5 --snap 10
 GRADE_SPARES_RUN = STAGE_DIR=$(GRADE_FRONT) SPARES_PLAN=$(GRADE_FRONT)/spare_plan.txt SPARES_THREADS=$(GRADE_THREADS) \
-  LEVEE_GRADE=1500 $(PNR_RUN)
+  LEVEE_GRADE=$(GRADE_SETTING) $(PNR_RUN)
 
 # The grade's worst placed paths, on ideal clocks and wires estimated from
 # placement, with every path under the plan's 20 ps written out in full.
 $(GRADE_FRONT)/reports/place_worst.rpt: grade-place scripts/report_paths.tcl
 	@echo "[grade worst placed paths] scripts/report_paths.tcl"
 	@PATHS_DEF=$(GRADE_FRONT)/place.def PATHS_SPEF=estimate PATHS_SDC=$(GRADE_FUNC_SDC) PATHS_CORNER=SS PATHS_SIDE=max \
-	  PATHS_LIMIT=20 PATHS_OUT=$(GRADE_FRONT)/reports/place_worst.txt PATHS_CHECKS=$@.new STAGE_DIR=$(GRADE_FRONT) LEVEE_GRADE=1500 \
+	  PATHS_LIMIT=20 PATHS_OUT=$(GRADE_FRONT)/reports/place_worst.txt PATHS_CHECKS=$@.new STAGE_DIR=$(GRADE_FRONT) LEVEE_GRADE=$(GRADE_SETTING) \
 	  $(CHECK) scripts/report_paths.tcl > $(GRADE_FRONT)/logs/place_worst.log 2>&1 || { tail -5 $(GRADE_FRONT)/logs/place_worst.log; exit 1; }
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
@@ -65,7 +72,7 @@ $(GRADE_FRONT)/spare_plan.txt: $(GRADE_FRONT)/reports/place_worst.rpt $(GRADE_FR
 # confirms the latches' sites.
 GRADE_LOCKUPS := $(GRADE_FRONT)/lockups
 GRADE_LOCKUPS_RUN = STAGE_DIR=$(GRADE_LOCKUPS) ECO_SCAN_INPUT=place ECO_START_CHAINS=$(GRADE_FRONT)/scan_chains.txt \
-  ECO_HOP_SCOPE=all LEVEE_GRADE=1500 $(PNR_RUN)
+  ECO_HOP_SCOPE=all LEVEE_GRADE=$(GRADE_SETTING) $(PNR_RUN)
 $(GRADE_LOCKUPS)/place.odb: grade-place
 	@mkdir -p $(GRADE_LOCKUPS)/logs $(GRADE_LOCKUPS)/reports
 	@cmp -s $(GRADE_FRONT)/place.odb $@ || cp $(GRADE_FRONT)/place.odb $@
@@ -143,7 +150,7 @@ GRADE_PICTURE := runs/levee_rnk_grade_route.png
 grade-picture: $(GRADE_PICTURE)
 ifndef LEVEE_GRADE
 $(GRADE_PICTURE): $(GRADE)/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEVEE_GRADE=1500 PICTURE=$@ PICTURE_DEF=$(GRADE)/final.def PICTURE_WIDTH=700 \
+	QT_QPA_PLATFORM=offscreen LEVEE_GRADE=$(GRADE_SETTING) PICTURE=$@ PICTURE_DEF=$(GRADE)/final.def PICTURE_WIDTH=700 \
 	  openroad -no_init -exit flow/picture.tcl > $(GRADE)/logs/picture.log 2>&1 < /dev/null
 	@test -s $@
 endif

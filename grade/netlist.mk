@@ -9,8 +9,9 @@
 # runs even after another has failed, apart from those that read a failed
 # one's results, which count as failed.
 GRADE_NETLIST_DIR ?= $(GRADE)/tests_netlist
+GRADE_RATIO := 15
 GRADE_NETLIST_TESTS := scan-shift scan-capture scan-capture-full grade-four-state \
-  grade-netlist-vectors-r1 grade-netlist-vectors-r15 mbist-grade views check-views
+  grade-netlist-vectors-r1 grade-netlist-vectors-r$(GRADE_RATIO) mbist-grade views check-views
 GRADE_CLK_NS := 0.6666
 # IDCODE is that of 1.2: the grade changes no RTL.
 GRADE_NETLIST_IDCODE := 0x34C52001
@@ -30,7 +31,7 @@ GRADE_NETLIST_GRADE_JOBS ?= 4
 # RTL_FILES is passed on, because the parent make exports the 1.0 list.
 # LEVEE_GRADE reaches the views' sessions, whose settings then read the
 # grade's cell set.
-GRADE_NETLIST_ARGS = LEVEE_GRADE=1500 BUILD=$(GRADE) DESIGN_JSON=$(GRADE_DESIGN) RTL_FILES="$(ECO2_RTL_FILES)" \
+GRADE_NETLIST_ARGS = LEVEE_GRADE=$(GRADE_SETTING) BUILD=$(GRADE) DESIGN_JSON=$(GRADE_DESIGN) RTL_FILES="$(ECO2_RTL_FILES)" \
   SCAN_MACRO_MODELS="$(ECO2_MACRO_MODELS)" CAPTURE_CELL_MODELS=$(ECO2_SRC)/tests/models/asap7_cells.sv \
   SIM_MODELS="$(ECO2_MODELS)" \
   VECTORS_NETLIST=$(GRADE)/final.v VECTORS_RTL="$(ECO2_RTL_FILES)" VECTORS_CLK_NS=$(GRADE_CLK_NS) \
@@ -39,16 +40,16 @@ GRADE_NETLIST_ARGS = LEVEE_GRADE=1500 BUILD=$(GRADE) DESIGN_JSON=$(GRADE_DESIGN)
   SIM_DIR=$(GRADE_NETLIST_DIR)/four_state \
   MBIST_GRADE_DIR=$(GRADE_NETLIST_DIR)/mbist_grade MBIST_GRADE_CAPTURE=$(GRADE_NETLIST_DIR)/scan_capture \
   MBIST_GRADE_FAULTS=$(GRADE_NETLIST_GRADE_FAULTS) MBIST_GRADE_CONTROL=$(GRADE_NETLIST_CONTROL) \
-  MBIST_GRADE_JOBS=$(GRADE_NETLIST_GRADE_JOBS) MBIST_GRADE_RATIO=15 \
+  MBIST_GRADE_JOBS=$(GRADE_NETLIST_GRADE_JOBS) MBIST_GRADE_RATIO=$(GRADE_RATIO) \
   VIEWS_DIR=$(GRADE_NETLIST_DIR)/views VIEWS_WORK=$(GRADE_NETLIST_DIR)/views_work \
   VIEWS_SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) VIEWS_CELL_LEFS="$(GRADE_LEFS)" \
-  VIEWS_SDC_func=$(GRADE_FUNC_SDC) VIEWS_SDC_mbist=constraints/mbist_1500.sdc
+  VIEWS_SDC_func=$(GRADE_FUNC_SDC) VIEWS_SDC_mbist=$(GRADE_MBIST_SDC)
 
-.PHONY: grade-four-state grade-netlist-vectors-r1 grade-netlist-vectors-r15 grade-netlist-tests grade-views
+.PHONY: grade-four-state grade-netlist-vectors-r1 grade-netlist-vectors-r$(GRADE_RATIO) grade-netlist-tests grade-views
 
 # The reset runs of the 1.2 patched RTL in four states at the grade's period.
 # The grade's design file names its runs with the period in them.
-GRADE_FOUR_STATE_RUNS := $(foreach run,reset_core reset_ring reset_tap,test=$(run),period_ns=$(GRADE_CLK_NS))
+GRADE_FOUR_STATE_RUNS ?= $(foreach run,reset_core reset_ring reset_tap,test=$(run),period_ns=$(GRADE_CLK_NS))
 grade-four-state: eco2-src
 	@$(MAKE) --no-print-directory four-state DESIGN_JSON=$(GRADE_DESIGN) SIM_DIR=$(GRADE_NETLIST_DIR)/four_state \
 	  SIM_MODELS="$(ECO2_MODELS)" FOUR_STATE_RUNS="$(GRADE_FOUR_STATE_RUNS)"
@@ -56,7 +57,7 @@ grade-four-state: eco2-src
 # VECTORS
 # test-vectors-fail at one ratio, in its own folder. The file must expect the
 # 1.2 IDCODE in the DR scan after the TAP reset.
-grade-netlist-vectors-r1 grade-netlist-vectors-r15: grade-netlist-vectors-r%:
+grade-netlist-vectors-r1 grade-netlist-vectors-r$(GRADE_RATIO): grade-netlist-vectors-r%:
 	@$(MAKE) --no-print-directory test-vectors-fail $(GRADE_NETLIST_ARGS) VECTORS_RATIO=$* \
 	  VECTORS_DIR=$(GRADE_NETLIST_DIR)/vectors_r$*
 	@file=$(GRADE_NETLIST_DIR)/vectors_r$*/levee_rnk_tap.vec; \
