@@ -120,17 +120,21 @@ Modes
      - as func, with the memory test on ``clk`` and the TAP on ``tck``
    * - shift
      - 1
-     - 1
+     - free
      - ``tck``
-     - the chains, with every clock gate open
+     - the chains and the functional paths of both domains, and ``scan_en`` to every scan
+       enable and clock-gate test enable
    * - capture
      - 1
-     - 0
+     - free
      - ``tck``
-     - the functional paths of both domains on ``tck``
+     - as shift
 
 With ``test_mode`` at 1 the clock muxes pass ``tck`` to the core and ring trees, so ``tck`` is the only
-clock and no path crosses between clocks. With ``test_mode`` at 0 the muxes pass ``clk`` and
+clock and no path crosses between clocks. The tester changes ``scan_en`` at a falling edge of ``tck``
+and the next rising edge shifts or captures, so shift and capture leave it without case analysis and
+time it with the 4,500 ps input delay of the table above. Both modes therefore time the same paths.
+We keep them apart because the sign-off and the timing views name four modes. With ``test_mode`` at 0 the muxes pass ``clk`` and
 ``rr_clk``, and each reset comes from its synchronizer. The memory test needs no constraint of its own.
 mbist uses the func constraints and is reported as a mode of its own.
 
@@ -219,6 +223,11 @@ which keeps it inside one sample of the receiving clock and lets it run across t
      - 2000
      - func, mbist
      - two-flop synchronizer
+   * - ``clk``
+     - ring-reset record synchronizer in the ring stop (``u_ring.u_sync_seen``)
+     - 2000
+     - func, mbist
+     - two-flop synchronizer, set while the stop is in reset
    * - ``u_regs.ring_rdata``, ``ring_error``
      - ``rr_clk``
      - 2000
@@ -256,10 +265,10 @@ Design rules that the constraints rely on
   bounded as an asynchronous input to one core cycle (``scan_idle.tcl``).
 - The chain hops through lockup latches between the core and ring trees are timed in func and
   mbist like any crossing, and get its one-cycle bound (``crossings.tcl``).
-  The hold false path from every lockup also covers, in the 1.1 layout, lockups on long hops
-  within one tree, where it is a false path inside one clock. Its proof is
-  ``scripts/check_lockup_paths.py`` (``make eco1-check-lockups``, on the 1.0 and 1.1 final
-  netlists): every lockup reaches only scan inputs, through buffers and inverters, of flops whose
+  The hold false path from every lockup also covers lockups on long hops within one tree, where
+  it is a false path inside one clock. Its proof is ``scripts/check_lockup_paths.py`` (``make
+  p1410-check-lockups``, ``grade-check-lockups`` and ``d8-check-lockups``, on each part's final
+  netlist): every lockup reaches only scan inputs, through buffers and inverters, of flops whose
   Liberty next state ignores that input while the scan enable is 0, and each such enable is
   ``scan_en`` through buffers and an even number of inverters, which func and mbist hold at 0 by
   case analysis.

@@ -963,8 +963,8 @@ Times are in ps.
      - the same
    * - ``test_mode``, ``scan_en``
      - held at 0
-     - 4,500 outside, 5,200 inside, on ``tck`` (``test_mode`` 1, ``scan_en`` 1 in shift and 0 in
-       capture)
+     - 4,500 outside, 5,200 inside, on ``tck`` (``test_mode`` 1; ``scan_en`` changed at a
+       falling edge of ``tck`` and timed to every scan enable in shift and capture)
    * - ``scan_in``
      - static, bounded as an asynchronous input to 709.2
      - 4,500 outside, 5,200 inside, on ``tck``

@@ -175,7 +175,13 @@ Configuration and status registers live in the core domain. The ring stop moves 
 across with a request and acknowledge handshake, and the TAP's memory-test start crosses the
 same way. Each reset is recorded in the far domains by a flop that the reset sets at once and
 that is cleared only after the handshake is re-aligned, and a receiver ignores requests while
-it sees that flop set, so a reset that the far clock never samples still starts nothing.
+it sees that flop set, so a reset that the far clock never samples still starts nothing. The
+core's record of a ring reset also returns to the ring stop through a synchronizer as deep as
+the acknowledge's, set while the stop is in reset, and the stop starts no request until it reads
+the record clear. The stop hands the address, write flag and write data to the core only with
+the request toggle, so a toggle from before the reset that the core still acts on keeps its own
+fields, and the first request after the reset waits rather than being refused when the core
+clock is slow.
 
 Floorplan
 ---------
