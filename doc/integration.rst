@@ -481,8 +481,8 @@ Memory test at D = 8
 ~~~~~~~~~~~~~~~~~~~~
 
 ``MBIST_STATUS`` keeps its 24 slots (done ``[23:0]``, fail ``[47:24]``). The slots of the absent
-banks read done 1 and fail 0 from reset on and through every test, and a start does not clear
-them. The present macros form the mask 0x0F_0FFF.
+banks follow the rules for absent macros in the interface document (Levee-RNK interface, Memory
+test). The present macros form the mask 0x0F_0FFF.
 
 .. list-table::
    :header-rows: 1
@@ -516,8 +516,8 @@ changes:
 - A single-macro test selects one of the 16 built macros, 0 to 11 or 16 to 19. Macro 14 of the
   1.2 example is absent, and the derivative's vector file tests macro 11 (``MBIST_CTRL`` =
   0x2B), after which done reads 0xF0_F800.
-- A start that selects an absent slot runs no March element, holds the datapath in reset from
-  core edge 4 to 29 and changes no done or fail bit. The tester must not take it as a test.
+- A start that selects an absent slot checks no macro, so the tester must not take it as a
+  test.
 - Select 24 to 31 (0x38) tests the 16 built macros, and afterwards done must read 0xFF_FFFF and
   fail 0, as on 1.2.
 
@@ -847,8 +847,8 @@ Clocks
 The block takes its three clocks as pins and drives no clock out. They are asynchronous to each
 other, every crossing between them is synchronized inside the block and bounded in the
 constraints, and each port is timed only against its own clock. The chip may therefore derive
-them from any source, a divider of the core clock's source included, as long as each meets its
-period.
+them from any source, a divider of the core clock's source included. Each clock may run at its
+period in the table or slower, and the memory test needs f_clk / f_tck from 1 to below 24.
 
 .. list-table::
    :header-rows: 1
@@ -921,8 +921,8 @@ then changes the resets with ``tck`` stopped.
    * - ``rr_rst_n``
      - west, y 3.612
      - Resets the ring stop. It takes no frame and holds ``rr_out_valid`` at 0 from the moment
-       the pin falls. An access already handed to the core finishes there and its reply is lost.
-       The core registers do not change.
+       the pin falls. An access that the reset cuts short may or may not be done, and its reply
+       is lost. The core registers do not otherwise change.
      - The stop leaves reset on the second ``rr_clk`` edge after the pin rises, takes the first
        ring word on the third, and ignores words until the next ``sof``.
    * - ``trst_n``

@@ -205,9 +205,9 @@ must be 0.
      - slot 1 ``valid``
 
 A block holds the nodes of up to 128 trees, and the model for a batch is a sequence of blocks
-that ends with a ``batch_last`` beat. Every batch takes the whole model again. A beat may carry
-no valid record, for example a ``block_last`` beat of a block whose last trees have no nodes.
-A record whose ``valid`` bit is 0 has no effect.
+that ends with a ``batch_last`` beat. Every batch takes its whole model again, and each batch
+may take a different model. A beat may carry no valid record, for example a ``block_last`` beat
+of a block whose last trees have no nodes. A record whose ``valid`` bit is 0 has no effect.
 
 Within a block the records may come in any order. The model compiler sends each block's nodes
 split by tree parity, each half sorted by feature, with one even-tree and one odd-tree record
@@ -236,7 +236,8 @@ Feature beat
 A feature beat is one feature row: byte d (``feat_data[8d+7:8d]``) is the bin of document d.
 A batch takes exactly 256 beats, rows 0 to 255 in order. Bytes D to 15 are ignored when D is
 below 16. Feature rows carry no marks, so the sender and the block count beats from the
-first beat after reset, after a memory test, or after ``CTRL.run`` was set.
+first beat after a core reset or a memory test. Clearing and setting ``CTRL.run`` does not
+restart the count.
 
 Score beat
 ~~~~~~~~~~
@@ -255,6 +256,9 @@ Ordering and throughput
   is 0 once the back buffer holds a whole batch that has not been swapped in.
 - Leaf values are double-buffered by block. ``lv_ready`` is 0 while the half that the next
   leaf beat would write still holds values of a block that has not been summed.
+- A sender must offer leaf block i without waiting for beats of model block i + 2. The first
+  beat of model block i + 2 waits for the sums of block i, and those need its leaf values, so
+  holding leaf block i back until then deadlocks the streams.
 - The first beat of a block is held back while that block's bitvector half is still held by
   the extraction of the block two before it. A ``block_last`` beat is never refused, unless
   it is also the first beat of its block (a one-beat block).
@@ -292,13 +296,16 @@ Requests that meet on one resource:
        are sent; setting ``run`` again resumes with the next beat of each stream
    * - A ring write to a counter in the cycle that it counts
      - the write wins
+   * - A write of 1 to ``STATUS.lost`` in the cycle that a memory test sets it
+     - ``lost`` is set
 
 Register ring
 -------------
 
-The ring is a chain of stops, one for each slice, on ``rr_clk``. A frame is two words, the
-first with ``sof`` set. A stop passes every word on with one cycle of delay, takes the requests
-addressed to it off the ring, and later sends a reply frame of its own.
+The ring is a chain of stops, one for each slice, on ``rr_clk``. A frame is two words in
+consecutive cycles, the first with ``sof`` set. A stop passes every word on with one cycle of
+delay, takes the requests addressed to it off the ring, and later sends a reply frame of its
+own.
 
 .. list-table::
    :header-rows: 1
@@ -318,8 +325,8 @@ addressed to it off the ring, and later sends a reply frame of its own.
    * - ``[7:0]``
      - register address
 
-Word 1 holds the write data of a request, and the read data of a reply (the written data for
-a write, 0 on an error).
+Word 1 holds the write data of a request, and the read data of a reply (for a write, word 1
+of the request as sent, also for a read-only register; 0 on an error).
 
 - A request whose ``hop`` is 0 is for this stop. It is taken off the ring, and the two cycles
   that it held go out with ``rr_out_valid`` at 0. A request with a larger ``hop`` is passed on
@@ -461,8 +468,10 @@ The IDCODE manufacturer field (bits 11 to 1) is 0 until chip integration assigns
 Memory test
 ~~~~~~~~~~~
 
-The 24 macros are numbered as follows. With D below 16 the bank macros above D/2 - 1 are
-absent and read as done and not failed.
+The 24 macros are numbered as follows. With D below 16 the macros above D/2 - 1 of each
+bitvector bank are absent. Their slots read done 1 and fail 0 from reset on and through every
+test, and a start that selects one runs no March element (a test with N = 0 in the timing
+table below).
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +490,8 @@ absent and read as done and not failed.
 An Update-DR of ``MBIST_CTRL`` with ``start`` at 1 starts a test of the selected macro
 (select 0 to 23) or of all 24 (select 24 to 31). The test clears the done and fail bits of
 the macros it runs, holds the datapath in reset with every ready at 0, and runs a March C-
-test on each macro at the core clock, with a masked-write test on the bank macros. The done
+test on each macro at the core clock, with a masked-write test on the bank macros. The
+registers keep their values, except ``CTRL.run``, which is cleared, and ``STATUS``. The done
 bits of all the macros that a start tested rise together, once the longest of their tests has
 ended, and each fail bit reads 1 if a read of its macro differed. The bits are read through
 ``MBIST_STATUS`` once done is 1. A start while a test runs is ignored. Test-Logic-Reset reached
@@ -602,9 +612,10 @@ macro's read latency. Bit i of the word is:
 
 The memory test compares the macros' own read data, which the bypass does not touch. With
 ``scan_en`` at 0 the datapath scores on ``tck`` with these words in place of the stored
-bitvectors and leaf values. The scores then depend on the records, the feature rows and the
-last leaf row loaded, not on the stored values, and the datapath keeps two symmetries, which
-hold for a batch of one block whose extraction runs with every stream idle:
+bitvectors and leaf values. The scores then depend on the records, the feature rows, the last
+leaf row loaded and the datapath's state (which bitvector half a block takes), not on the
+stored values, and the datapath keeps two symmetries, which hold for a batch of one block whose
+extraction runs with every stream idle:
 
 - Documents for which no node of the batch can fail (every threshold 255) get equal scores,
   because every bank macro then sees the same inputs and the two 32-bit halves of a bank word
@@ -630,8 +641,9 @@ Resets
    * - ``rr_rst_n``
      - The ring stop goes to its reset state. It takes no frame and holds ``rr_out_valid`` at
        0 from the moment ``rr_rst_n`` falls. It leaves reset on the second rising edge of
-       ``rr_clk`` after ``rr_rst_n`` rises, and then ignores words until the next ``sof``. An access already handed to the core is finished there and its reply is
-       lost. The core registers are not changed by it.
+       ``rr_clk`` after ``rr_rst_n`` rises, and then ignores words until the next ``sof``. An
+       access that the reset cuts short may or may not be done, and its reply is lost. The
+       core registers are not otherwise changed by it.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset at once, with or without ``tck``, with ``IDCODE``
        selected and ``MBIST_CTRL`` and ``SCAN_CTRL`` at their reset values. A running memory
@@ -700,16 +712,14 @@ not stored, and any value on them leaves the scores unchanged.
      - 0x34C5_2001 (part number 0x4C52)
      - 0x34C5_8001 (part number 0x4C58)
 
-The memory test keeps the status layout of 24 slots. At D = 8 the slots of the absent banks,
-12 to 15 and 20 to 23, always read done 1 and fail 0, from reset on and through every test,
-and a start never clears them. After reset ``MBIST_STATUS`` reads done 0xF0_F000 and fail 0.
-A test of all macros (select 24 to 31) tests the 16 that exist and lasts 2,845 core cycles
-from start to done, as at D = 16, because a 64-bit store takes the same 11 operations a word
-on its checkerboard. Afterwards done must read 0xFF_FFFF and fail 0, as in the test sequence
-of section Memory test. A sequence that tests one macro at a time selects and reads only the
-16 that exist (0 to 11 and 16 to 19). A start that selects an absent slot runs no March
-element. It is a test with N = 0 in the timing table, so it holds the datapath in reset from
-edge 4 to edge 29, and it changes no done or fail bit.
+The memory test keeps the status layout of 24 slots. At D = 8 the absent banks are macros 12
+to 15 and 20 to 23, whose slots follow the rules for absent macros in section Memory test, so
+after reset ``MBIST_STATUS`` reads done 0xF0_F000 and fail 0. A test of all macros (select 24
+to 31) tests the 16 that exist and lasts 2,845 core cycles from start to done, as at D = 16,
+because a 64-bit store takes the same 11 operations a word on its checkerboard. Afterwards
+done must read 0xFF_FFFF and fail 0, as in the test sequence of section Memory test. A
+sequence that tests one macro at a time selects and reads only the 16 that exist (0 to 11 and
+16 to 19).
 
 Changes since release 1.1
 -------------------------

@@ -277,13 +277,13 @@ equal ratios the files of 1.2 and 1.3 are equal. A ratio-14 file of release 1.2 
 whose ratio is higher; the ratio-15 file of 1.3 is not valid on 1.2.
 
 Release 1.4, the eight-document derivative, has 16 macros. The banks E4 to E7 and O4 to O7
-(macros 12 to 15 and 20 to 23) are not built, and their status slots read done 1 and fail 0 at
-all times, so ``MBIST_STATUS`` never reads done 0 in all 24 bits. The sequence differs from that
-of 1.2 in three places besides the present-macro mask:
+(macros 12 to 15 and 20 to 23) are not built, and their status slots follow the rules for
+absent macros (Levee-RNK interface, Memory test), so ``MBIST_STATUS`` never reads done 0 in all
+24 bits. The sequence differs from that of 1.2 in three places besides the present-macro mask:
 
 - ``IDCODE`` is 0x34C5_8001, the part number 0x4C58, in both ``IDCODE`` reads.
 - The one-macro test takes bank E3 (macro 11, ``MBIST_CTRL`` = 0x2B), because macro 14 is not
-  built. A start on an absent macro's select runs no engine (Levee-RNK interface, Release 1.4).
+  built.
 - The expected status follows the mask. With macro 11 running, done reads 0xF0_F000, after it
   0xF0_F800, with all 16 running 0xF0_F000 again, and after them 0xFF_FFFF, fail 0 throughout.
   The test of all macros still starts with ``MBIST_CTRL`` = 0x38.
@@ -464,8 +464,9 @@ Shift and capture
 
 A chain of L flops gives at ``scan_out`` the bit applied L cycles earlier, inverted where the
 chain list says so. The lockup latches add no cycle. Each pattern has exactly one capture edge.
-``rst_n`` and ``rr_rst_n`` act on the capture edge as synchronous resets of their domains, so a
-pattern that uses them sets them while ``tck`` is low.
+``rst_n`` and ``rr_rst_n`` act on the capture edge as synchronous resets of their domains,
+while the input readies and ``score_valid`` follow the ``rst_n`` pin at once. A pattern that
+uses them sets them while ``tck`` is low.
 
 .. list-table::
    :header-rows: 1
