@@ -19,7 +19,6 @@
     "build/d8/src/rtl/lr_score_out.sv",
     "build/d8/src/rtl/lr_sram_wrap.sv",
     "build/d8/src/rtl/lr_sync.sv",
-    "build/d8/src/rtl/lr_sync_set.sv",
     "build/d8/src/rtl/lr_tap.sv",
     "build/d8/src/rtl/levee_rnk_d8.sv"
   ],

@@ -19,7 +19,6 @@
     "build/eco2/src/rtl/lr_score_out.sv",
     "build/eco2/src/rtl/lr_sram_wrap.sv",
     "build/eco2/src/rtl/lr_sync.sv",
-    "build/eco2/src/rtl/lr_sync_set.sv",
     "build/eco2/src/rtl/lr_tap.sv",
     "build/eco2/src/rtl/levee_rnk.sv"
   ],

@@ -78,22 +78,22 @@
 +  // way, and the core refuses requests until it has cleared its record of the
 +  // reset. The core clears the record only once the acknowledge has settled,
 +  // and the record passes as many flops as the acknowledge, so no request
-+  // starts before both have arrived.
-+  logic seen_sync;
++  // starts before both have arrived. The stop's own reset sets the three
++  // flops, so a reset pulse too short for the first flop to sample the record
++  // still holds the first request back.
++  logic seen_sync_q1;
++  logic seen_sync_q2;
 +  logic seen_q;
 +
-+  lr_sync_set u_sync_seen (
-+    .clk   (clk),
-+    .set_n (rst_n),
-+    .d     (seen),
-+    .q     (seen_sync)
-+  );
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      seen_sync_q1 <= 1'b1;
++      seen_sync_q2 <= 1'b1;
 +      seen_q <= 1'b1;
 +    end else begin
-+      seen_q <= seen_sync;
++      seen_sync_q1 <= seen;
++      seen_sync_q2 <= seen_sync_q1;
++      seen_q <= seen_sync_q2;
 +    end
 +  end
 +
@@ -157,30 +157,3 @@
          request <= !request;
          in_flight <= 1'b1;
          parked <= 1'b0;
---- a/rtl/lr_sync_set.sv
-+++ b/rtl/lr_sync_set.sv
-@@ -0,0 +1,24 @@
-+// Two-flop synchronizer for a level, set asynchronously while its domain is in reset.
-+module lr_sync_set (
-+  input  logic clk,
-+  input  logic set_n,
-+  input  logic d,
-+  output logic q
-+);
-+
-+  logic sync_q1;
-+  logic sync_q2;
-+
-+  always_ff @(posedge clk or negedge set_n) begin
-+    if (!set_n) begin
-+      sync_q1 <= 1'b1;
-+      sync_q2 <= 1'b1;
-+    end else begin
-+      sync_q1 <= d;
-+      sync_q2 <= sync_q1;
-+    end
-+  end
-+
-+  assign q = sync_q2;
-+
-+endmodule
