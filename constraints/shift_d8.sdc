@@ -1,4 +1,5 @@
-source [file join [file dirname [info script]] shift.sdc]
+# scan_en is timed in shift and capture, as the shift and capture transitions.
+source [file join [file dirname [info script]] scan_enable.sdc]
 
 # FEATURE STORES
 # The 256x64 store of the derivative has a typical view only, like the other macros, so it takes the same 10% derate.

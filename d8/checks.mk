@@ -77,8 +77,9 @@ d8-check-early: $(D8)/place.odb
 	signoff run $(D8_SIGNOFF_CONFIG) --early $(D8)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_d8_early
 
 # SCAN ENABLE
-# As for the 24-macro parts (grade-scan-en), with the derivative's mode files.
-D8_SCAN_EN_RUNS := shift:SS:max shift:FF:min capture:SS:max capture:FF:min
+# As for the 24-macro parts (grade-scan-en), with the derivative's shift mode
+# file, which leaves scan_en free.
+D8_SCAN_EN_RUNS := scan_enable:SS:max scan_enable:FF:min
 .PHONY: d8-scan-en
 d8-scan-en: $(D8)/final.odb
 	@table=$(D8)/reports/scan_en.txt; \
@@ -86,7 +87,7 @@ d8-scan-en: $(D8)/final.odb
 	for run in $(D8_SCAN_EN_RUNS); do \
 	  IFS=: read mode corner side <<< "$$run"; out=$(D8)/reports/scan_en_$${mode}_$${corner}_$${side}; \
 	  PATHS_LOADS_OF=scan_en PATHS_COUNT=5 PATHS_DEF=$(D8)/final.def PATHS_SPEF=$(D8)/final.spef \
-	    PATHS_SDC=constraints/$${mode}_d8.sdc PATHS_CORNER=$$corner PATHS_SIDE=$$side PATHS_OUT=$$out.txt \
+	    PATHS_SDC=constraints/shift_d8.sdc PATHS_CORNER=$$corner PATHS_SIDE=$$side PATHS_OUT=$$out.txt \
 	    $(D8_CHECK) scripts/report_paths.tcl > $$out.log 2>&1 \
 	    || { tail -5 $$out.log; echo "[d8 scan_en paths] $$run failed, see $$out.log"; exit 1; }; \
 	  worst=$$(grep -v '^#' $$out.txt | head -1); \

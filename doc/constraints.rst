@@ -120,21 +120,29 @@ Modes
      - as func, with the memory test on ``clk`` and the TAP on ``tck``
    * - shift
      - 1
-     - free
+     - 1
      - ``tck``
-     - the chains and the functional paths of both domains, and ``scan_en`` to every scan
-       enable and clock-gate test enable
+     - the chains, with every clock gate open
    * - capture
+     - 1
+     - 0
+     - ``tck``
+     - the functional paths of both domains on ``tck``
+   * - scan enable (``scan_enable.sdc``)
      - 1
      - free
      - ``tck``
-     - as shift
+     - both of the above, and ``scan_en`` to every scan enable and clock-gate test enable
 
 With ``test_mode`` at 1 the clock muxes pass ``tck`` to the core and ring trees, so ``tck`` is the only
 clock and no path crosses between clocks. The tester changes ``scan_en`` at a falling edge of ``tck``
-and the next rising edge shifts or captures, so shift and capture leave it without case analysis and
-time it with the 4,500 ps input delay of the table above. Both modes therefore time the same paths.
-We keep them apart because the sign-off and the timing views name four modes. With ``test_mode`` at 0 the muxes pass ``clk`` and
+and the next rising edge shifts or captures. ``shift.sdc`` and ``capture.sdc`` hold it by case
+analysis, so they time no path from the pin, and ``scan_enable.sdc`` leaves it free and times it with
+the 4,500 ps input delay of the table above. The sign-off of the 1.41 GHz part and of the derivative
+(``shift_d8.sdc`` and ``capture_d8.sdc``) reads ``scan_enable.sdc`` for both shift and capture, and
+their flows repair hold with it. The 1.5 GHz grade's locked configuration reads ``shift.sdc`` and
+``capture.sdc``, so for the grade the path report of ``make grade-scan-en`` is the only timing of
+the pin. With ``test_mode`` at 0 the muxes pass ``clk`` and
 ``rr_clk``, and each reset comes from its synchronizer. The memory test needs no constraint of its own.
 mbist uses the func constraints and is reported as a mode of its own.
 

@@ -964,7 +964,8 @@ Times are in ps.
    * - ``test_mode``, ``scan_en``
      - held at 0
      - 4,500 outside, 5,200 inside, on ``tck`` (``test_mode`` 1; ``scan_en`` changed at a
-       falling edge of ``tck`` and timed to every scan enable in shift and capture)
+       falling edge of ``tck`` and timed to every scan enable with the pin free, as the
+       constraints document, Modes, gives it)
    * - ``scan_in``
      - static, bounded as an asynchronous input to 709.2
      - 4,500 outside, 5,200 inside, on ``tck``

@@ -119,10 +119,14 @@ grade-paths: $(GRADE)/final.odb
 	done
 
 # SCAN ENABLE
-# The paths from scan_en to the scan enables and clock-gate test enables in
-# shift and capture, setup at SS and hold at FF, on the extracted wires and
-# propagated clocks. The worst endpoint of each run goes into scan_en.txt.
-GRADE_SCAN_EN_RUNS := shift:SS:max shift:FF:min capture:SS:max capture:FF:min
+# The paths from scan_en to the scan enables and clock-gate test enables,
+# setup at SS and hold at FF, on the extracted wires and propagated clocks,
+# with scan_en free (scan_enable.sdc), as the shift and capture transitions.
+# The grade's shift and capture modes hold it by case analysis, so for the
+# grade this report is the only timing of the pin. The worst endpoint of each
+# run goes into scan_en.txt.
+GRADE_SCAN_ENABLE_SDC := constraints/scan_enable.sdc
+GRADE_SCAN_EN_RUNS := scan_enable:SS:max scan_enable:FF:min
 .PHONY: grade-scan-en
 grade-scan-en: $(GRADE)/final.odb
 	@table=$(GRADE)/reports/scan_en.txt; \
@@ -130,7 +134,7 @@ grade-scan-en: $(GRADE)/final.odb
 	for run in $(GRADE_SCAN_EN_RUNS); do \
 	  IFS=: read mode corner side <<< "$$run"; out=$(GRADE)/reports/scan_en_$${mode}_$${corner}_$${side}; \
 	  PATHS_LOADS_OF=scan_en PATHS_COUNT=5 PATHS_DEF=$(GRADE)/final.def PATHS_SPEF=$(GRADE)/final.spef \
-	    PATHS_SDC=constraints/$$mode.sdc PATHS_CORNER=$$corner PATHS_SIDE=$$side PATHS_OUT=$$out.txt \
+	    PATHS_SDC=$(GRADE_SCAN_ENABLE_SDC) PATHS_CORNER=$$corner PATHS_SIDE=$$side PATHS_OUT=$$out.txt \
 	    $(GRADE_CHECK) scripts/report_paths.tcl > $$out.log 2>&1 \
 	    || { tail -5 $$out.log; echo "[scan_en paths] $$run failed, see $$out.log"; exit 1; }; \
 	  worst=$$(grep -v '^#' $$out.txt | head -1); \

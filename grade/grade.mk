@@ -14,10 +14,12 @@ GRADE_SIGNOFF_CONFIG := signoff/levee_rnk_1500.toml
 GRADE_SIGNOFF_OUT := grade
 GRADE_FUNC_SDC := constraints/func_1500.sdc
 GRADE_MBIST_SDC := constraints/mbist_1500.sdc
+GRADE_SHIFT_SDC := constraints/shift.sdc
 GRADE_SDC_FILES := $(GRADE_FUNC_SDC) constraints/func.sdc $(wildcard constraints/*.tcl)
 GRADE_VTS := R L SL
 GRADE_THREADS ?= 8
 GRADE_MAKE = $(MAKE) --no-print-directory LEVEE_GRADE=$(GRADE_SETTING) DESIGN_JSON=$(GRADE_DESIGN) FUNC_SDC=$(GRADE_FUNC_SDC) \
+  SHIFT_SDC=$(GRADE_SHIFT_SDC) \
   SDC_FILES="$(GRADE_SDC_FILES)" GDS_VTS="$(GRADE_VTS)" SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG)
 GRADE_LEFS := $(foreach vt,$(GRADE_VTS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
@@ -67,12 +69,14 @@ $(GRADE_FRONT)/spare_plan.txt: $(GRADE_FRONT)/reports/place_worst.rpt $(GRADE_FR
 # The stitch of 1.0 measures its hops on the first quick placement, and the
 # timed placement then stretches some beyond the lockup distance. The 1.1 scan
 # stage, run with every hop in scope, gives each long hop or change of tree a
-# lockup latch, as 1.1 did. It runs in a folder of its own, since it writes
+# lockup latch, as 1.1 did, taking 5 um off the lockup distance for the
+# later repairs to stretch a hop. It runs in a folder of its own, since it writes
 # its chain list as scan_chains.txt; legalization in the spares' stage
 # confirms the latches' sites.
 GRADE_LOCKUPS := $(GRADE_FRONT)/lockups
+GRADE_LOCKUP_MARGIN := 5.0
 GRADE_LOCKUPS_RUN = STAGE_DIR=$(GRADE_LOCKUPS) ECO_SCAN_INPUT=place ECO_START_CHAINS=$(GRADE_FRONT)/scan_chains.txt \
-  ECO_HOP_SCOPE=all LEVEE_GRADE=$(GRADE_SETTING) $(PNR_RUN)
+  ECO_HOP_SCOPE=all LEVEE_GRADE=$(GRADE_SETTING) LEVEE_LOCKUP_MARGIN=$(GRADE_LOCKUP_MARGIN) $(PNR_RUN)
 $(GRADE_LOCKUPS)/place.odb: grade-place
 	@mkdir -p $(GRADE_LOCKUPS)/logs $(GRADE_LOCKUPS)/reports
 	@cmp -s $(GRADE_FRONT)/place.odb $@ || cp $(GRADE_FRONT)/place.odb $@

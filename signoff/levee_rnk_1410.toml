@@ -21,17 +21,19 @@ model = ["build/eco2/src/tests/models/fakeregfile_128x64.sv"]
 name = "func"
 sdc = ["constraints/func.sdc"]
 
+# Shift and capture leave scan_en free, so that its net is timed against tck.
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/scan_enable.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["constraints/scan_enable.sdc"]
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+
 
 # EXTRA BENCH RUNS
 # The design check allows twelve runs a bench, and the 1.1 runs take them all.

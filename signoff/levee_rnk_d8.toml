@@ -36,6 +36,7 @@ sdc = ["constraints/capture_d8.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist_d8.sdc"]
 
+
 # EXTRA BENCH RUNS
 # The 1.2 memory-test lengths, the stuck write enable of store 3 (a 256x64
 # feature store here) and the four batches in flight, as for 1.2. The second

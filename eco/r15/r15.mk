@@ -2,12 +2,15 @@
 # The 24-macro part at 709.2 ps, implemented from synthesis by the rules of
 # the 1.5 GHz grade (grade/*.mk) with the released settings: RVT and LVT
 # cells, the 1.0 floorplan and outline, the 1.1 scan stage with lockups on
-# every long hop, and the 1.2 spare plan on its own placement. Each p1410-X
-# target runs the grade's target grade-X with these settings.
+# every long hop, and the 1.2 spare plan on its own placement. Its shift and
+# capture modes leave scan_en free (scan_enable.sdc), in the flow's hold
+# repair and in its configuration. Each p1410-X target runs the grade's
+# target grade-X with these settings.
 P1410 := build/p1410
 P1410_ARGS = GRADE=$(P1410) GRADE_SETTING=1410 GRADE_DESIGN=$(ECO2_DESIGN) \
   GRADE_SIGNOFF_CONFIG=signoff/levee_rnk_1410.toml GRADE_SIGNOFF_OUT=p1410 \
-  GRADE_FUNC_SDC=constraints/func.sdc GRADE_MBIST_SDC=constraints/mbist.sdc GRADE_VTS="R L" \
+  GRADE_FUNC_SDC=constraints/func.sdc GRADE_MBIST_SDC=constraints/mbist.sdc GRADE_SHIFT_SDC=constraints/scan_enable.sdc \
+  GRADE_VTS="R L" \
   GRADE_PICTURE=runs/levee_rnk_1410_route.png GRADE_CLK_NS=0.7092 GRADE_RATIO=14 \
   GRADE_FOUR_STATE_RUNS="test=reset_core test=reset_ring test=reset_tap"
 
