@@ -18,7 +18,7 @@ ifndef LEVEE_PART
 # scan_chains.txt.
 D8_LOCKUPS := $(D8_FRONT)/lockups
 D8_LOCKUPS_RUN = STAGE_DIR=$(D8_LOCKUPS) ECO_SCAN_INPUT=place ECO_START_CHAINS=$(D8_FRONT)/scan_chains.txt \
-  ECO_HOP_SCOPE=all LEVEE_PART=d8 LEVEE_THREADS=$(D8_THREADS) $(PNR_RUN)
+  ECO_HOP_SCOPE=all LEVEE_PART=d8 LEVEE_THREADS=$(D8_THREADS) LEVEE_LOCKUP_MARGIN=5.0 $(PNR_RUN)
 $(D8_LOCKUPS)/place.odb: d8-place
 	@mkdir -p $(D8_LOCKUPS)/logs $(D8_LOCKUPS)/reports
 	@cmp -s $(D8_FRONT)/place.odb $@ || cp $(D8_FRONT)/place.odb $@

@@ -49,13 +49,21 @@ for {set i 1} {$i < [llength $elements] - 1} {incr i} {
   if {$kind ne "flop" || ![matches_any $name $scan_sync_first]} { continue }
   set next [lindex $elements [expr {$i + 1}]]
   if {[lindex $next 2] ne "lockup"} { continue }
-  set before [lindex $elements [expr {$i - 1}]]
-  lassign $before before_chain before_position before_kind before_name before_root
-  if {$before_kind ne "flop" || $before_root ne $root || [matches_any $before_name $scan_sync_first]} {
-    error "grade_scan_order: $name feeds [lindex $next 3] and has no flop of its tree before it"
+
+  # The nearest flop of its tree before it that is not a first stage itself,
+  # since two first stages can stand next to each other.
+  set other_index [expr {$i - 1}]
+  while {1} {
+    lassign [lindex $elements $other_index] before_chain before_position before_kind before_name before_root
+    if {$other_index < 0 || $before_chain ne $chain || $before_kind ne "flop" || $before_root ne $root} {
+      error "grade_scan_order: $name feeds [lindex $next 3] and has no flop of its tree before it"
+    }
+    if {![matches_any $before_name $scan_sync_first]} { break }
+    incr other_index -1
   }
 
-  # ... -> before -> first stage -> lockup becomes ... -> first stage -> before -> lockup.
+  # ... -> other -> first stage -> lockup becomes ... -> first stage -> other -> lockup, and
+  # any first stages between the two keep their places.
   set first [$block findInst $name]
   set other [$block findInst $before_name]
   set latch [$block findInst [lindex $next 3]]
@@ -64,13 +72,25 @@ for {set i 1} {$i < [llength $elements] - 1} {incr i} {
   }
   set into_other [[$other findITerm SI] getNet]
   set from_other [output_net $other QN]
+  set into_first [[$first findITerm SI] getNet]
   set from_first [output_net $first QN]
-  foreach iterm [list [$other findITerm SI] [$first findITerm SI] [$latch findITerm D]] { $iterm disconnect }
-  [$first findITerm SI] connect $into_other
-  [$other findITerm SI] connect $from_first
-  [$latch findITerm D] connect $from_other
+  if {$other_index == $i - 1} {
+    foreach iterm [list [$other findITerm SI] [$first findITerm SI] [$latch findITerm D]] { $iterm disconnect }
+    [$first findITerm SI] connect $into_other
+    [$other findITerm SI] connect $from_first
+    [$latch findITerm D] connect $from_other
+  } else {
+    set after_other [$block findInst [lindex [lindex $elements [expr {$other_index + 1}]] 3]]
+    foreach iterm [list [$other findITerm SI] [$first findITerm SI] [$after_other findITerm SI] [$latch findITerm D]] {
+      $iterm disconnect
+    }
+    [$first findITerm SI] connect $into_other
+    [$after_other findITerm SI] connect $from_first
+    [$other findITerm SI] connect $into_first
+    [$latch findITerm D] connect $from_other
+  }
 
-  lset elements [expr {$i - 1}] 3 $name
+  lset elements $other_index 3 $name
   lset elements $i 3 $before_name
   puts $report "chain $chain: $name moved before $before_name, ahead of [lindex $next 3]"
   incr swaps
