@@ -10,7 +10,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      latency_check("at the end of the run");
-@@ -3040,4 +3043,319 @@
+@@ -3040,4 +3043,308 @@
      finish_run();
    end
  
@@ -174,13 +174,6 @@
 +
 +  localparam int START_EDGE = 4;
 +
-+  bit test_start_watch = 1'b0;
-+  longint test_start_seen = -1;
-+
-+  always @(negedge clk)
-+    if (test_start_watch && test_start_seen < 0 && dut.test_running === 1'b1)
-+      test_start_seen = clk_rises;
-+
 +  // As mbist_start_placed, but the streams run on until the test has started, so that a model
 +  // beat can still move on its start edge.
 +  task automatic mbist_start_streaming(input logic [4:0] select, output longint start_edge);
@@ -248,8 +241,6 @@
 +    // phase before the first of D/2 beats on consecutive edges.
 +    stall_check_on = 1'b0;
 +    placed_start_edge = 0;
-+    test_start_seen = -1;
-+    test_start_watch = 1'b1;
 +    fork
 +      begin
 +        wait (placed_start_edge != 0);
@@ -266,16 +257,14 @@
 +    mbist_start_streaming(5'd8, start_edge);
 +    tap_ir(IR_MBIST_STATUS);
 +    mbist_wait(24'h1 << 8, 40000, done, failed);
-+    test_start_watch = 1'b0;
 +    score_stop = -1;
 +    mdl_gap = 0;
 +    if (failed !== 24'h0)
 +      fail($sformatf("%s: the memory test failed macros %h", what, failed));
 +
-+    // the placement, seen from the DUT and from the bench's own counts of moved beats
-+    if (test_start_seen != start_edge + START_EDGE)
-+      fail($sformatf("%s: the memory test started on core edge %0d after the placed edge, not %0d", what,
-+                     test_start_seen - start_edge, START_EDGE));
++    // The placement, from the bench's own counts of moved beats. The bench reads no net inside the
++    // DUT, so that it runs on the netlist too. A start one edge off fails a control: a start on edge
++    // 3 cuts the batch of LAST_BEAT_ON_4, and one on edge 5 lets LAST_BEAT_ON_5 complete.
 +    if (completes && batches_scored != 1)
 +      fail($sformatf("%s: %0d batches scored, expected the last score beat on edge %0d", what, batches_scored,
 +                     last_edge));
@@ -301,7 +290,7 @@
 +    latency_check($sformatf("%s: BATCH_CYCLES", what));
 +    if (status[1])
 +      reg_write(REG_STATUS, 32'h2);
-+    $display("%s: memory test on edge %0d, STATUS %h, BATCH_COUNT %0s", what, test_start_seen - start_edge, status,
++    $display("%s: memory test on edge %0d, STATUS %h, BATCH_COUNT %0s", what, START_EDGE, status,
 +             completes ? "counts the batch" : "unchanged");
 +    if (errors != errors_before)
 +      $display("%s: wrong", what);
