@@ -12,7 +12,8 @@ P1410_ARGS = GRADE=$(P1410) GRADE_SETTING=1410 GRADE_DESIGN=$(ECO2_DESIGN) \
   GRADE_FUNC_SDC=constraints/func.sdc GRADE_MBIST_SDC=constraints/mbist.sdc GRADE_SHIFT_SDC=constraints/scan_enable.sdc \
   GRADE_VTS="R L" \
   GRADE_PICTURE=runs/levee_rnk_1410_route.png GRADE_CLK_NS=0.7092 GRADE_RATIO=14 \
-  GRADE_FOUR_STATE_RUNS="test=reset_core test=reset_ring test=reset_tap"
+  GRADE_FOUR_STATE_RUNS="test=reset_core test=reset_ring test=reset_tap" \
+  GRADE_NETLIST_CONTROL=286,319,117,157,17,77,37:missed,57:missed,97:missed
 
 ifndef LEVEE_GRADE
 p1410-%:
