@@ -14,6 +14,21 @@ levee_rnk,setup_slack_ns,0.012528
 levee_rnk,synth_cells,35699
 levee_rnk,timed_endpoints,52966
 levee_rnk,wire_length_um,425322
+levee_rnk_1410,bench_batch_cycles,15777
+levee_rnk_1410,bench_mbist_cycles,4584
+levee_rnk_1410,cell_area_um2,5797.74
+levee_rnk_1410,core_area_um2,32194
+levee_rnk_1410,die_area_um2,33794.1
+levee_rnk_1410,excepted_endpoints,4944
+levee_rnk_1410,exceptions,35
+levee_rnk_1410,hold_slack_ns,0.007545
+levee_rnk_1410,max_delays_ns,17.2092
+levee_rnk_1410,period_ns,0.7092
+levee_rnk_1410,power_mw,138.614
+levee_rnk_1410,setup_slack_ns,0.003593
+levee_rnk_1410,synth_cells,37259
+levee_rnk_1410,timed_endpoints,64662
+levee_rnk_1410,wire_length_um,433893
 levee_rnk_1500,bench_batch_cycles,15777
 levee_rnk_1500,bench_mbist_cycles,4078
 levee_rnk_1500,cell_area_um2,5609.82
@@ -31,19 +46,19 @@ levee_rnk_1500,timed_endpoints,54622
 levee_rnk_1500,wire_length_um,440127
 levee_rnk_d8,bench_batch_cycles,15773
 levee_rnk_d8,bench_mbist_cycles,4584
-levee_rnk_d8,cell_area_um2,3481.86
+levee_rnk_d8,cell_area_um2,3544.25
 levee_rnk_d8,core_area_um2,21740.3
 levee_rnk_d8,die_area_um2,23032.9
-levee_rnk_d8,excepted_endpoints,4432
-levee_rnk_d8,exceptions,36
-levee_rnk_d8,hold_slack_ns,0.009113
+levee_rnk_d8,excepted_endpoints,4404
+levee_rnk_d8,exceptions,35
+levee_rnk_d8,hold_slack_ns,0.003393
 levee_rnk_d8,max_delays_ns,17.2092
 levee_rnk_d8,period_ns,0.7092
-levee_rnk_d8,power_mw,86.7076
-levee_rnk_d8,setup_slack_ns,0.018846
-levee_rnk_d8,synth_cells,23355
-levee_rnk_d8,timed_endpoints,35398
-levee_rnk_d8,wire_length_um,244096
+levee_rnk_d8,power_mw,86.7
+levee_rnk_d8,setup_slack_ns,0.036687
+levee_rnk_d8,synth_cells,23572
+levee_rnk_d8,timed_endpoints,42190
+levee_rnk_d8,wire_length_um,246378
 levee_rnk_eco1,bench_batch_cycles,15777
 levee_rnk_eco1,bench_mbist_cycles,3837
 levee_rnk_eco1,cell_area_um2,5627.73
