@@ -1,0 +1,282 @@
+Release 1.5: ring reset, memory-test start edge and scan enable
+===============================================================
+
+Release 1.5 mends two faults seen at the ports and one gap in the constraints, in every part in
+service, and implements each part again from synthesis. Runs named here:
+
+- p1410-1, grade-1, d8-1: the first layouts on the 1.5 sources, in ``build/p1410``,
+  ``build/grade`` and ``build/d8`` of the development checkout (commit 34eb5b8's flow).
+- p1410-3, grade-3, d8-3: the layouts signed off, with the changes below that the first
+  layouts and the lock called for (commit e9b9173's flow). A second set in between was
+  dropped when the project's lock check showed that it had changed locked files.
+- signoff-14, signoff-15, signoff-16: ``signoff run`` with ``--record`` on those builds, in
+  the tree of commit a0e5cf9 (signoff-16 from 18:52 and signoff-14 from 19:07 UTC side by side,
+  at ``-j 8`` and ``-j 6``, then signoff-15 from 19:43 UTC). The own scripts and netlist tests
+  of each part ran before them on the same builds.
+
+Ring reset at slow core clocks
+------------------------------
+
+After ``rr_rst_n`` the ring stop could start a request while the core still refused requests
+because of its record of the ring reset (``u_regs.ring_seen``, cleared some six core cycles
+after the stop leaves reset and then synchronized). With ``clk`` slower than about a quarter of
+the ``rr_clk`` period the first write after the reset was answered with an error. The stop also
+compared its request toggle with an acknowledge still on its way from before the reset, so it
+could take a late acknowledge, with its data and error flag, as the reply to the new request,
+and the core could act on a toggle from before the reset with the new frame's address and the
+old write data (a cut read's word 1 reached ``SCRATCH``).
+
+The record now returns to the ring stop through three flops like the acknowledge
+(``seen_sync_q1``, ``seen_sync_q2``, ``seen_q``), which the stop's own reset sets, and
+``aligned`` requires it clear. The stop is in reset on the two ``rr_clk`` edges before it can
+take a frame, so even a reset pulse too short for the first flop to sample the record holds the
+first request back. The flops stay scan flops, and no source file is added, because the grade's
+design file, which lists the sources, is locked. The core
+clears the record only once the request and acknowledge toggles agree, so when the stop reads it
+clear, every acknowledge from before the reset has arrived. The stop also holds a taken frame
+apart and loads ``address``, ``write`` and ``wdata`` for the core only with the request toggle,
+so a toggle from before the reset that the core still acts on keeps its own fields (41 flops).
+The crossing is bounded in ``crossings.tcl`` to 2,000 ps like the acknowledge, with no hold
+relation.
+
+Memory test on the last score beat's edge
+-----------------------------------------
+
+``lr_regs`` sets ``STATUS.lost`` on ``test_start && st_busy``. The count of batches in flight
+took a batch off one edge late, because ``batch_done`` is registered, so a batch whose last
+score beat moved on the start edge (edge 4) set ``lost``. ``st_busy`` now counts after the
+edge's completion (``batches_in_flight != batch_done``), and a first model beat on edge 4 still
+sets ``lost``.
+
+Tests
+-----
+
+Three runs of the project's bench (``eco/r15/tb.patch``) in the extra bench of the 1.41 GHz
+and derivative configurations and in ``make eco2-bench``. Failing trials of the simulator, on
+the 1.2 sources and with the 1.5 RTL patch, at 16 documents and at 8 (the derivative's
+sources with and without the patch gave the same counts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 1.2 sources
+     - 1.5 sources
+   * - ``ring_reset_idle``, ``clk`` 10 ns (30 resets, core idle)
+     - 30 of 30
+     - 0
+   * - ``ring_reset_idle``, ``clk`` 6 ns
+     - 20 of 30
+     - 0
+   * - ``ring_reset_cut``, ``clk`` 1.2 ns (200 cut accesses)
+     - 24 of 200
+     - 0
+   * - ``ring_reset_cut``, ``clk`` 2.5 ns (60)
+     - 15 of 60
+     - 0
+   * - ``ring_reset_cut``, ``clk`` 6 ns (60)
+     - 52 of 60
+     - 0
+   * - ``ring_reset_cut``, ``clk`` 10 ns (60)
+     - 59 of 60
+     - 0
+   * - ``lost_start_edge`` (six placements)
+     - 1 of 6 (``STATUS`` 0x2)
+     - 0
+
+``ring_reset_cut`` cuts a read or write of ``SCRATCH`` by a 0.9 ns pulse or one of 1 to 4
+cycles, in one of the first four ``rr_clk`` cycles after word 1, and then writes ``SCRATCH``
+with word 0 on edge 3 after the rise and reads it back. At 10 ns some trials failed without an
+error reply (``SCRATCH reads f133ab4e after the first write of bbaf4616``). At 1.2 ns the fault
+shows only when the reset falls in the first cycle after word 1, so half the trials cut there.
+``lost_start_edge`` checks on the DUT that the test started on edge 4, with controls on edges 3
+and 5, a first model beat on edge 4 and a batch still in flight. The twelve design runs and the
+three extra runs of 1.2 pass on the 1.5 sources. A sweep of ``clk`` from 0.7092 to 20 ns (four
+seeds, 150 trials each) and chained ring resets found no failure. ``tck`` stays at 10 ns in
+``lost_start_edge``, not 10.65 ns, because the bench has no setting for it.
+
+Scan enable
+-----------
+
+``shift.sdc`` and ``capture.sdc`` hold ``scan_en`` by case analysis, so no mode timed the pin,
+and both files are locked. ``constraints/scan_enable.sdc`` is the shift and capture transition:
+``test_mode`` at 1 and ``scan_en`` free, so its net to every scan enable and clock-gate test
+enable is timed against ``tck`` with the 4,500 ps input delay of ``scan.tcl``. The 1.41 GHz
+configuration reads it for shift and capture and its flow repairs hold with it, and the
+derivative's ``shift_d8.sdc`` and ``capture_d8.sdc`` source it. A fifth mode was tried first, but
+the locked limits give no clock or port budget for a mode of another name, and the sign-off's
+sdc check failed on it. The grade's locked configuration reads ``shift.sdc`` and
+``capture.sdc``, so for the grade the report below is the only timing of the pin.
+
+``make p1410-scan-en``, ``grade-scan-en`` and ``d8-scan-en`` report the paths to the pin's loads
+in that mode (``PATHS_LOADS_OF`` of the path report, seen to fail on a port name that does not
+exist). A search from the port itself ran on through the lockup latches and did not end in 40
+minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - 1.41 GHz (p1410-3)
+     - +3,944.0 (``u_cap_gate_core`` clock gate)
+     - +91.2 (``u_ingest.block_first``)
+   * - 1.5 GHz (grade-3)
+     - +3,819.3 (``u_extract.u_gate_sum`` clock gate)
+     - +111.0 (``u_mbist.bist_clear``)
+   * - derivative (d8-3)
+     - +4,218.5 (``u_score_out.u_gate_buffer`` clock gate)
+     - +18.7 (``u_lv_o0.compare_q``)
+
+Layouts
+-------
+
+Each part runs its released flow from synthesis. The 1.41 GHz part takes the grade's rules with
+the released settings (``LEVEE_GRADE=1410``, ``func.sdc``, RVT and LVT). Two changes came from
+the first runs:
+
+- On p1410-1 and grade-1 the spare plan stopped: ``no place for the control cluster ctap within
+  25 um``. It counted the free sites of a row cut by macros wrongly. Both 24-macro parts now
+  pass ``--row-segments``, as the derivative did: 575 spares in 25 clusters each, 1.46% and
+  1.41% of the plan's logic cells.
+- p1410-1 failed the scan check on one hop: ``u_mbist.bist_sel[0]`` to ``bist_sel[2]`` in
+  chain 4 measured 51.2 um without a lockup, because the repairs after the lockup stage moved the
+  flops. Each part's lockup stage now runs with ``LEVEE_LOCKUP_MARGIN=5.0``, which the settings
+  take off the lockup distance for that stage, so it adds a latch on every hop over 45 um. The
+  scan check keeps 50 um.
+- With the record's synchronizer in the ring stop, the derivative's chain 8 ran
+  ``u_ring.seen_sync_q1`` and ``u_ring.u_sync_ack.sync_q1`` into a lockup, and the scan-order
+  stage stopped, since the flop before the first stage was a first stage too. It now swaps a
+  first stage that feeds a lockup with the nearest earlier flop of its tree that is not one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - p1410-3
+     - grade-3
+     - d8-3
+   * - Setup, func at SS, route check (ps)
+     - 0.0 (lockup latches borrow)
+     - +4.9
+     - +29.4
+   * - Hold, worst mode at FF (ps)
+     - +7.0 (shift, capture)
+     - +9.2 (shift, capture)
+     - +5.5 (shift, capture)
+   * - Router violations
+     - 0
+     - 0
+     - 0
+   * - Logic cells, SLVT share
+     - 44,494, 0.0%
+     - 43,465, 9.8%
+     - 26,749, 0.0%
+   * - Utilization
+     - 67.4%
+     - 67.0%
+     - 66.0%
+   * - Chains, lockups on long hops
+     - 307 to 308, 68
+     - 307 to 308, 108
+     - 204 to 205, 20
+   * - Spares (plan's share), all free
+     - 598 in 26 clusters (1.46%)
+     - 621 in 27 (1.53%)
+     - 363 in 21 (1.45%)
+
+Every own script passed on the three layouts: floorplan, cells, scan and its failing copy, scan
+wire, clocks, bumps, route check, scan enable, lockup proof, equivalence and spare list. The
+grade's spares are 1.53% of the plan's logic cells, a little over the plan's 1 to 1.5%; the
+derivative's ``--max-share`` was not given to the 24-macro parts.
+
+The netlist tests (scan shift and capture, four-state resets, TAP vectors at ratio 1 and at 14
+or 15 with their failing copies, memory-test grading, views and their check) passed on each
+part once the grading's controls followed the new netlists. A store's write enable stuck at 1
+ahead of the branch to its comparator stops every compare, so only capture covers it
+(interface, Memory test), and synthesis decides per store where that branch sits. The memory
+test missed 37, 57 and 97 on the 1.41 GHz part, 97 and 157 on the grade and 117 on the
+derivative, all detected by capture, and the controls now hold these misses. The capture list
+leaves 117 of the grade and 136 of the derivative out of the grading, so they are no controls.
+The branch was not traced per store.
+
+Sign-off
+--------
+
+**SIGNOFF PASS levee_rnk_1410** (signoff-14, 53 min, 29 passed) and **SIGNOFF PASS
+levee_rnk_d8** (signoff-16, 46 min, 29 passed); record is not applicable, because ``--record``
+wrote the rows in ``runs/signoff.csv``. signoff-15 did not pass (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-14 (1.41 GHz)
+     - signoff-16 (derivative)
+   * - Setup, worst mode at SS
+     - +3.6 ps, func (``u_mbist.bist_sel[5]`` to the D of a chain 4 lockup)
+     - +36.7 ps, func (``u_mbist.bist_sel[7]`` to the clock-gate enable of ``u_lv_o1``)
+   * - Hold, worst
+     - +7.5 ps, capture at FF (``scan_in[6]`` to ``u_leaf_loader.beat_data[29]`` SI)
+     - +3.4 ps, shift and capture at SS (``scan_in[14]`` to ``u_extract.sums[215]`` SI)
+   * - IR drop, VSS and VDD
+     - 1.90% (13.3 mV), 1.75%
+     - 2.22% (15.6 mV), 1.24%
+   * - Power, TT
+     - 138.6 mW
+     - 86.7 mW
+   * - Batch, memory test (bench)
+     - 15,777, 4,584 cycles
+     - 15,773, 4,584 cycles
+   * - Coverage, mutants
+     - 99.6%, 97.7%; 100%, 95%
+     - 99.6%, 97.7%; 100%, 95%
+   * - Synthesized cells, wire
+     - 37,259, 433,893 um
+     - 23,572, 246,378 um
+
+Both configurations list the ring-reset record's crossing, and the crossing check passed (19
+items each). The mutant check still reports the ``ring_seen`` survivor (the clear of
+``u_regs.ring_seen``), because it binds the twelve runs of the design file, which cannot take
+more. The new ring runs are in the extra bench. Two copies of the clear, made by
+hand in the 1.41 GHz sources (the report does not give the sign-off's mutant in full), were run
+with the simulator: with the record never clearing, ``reset_ring``, ``ring`` and the new ring
+runs fail; with the record toggling instead of clearing, ``reset_ring`` and ``ring`` pass, and
+``ring_reset_idle`` and ``ring_reset_cut`` fail (``reset_core`` failed as well). Neither copy is
+the sign-off's survivor itself, so whether the new runs catch that one was not shown.
+
+signoff-15 on the grade passed every check that had ended by the time of this record but
+electrical: lock, placement, size, structure, grid, frozen (7 of 7 against the 1.41 GHz part),
+design, lvs, parasitics, slack (90 of 90), corners, equiv, rtl, power, bench, macros, clocks,
+constrained, exceptions, sdc, coverage, routing, gatesim, ir, drc, mutants (survivor
+``ring_seen``) and goals. Crossings and faults were still running; a run of the crossing check
+alone on grade-1 had failed on the unlisted synchronizer. Its figures were not recorded here.
+
+.. code-block:: text
+
+   FAIL  electrical   21 of 25 items passed, 193 s
+           fail slew/func/SS: 37 pins over; worst u_core.u_extract.stage_valid[4]$_SDFF_PP0_/SE
+           0.3576 ns (at most 0.32), u_core.u_extract.step[0]$_SDFFE_PP0P_/SE 0.3576 ns (at most 0.32)
+
+The 37 pins are scan enables, the same in every mode. The grade's flow repairs hold with
+``shift.sdc``, where ``scan_en`` is constant, while the 1.41 GHz part's flow reads
+``scan_enable.sdc`` and met the limit, so the next run of the grade takes
+``GRADE_SHIFT_SDC=constraints/scan_enable.sdc``, or an ECO rebuffers that net on the routed
+database. Neither ran in this session. Its crossing check fails on the unlisted synchronizer,
+which ``signoff/pending`` holds for the locked configuration.
+
+Seen and left alone
+-------------------
+
+- The locked configuration of the 1.5 GHz grade lists the crossings of release 1.2 and cannot
+  take the new synchronizer, so its crossing check fails on ``u_regs.ring_seen`` into
+  ``u_ring.u_sync_seen.sync_q1`` in func and mbist. ``signoff/pending`` holds the row, and the
+  grade's sign-off is SIGNOFF OPEN on it alone. The 1.41 GHz part and the derivative list the
+  crossing and pass.
+- ``ID`` and ``IDCODE`` keep the values of 1.2 and 1.4: the part marking tells 1.5 apart.
+- The sign-offs ran on the development build, not on a fresh clone with ``make signoff``; no
+  release run and no release digests of 1.5 were taken, and CI was not timed on a fresh clone.
+- signoff-14 and signoff-16 overlapped by 36 minutes on the 15 cores.
+- The ECO 2 layout stages and the 1.1, base and release-digest make files run at commit
+  ff04375, which rebuilds 1.0 to 1.4 as released.
