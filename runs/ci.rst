@@ -218,3 +218,12 @@ the parts come from the files that each part wrote last.
 
 The run is at the 30 minutes that CI aims at. The largest part is the mutant check of the
 patched design, which the sign-off runs and which is not trimmed.
+
+Release 1.5
+-----------
+
+``.ci/run`` on a fresh clone of 5847ab5 with an empty build folder and no ``HOME`` ran from
+20:11 to 20:39 UTC: 27 min 48 s, exit 0. It ran beside the grade's sign-off (signoff-15, 8
+jobs), so the figure is high. The ECO chain of 1.0 to 1.2 and the digest comparisons are no
+longer in it; the three parts' flows to GDS with their early runs, route checks and equivalence,
+the function checks of the 1.41 GHz configuration and the grade's drop-in check are.

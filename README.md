@@ -97,8 +97,8 @@ Open:
 - The grade's locked configuration times shift and capture with `scan_en` held, so its sign-off
   does not time the pin; the own report (`make grade-scan-en`) stands in.
 - The sign-offs ran on the development build, not as `make signoff` on a fresh clone, no
-  release run (`--release`) ran, and no release digests of 1.5 were taken. CI was not timed on a
-  fresh clone of this release.
+  release run (`--release`) ran, and no release digests of 1.5 were taken. CI (`.ci/run`) on a
+  fresh clone of 5847ab5 passed in 27 min 48 s beside signoff-15 (run record CI run time).
 - The memory test misses a store's write enable stuck at 1 on three stores of the 1.41 GHz part,
   two of the grade and one of the derivative; scan capture detects each, and the grading's
   controls hold the misses. Where each store's write-enable net branches to its comparator was
