@@ -63,12 +63,17 @@ stages repair after their own extraction and write no netlist, so ``route.spef``
 describe ``route.odb``. The final stage only adds fill to the last ECO database, and its
 ``final.v`` is the netlist that ``make check-equiv`` proves.
 
-Each mode is timed in an OpenROAD session of its own with two threads, and the four sessions run
-side by side while the first session checks the layout. A session reads the SPEF at both corners
-and then the SDC with ``clock_tree_built`` set, as the flow and the sign-off read it. Every
+Each mode is timed at each corner in an OpenROAD session of its own with two threads: the four
+sessions of SS run side by side while the first session checks the layout, then the four of FF.
+A session loads one corner, as the sign-off does, reads the SPEF and then the SDC with
+``clock_tree_built`` set, as the flow and the sign-off read it. With both corners in one session,
+the 1.5 GHz grade's final design of release 1.5 read -0.7 ps of setup at SS in func and mbist
+(the port paths from ``mdl_valid``, whose budgets count from a register's clock), against +1.3 ps
+with SS alone, +1.3 ps in the path report of ``scripts/report_paths.tcl`` and +2.5 ps in the
+sign-off's slack check on that design. Every
 warning of the SDC read that a name was not found or a list is empty counts as a constraint that
 matches nothing. Unconstrained endpoints are those of ``check_setup -unconstrained_endpoints``.
-A mode whose session stops, times out after 40 minutes or leaves an item out fails.
+A mode and corner whose session stops, times out after 40 minutes or leaves an item out fails.
 
 Negative slack is looked up in ``signoff/pending`` under the sign-off's item names, for example
 ``levee_rnk:slack:setup/func/SS``, and router markers under ``levee_rnk:route:drc``. A row may
@@ -241,6 +246,11 @@ configuration:
    * - ``check_route.tcl``
      - the kit's sequential Liberty in place of the copies, in shift mode
      - ``unconstrained/shift 11617 endpoints FAIL``
+   * - ``check_route.tcl``, one corner a session
+     - the 1.5 GHz grade's final design of release 1.5, with a mode whose SDC file does not exist
+       and a mode that adds 30 ps of uncertainty to ``clk``
+     - ``mode missing at slow exit 1, 1 of 4 items FAIL`` and the same at fast;
+       ``slack setup/tight/SS -8.7 ps FAIL`` and ``slack hold/tight/FF -7.5 ps FAIL``
 
 The off-grid macro and a time-out were not provoked. The first cannot be written in the DEF's
 units, and the second would take the 40-minute limit.

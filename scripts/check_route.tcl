@@ -1,4 +1,14 @@
 source [file dirname [info script]]/../flow/settings.tcl
+# A mode session times one corner (CHECK_CORNER), as the sign-off does: with
+# both corners in one session, the port paths, whose budgets count from a
+# register's clock, read 2 ps worse at SS than with one corner loaded.
+if {[info exists ::env(CHECK_CORNER)]} {
+  if {![dict exists $corners $::env(CHECK_CORNER)]} {
+    puts "FAIL: CHECK_CORNER names no corner of the settings: $::env(CHECK_CORNER)"
+    exit 1
+  }
+  set corners [dict filter $corners key $::env(CHECK_CORNER)]
+}
 
 foreach name {CHECK_DEF CHECK_SPEF CHECK_DRC_REPORT CHECK_PENDING CHECK_CONFIG} {
   if {![info exists ::env($name)] || [llength $::env($name)] == 0} {
@@ -109,11 +119,12 @@ proc write_gate_copy {target} {
 }
 
 # MODE SESSION
-# Each mode is timed in a session of its own, side by side with the others.
-# The script starts itself once a mode with CHECK_MODE set, and the first
-# session collects the results.
+# Each mode and corner is timed in a session of its own, the modes of a corner
+# side by side. The script starts itself once a mode and corner with CHECK_MODE
+# and CHECK_CORNER set, and the first session collects the results.
 if {[info exists ::env(CHECK_MODE)]} {
   set mode $::env(CHECK_MODE)
+  set session_tag [join [dict values $corners] ,]
   set out [open $::env(CHECK_RESULTS) w]
   set_thread_count $::env(CHECK_THREADS)
   read_lefs
@@ -152,7 +163,7 @@ if {[info exists ::env(CHECK_MODE)]} {
       }
     }
   }
-  result "sdc/$mode unmatched" $unmatched [expr {$unmatched ? "FAIL" : "PASS"}]
+  result "sdc/$mode/$session_tag unmatched" $unmatched [expr {$unmatched ? "FAIL" : "PASS"}]
   set_propagated_clock [all_clocks]
 
   # UNCONSTRAINED ENDPOINTS
@@ -188,9 +199,9 @@ if {[info exists ::env(CHECK_MODE)]} {
   }
   set open [expr {$endpoints - $bounded}]
   if {$unread || $listed != $endpoints} {
-    result "unconstrained/$mode" "$unread lines unread, $listed of $endpoints endpoints listed" FAIL
+    result "unconstrained/$mode/$session_tag" "$unread lines unread, $listed of $endpoints endpoints listed" FAIL
   } else {
-    result "unconstrained/$mode" "$open endpoints ($bounded bounded by a maximum delay)" [expr {$open ? "FAIL" : "PASS"}]
+    result "unconstrained/$mode/$session_tag" "$open endpoints ($bounded bounded by a maximum delay)" [expr {$open ? "FAIL" : "PASS"}]
   }
 
   # SLACK
@@ -252,18 +263,33 @@ dict for {corner tag} $corners {
   }
 }
 
-# The modes share the thread budget. Each shell prints only the exit status,
-# so its pipe cannot fill while this session checks the layout.
+# The modes of a corner share the thread budget, and the corners run one
+# after the other. Each shell prints only the exit status, so its pipe cannot
+# fill while this session checks the layout.
 set mode_threads [expr {max(1, $threads / [dict size $modes])}]
 set mode_time_limit 2400
 set script [file normalize [info script]]
-dict for {mode sdc_files} $modes {
-  set results_file($mode) $reports/check_route_$mode.txt
-  set log_file($mode) $reports/check_route_$mode.log
-  file delete $results_file($mode)
-  set sessions($mode) [open |[list env CHECK_MODE=$mode CHECK_SDC=$sdc_files CHECK_RESULTS=$results_file($mode) \
-    CHECK_THREADS=$mode_threads sh -c {timeout "$0" openroad -no_init -exit "$1" > "$2" 2>&1; echo $?} \
-    $mode_time_limit $script $log_file($mode)] r]
+set session_keys {}
+foreach corner [dict keys $corners] {
+  dict for {mode sdc_files} $modes {
+    lappend session_keys [list $corner $mode $sdc_files]
+  }
+}
+proc start_session {key} {
+  global reports mode_threads mode_time_limit script sessions results_file log_file
+  lassign $key corner mode sdc_files
+  set results_file($mode/$corner) $reports/check_route_${mode}_$corner.txt
+  set log_file($mode/$corner) $reports/check_route_${mode}_$corner.log
+  file delete $results_file($mode/$corner)
+  set sessions($mode/$corner) [open |[list env CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_SDC=$sdc_files \
+    CHECK_RESULTS=$results_file($mode/$corner) CHECK_THREADS=$mode_threads \
+    sh -c {timeout "$0" openroad -no_init -exit "$1" > "$2" 2>&1; echo $?} \
+    $mode_time_limit $script $log_file($mode/$corner)] r]
+}
+# The first corner's sessions start now; the next corner's start once the
+# last results are read below.
+foreach key $session_keys {
+  if {[lindex $key 0] eq [lindex [dict keys $corners] 0]} { start_session $key }
 }
 
 read_lefs
@@ -413,25 +439,35 @@ if {$unread} {
 }
 
 # MODE RESULTS
-# A mode passes only with every item of it present.
-set mode_items [expr {2 + 2 * [dict size $corners]}]
-dict for {mode sdc_files} $modes {
-  if {[gets $sessions($mode) status] < 0} { set status "no status" }
-  if {[catch {close $sessions($mode)} message]} { set status $message }
-  set items 0
-  if {[file exists $results_file($mode)]} {
-    set results [open $results_file($mode)]
-    while {[gets $results line] >= 0} {
-      puts $line
-      if {[string match " *" $line]} { continue }
-      incr items
-      if {[regexp {\sFAIL$} $line]} { set failed 1 }
+# A mode and corner pass only with every item of them present.
+set mode_items 4
+foreach corner [dict keys $corners] {
+  dict for {mode sdc_files} $modes {
+    if {![info exists sessions($mode/$corner)]} {
+      foreach key $session_keys {
+        if {[lindex $key 0] eq $corner} { start_session $key }
+      }
     }
-    close $results
   }
-  if {$status ne "0" || $items != $mode_items} {
-    detail "see $log_file($mode)"
-    result "mode $mode" "[expr {$status eq "124" ? "timed out" : "exit $status"}], $items of $mode_items items" FAIL
+  dict for {mode sdc_files} $modes {
+    set name $mode/$corner
+    if {[gets $sessions($name) status] < 0} { set status "no status" }
+    if {[catch {close $sessions($name)} message]} { set status $message }
+    set items 0
+    if {[file exists $results_file($name)]} {
+      set results [open $results_file($name)]
+      while {[gets $results line] >= 0} {
+        puts $line
+        if {[string match " *" $line]} { continue }
+        incr items
+        if {[regexp {\sFAIL$} $line]} { set failed 1 }
+      }
+      close $results
+    }
+    if {$status ne "0" || $items != $mode_items} {
+      detail "see $log_file($name)"
+      result "mode $mode at $corner" "[expr {$status eq "124" ? "timed out" : "exit $status"}], $items of $mode_items items" FAIL
+    }
   }
 }
 exit $failed
