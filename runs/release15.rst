@@ -6,13 +6,21 @@ service, and implements each part again from synthesis. Runs named here:
 
 - p1410-1, grade-1, d8-1: the first layouts on the 1.5 sources, in ``build/p1410``,
   ``build/grade`` and ``build/d8`` of the development checkout (commit 34eb5b8's flow).
-- p1410-3, grade-3, d8-3: the layouts signed off, with the changes below that the first
-  layouts and the lock called for (commit e9b9173's flow). A second set in between was
-  dropped when the project's lock check showed that it had changed locked files.
-- signoff-14, signoff-15, signoff-16: ``signoff run`` with ``--record`` on those builds, in
+- p1410-3, grade-3, d8-3: the layouts of the changes below that the first layouts and the
+  lock called for (commit e9b9173's flow). A second set in between was dropped when the
+  project's lock check showed that it had changed locked files. p1410-3 and d8-3 are the
+  layouts signed off.
+- grade-4: the grade again from the clock tree on, with its shift-mode repairs reading
+  ``scan_enable.sdc`` and mending slew and capacitance as well (commit e2db9c5's flow). The
+  same flow rebuilt p1410-3 and d8-3 with the same final DEF digests.
+- signoff-14, signoff-15, signoff-16: ``signoff run`` with ``--record`` on p1410-3, grade-3 and
+  d8-3, in
   the tree of commit a0e5cf9 (signoff-16 from 18:52 and signoff-14 from 19:07 UTC side by side,
   at ``-j 8`` and ``-j 6``, then signoff-15 from 19:43 UTC). The own scripts and netlist tests
   of each part ran before them on the same builds.
+- signoff-17: ``signoff run`` with ``--record`` on grade-4 in the tree of commit e2db9c5, from
+  21:23 to 22:27 UTC at ``-j 8``, beside the grade's own scripts and netlist tests on the same
+  build, which passed.
 
 Ring reset at slow core clocks
 ------------------------------
@@ -237,14 +245,15 @@ wrote the rows in ``runs/signoff.csv``. signoff-15 did not pass (below).
      - 23,572, 246,378 um
 
 Both configurations list the ring-reset record's crossing, and the crossing check passed (19
-items each). The mutant check still reports the ``ring_seen`` survivor (the clear of
-``u_regs.ring_seen``), because it binds the twelve runs of the design file, which cannot take
-more. The new ring runs are in the extra bench. Two copies of the clear, made by
-hand in the 1.41 GHz sources (the report does not give the sign-off's mutant in full), were run
-with the simulator: with the record never clearing, ``reset_ring``, ``ring`` and the new ring
-runs fail; with the record toggling instead of clearing, ``reset_ring`` and ``ring`` pass, and
-``ring_reset_idle`` and ``ring_reset_cut`` fail (``reset_core`` failed as well). Neither copy is
-the sign-off's survivor itself, so whether the new runs catch that one was not shown.
+items each). The mutant check reports one survivor in control logic (95%, against at least 70%): the held
+value of ``u_regs.ring_seen`` inverted, so that the record toggles on each core edge at which the
+ring toggles disagree instead of holding, and still clears once they agree. It survived every run
+of both benches, the new ring runs included: with that mutant switched on in signoff-14's own
+build, ``reset_ring``, ``ring_reset_idle`` at 10 ns and ``ring_reset_cut`` at 1.2 ns (200 trials)
+and 10 ns passed. By reasoning, not by a test: the record and the acknowledge change on the same
+core edge and reach the stop through synchronizers of equal depth, and the stop waits for both, so
+the mutant can only move the cycle in which a parked request goes to the core, by a core cycle,
+and no reply's data or error. The interface gives the ring no reply latency to test.
 
 signoff-15 on the grade passed every check that had ended by the time of this record but
 electrical: lock, placement, size, structure, grid, frozen (7 of 7 against the 1.41 GHz part),
@@ -259,19 +268,50 @@ alone on grade-1 had failed on the unlisted synchronizer. Its figures were not r
            fail slew/func/SS: 37 pins over; worst u_core.u_extract.stage_valid[4]$_SDFF_PP0_/SE
            0.3576 ns (at most 0.32), u_core.u_extract.step[0]$_SDFFE_PP0P_/SE 0.3576 ns (at most 0.32)
 
-The 37 pins are scan enables, the same in every mode. The grade's flow repairs hold with
-``shift.sdc``, where ``scan_en`` is constant, while the 1.41 GHz part's flow reads
-``scan_enable.sdc`` and met the limit, so the next run of the grade takes
-``GRADE_SHIFT_SDC=constraints/scan_enable.sdc``, or an ECO rebuffers that net on the routed
-database. Neither ran in this session. Its crossing check fails on the unlisted synchronizer,
-which ``signoff/pending`` holds for the locked configuration.
+The 37 pins are scan enables, the same in every mode, driven by buffers of the flow's repair (the worst by
+``rebuffer251``, an INVx1). The functional mode holds ``scan_en`` at 0 and
+``shift.sdc`` at 1, so no repair of the flow saw a transition on those nets, and the shift-mode
+routed repair of the ECO stage mended hold only. In grade-4 that stage reads ``scan_enable.sdc``
+and also mends slew and capacitance: it found two nets over the limit and buffered them. The
+functional setup repair that follows started at -18.6 ps and ended at +1.0 ps in the flow's view.
+The same flow left the 1.41 GHz part and the derivative as they were (their ECO stage found no
+net over a limit, and their final DEFs kept their digests), so signoff-14 and signoff-16 stand.
+
+The own route check first read -0.7 ps of setup on grade-4 at SS in func and mbist, with both
+corners loaded in one session; with one corner a session, as the sign-off times, it reads
++1.3 ps, and it now times each mode one corner a session (run record Checks, Routed design).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - grade-4
+   * - Setup, func at SS, route check (ps)
+     - +1.3 (``mdl_valid`` to ``u_ingest.node0[47]``)
+   * - Hold, worst mode at FF (ps)
+     - +14.5 (func, shift, capture, mbist)
+   * - ``scan_en`` to its loads, setup SS and hold FF (ps)
+     - +3,922.5 (``u_extract.u_gate_sum`` clock gate), +109.5 (``u_mbist.bist_clear``)
+   * - Logic cells, SLVT share, utilization
+     - 43,558, 13.2%, 67.1%
+   * - Chains, lockups on long hops, spares
+     - 307 to 308, 108, 621 all free (1.53%)
+
+**SIGNOFF OPEN levee_rnk_1500** (signoff-17, 64 min, 29 passed, open: crossings), not signed
+off. Every check passed but crossings, which fails on the synchronizer that the locked
+configuration cannot list (``signoff/pending``): electrical 25 of 25, slack 90 of 90, frozen 7 of
+7 against the 1.41 GHz part, mutants (the survivor above), faults, drc (74 of 368 windows) and
+the rest. Setup +2.5 ps (func and mbist at SS, ``mdl_valid`` to ``u_ingest.node0[47]``), hold
++14.4 ps (every mode at FF, ``u_extract.value_o[66]`` to ``value_o[79]`` SI), IR 2.03% VSS
+(14.2 mV) and 1.87% VDD, 147.4 mW at TT, batch 15,777 and memory test 4,078 cycles in the bench,
+37,436 synthesized cells.
 
 Seen and left alone
 -------------------
 
 - The locked configuration of the 1.5 GHz grade lists the crossings of release 1.2 and cannot
   take the new synchronizer, so its crossing check fails on ``u_regs.ring_seen`` into
-  ``u_ring.u_sync_seen.sync_q1`` in func and mbist. ``signoff/pending`` holds the row, and the
+  ``u_ring.seen_sync_q1`` in func and mbist. ``signoff/pending`` holds the row, and the
   grade's sign-off is SIGNOFF OPEN on it alone. The 1.41 GHz part and the derivative list the
   crossing and pass.
 - ``ID`` and ``IDCODE`` keep the values of 1.2 and 1.4: the part marking tells 1.5 apart.
