@@ -227,3 +227,9 @@ Release 1.5
 jobs), so the figure is high. The ECO chain of 1.0 to 1.2 and the digest comparisons are no
 longer in it; the three parts' flows to GDS with their early runs, route checks and equivalence,
 the function checks of the 1.41 GHz configuration and the grade's drop-in check are.
+
+``.ci/run`` on a fresh clone of 040f4a2 (the grade's scan-enable repair and the route check one
+corner a session) with an empty build folder and an empty ``HOME`` ran from 22:28 to 22:55 UTC:
+27 min 23 s, exit 0, with no other run on the machine. Its three final DEFs have the digests of
+the layouts that signoff-14 (1.41 GHz part, p1410-3), signoff-17 (grade, grade-4) and signoff-16
+(derivative, d8-3) read.

@@ -306,6 +306,48 @@ the rest. Setup +2.5 ps (func and mbist at SS, ``mdl_valid`` to ``u_ingest.node0
 (14.2 mV) and 1.87% VDD, 147.4 mW at TT, batch 15,777 and memory test 4,078 cycles in the bench,
 37,436 synthesized cells.
 
+Paths by class
+--------------
+
+``make p1410-paths``, ``grade-paths`` and ``d8-paths`` on p1410-3, grade-4 and d8-3 (func at SS
+for setup and at FF for hold, on each layout's final extraction, one corner a session), and
+``make p1410-port-budget`` and ``grade-port-budget``: the worst endpoint of each class, in ps.
+mbist gives the same figures as func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - p1410-3 setup, hold
+     - grade-4 setup, hold
+     - d8-3 setup, hold
+   * - port
+     - +29.8, +15.4
+     - +1.3, +19.4
+     - +38.6, +11.3
+   * - macro
+     - +5.5, +19.5
+     - +2.9, +19.4
+     - +33.9, +20.3
+   * - crossing
+     - +93.1, none among the worst 2,489
+     - +121.4, none
+     - +105.4, none
+   * - register
+     - +0.0 (lockup latches borrow), +15.7
+     - +19.4, +16.1
+     - +29.4, +15.2
+   * - scan
+     - +494.5, +14.5
+     - +286.7, +14.5
+     - +532.5, +14.4
+
+From ``mdl_valid`` (port budget), setup at SS and hold at FF, by stage: the grade from +43.8 and
++38.1 ps at placement to +19.0 and +24.7 after the clock tree, +12.0 and +33.2 at global route and
++1.3 and +34.3 on the final extraction; the 1.41 GHz part from +21.1 and +54.6 to +16.2 and +21.0,
++28.7 and +23.9, and +29.8 and +24.6. The grade's worst setup endpoints are these port paths (31
+of the 38 endpoints under 20 ps), the 1.41 GHz part's the macro paths (15 of 19).
+
 Seen and left alone
 -------------------
 

@@ -103,7 +103,8 @@ Open:
   does not time the pin; the own report (`make grade-scan-en`) stands in.
 - The sign-offs ran on the development build, not as `make signoff` on a fresh clone, no
   release run (`--release`) ran, and no release digests of 1.5 were taken. CI (`.ci/run`) on a
-  fresh clone is in the run record CI run time.
+  fresh clone of 040f4a2 passed in 27 min 23 s, and its three final DEFs have the digests of the
+  layouts that signoff-14, 16 and 17 read (run record CI run time).
 - The sign-off's mutant check reports one survivor in control logic in every part: the held
   value of `u_regs.ring_seen` inverted, so that the record toggles while the ring toggles
   disagree and still clears once they agree. It passes every run of both benches, the new ring
@@ -116,8 +117,6 @@ Open:
   not traced.
 - The grade's spares are 1.53% of its logic cells, a little over the plan's 1 to 1.5%, and its
   SLVT share rose to 13.2% (limit 25%) with the repair after the scan-enable buffers.
-- The paths by class and the port-class budget (`make grade-paths`, `grade-port-budget`,
-  `d8-paths`) were not run again on the 1.5 layouts.
 - As before: the kit's DRC deck runs on a sample of windows in each sign-off, no chip design has
   read the hand-off views, the supply netlist is not compared with the GDS by LVS, the derivative
   starts at 62.7% utilization with its units left to the placer, and the 1.0 layout's
