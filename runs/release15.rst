@@ -357,9 +357,10 @@ Seen and left alone
   grade's sign-off is SIGNOFF OPEN on it alone. The 1.41 GHz part and the derivative list the
   crossing and pass.
 - ``ID`` and ``IDCODE`` keep the values of 1.2 and 1.4: the part marking tells 1.5 apart.
-- The sign-offs ran on the development build, not on a fresh clone with ``make signoff``; no
-  release run and no release digests of 1.5 were taken. CI on a fresh clone of 5847ab5 passed in
-  27 min 48 s, beside signoff-15.
+- signoff-14 to 17 ran on the development build. ``make signoff`` did not run on a fresh clone
+  and no release digests of 1.5 were taken. CI on a fresh clone of 040f4a2 passed in 27 min 23 s
+  and built the three signed-off layouts again with equal final DEF digests, and the release runs
+  of the 1.41 GHz part and the derivative passed on that build (signoff-18 and 19).
 - signoff-14 and signoff-16 overlapped by 36 minutes on the 15 cores.
 - The ECO 2 layout stages and the 1.1, base and release-digest make files run at commit
   ff04375, which rebuilds 1.0 to 1.4 as released.

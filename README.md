@@ -21,9 +21,9 @@ bump-facing supply layers (M8, V8, M9) of release 1.2; the derivative has a plac
 
 | Part | Top, configuration | Replaces | Sign-off | State |
 |---|---|---|---|---|
-| 24 macros, 1.41 GHz (709.2 ps) | `levee_rnk`, `signoff/levee_rnk_1410.toml` | 1.2 | signoff-14 | **SIGNOFF PASS levee_rnk_1410** |
+| 24 macros, 1.41 GHz (709.2 ps) | `levee_rnk`, `signoff/levee_rnk_1410.toml` | 1.2 | signoff-14, release run signoff-18 | **SIGNOFF PASS levee_rnk_1410** |
 | 24 macros, 1.5 GHz (666.6 ps) | `levee_rnk`, `signoff/levee_rnk_1500.toml` (locked) | 1.3 | signoff-17 | **SIGNOFF OPEN levee_rnk_1500, not signed off**: 29 checks passed; crossings fails on the new synchronizer, which the locked configuration cannot list (`signoff/pending`) |
-| 8 documents, 16 macros, 1.41 GHz | `levee_rnk_d8`, `signoff/levee_rnk_d8.toml` | 1.4 | signoff-16 | **SIGNOFF PASS levee_rnk_d8** |
+| 8 documents, 16 macros, 1.41 GHz | `levee_rnk_d8`, `signoff/levee_rnk_d8.toml` | 1.4 | signoff-16, release run signoff-19 | **SIGNOFF PASS levee_rnk_d8** |
 
 `ID` and `IDCODE` keep the values of 1.2 and 1.3 (0x4C52_0310, 0x34C5_2001) and of 1.4
 (0x4C52_0308, 0x34C5_8001): the part marking tells 1.5 apart. Each part has its own chain list
@@ -101,10 +101,11 @@ Open:
   carry; every other check passed.
 - The grade's locked configuration times shift and capture with `scan_en` held, so its sign-off
   does not time the pin; the own report (`make grade-scan-en`) stands in.
-- The sign-offs ran on the development build, not as `make signoff` on a fresh clone, no
-  release run (`--release`) ran, and no release digests of 1.5 were taken. CI (`.ci/run`) on a
-  fresh clone of 040f4a2 passed in 27 min 23 s, and its three final DEFs have the digests of the
-  layouts that signoff-14, 16 and 17 read (run record CI run time).
+- `make signoff` did not run on a fresh clone, and no release digests of 1.5 were taken. CI
+  (`.ci/run`) on a fresh clone of 040f4a2 passed in 27 min 23 s, and its three final DEFs have
+  the digests of the layouts that signoff-14, 16 and 17 read (run record CI run time). On that
+  clone's build the release runs (`--release`) of the 1.41 GHz part and the derivative passed
+  (signoff-18 and 19, run record Sign-off runs); the grade's open item bars it from one.
 - The sign-off's mutant check reports one survivor in control logic in every part: the held
   value of `u_regs.ring_seen` inverted, so that the record toggles while the ring toggles
   disagree and still clears once they agree. It passes every run of both benches, the new ring
