@@ -138,11 +138,9 @@ With ``test_mode`` at 1 the clock muxes pass ``tck`` to the core and ring trees,
 clock and no path crosses between clocks. The tester changes ``scan_en`` at a falling edge of ``tck``
 and the next rising edge shifts or captures. ``shift.sdc`` and ``capture.sdc`` hold it by case
 analysis, so they time no path from the pin, and ``scan_enable.sdc`` leaves it free and times it with
-the 4,500 ps input delay of the table above. The sign-off of the 1.41 GHz part and of the derivative
-(``shift_d8.sdc`` and ``capture_d8.sdc``) reads ``scan_enable.sdc`` for both shift and capture, and
-their flows repair hold with it. The 1.5 GHz grade's locked configuration reads ``shift.sdc`` and
-``capture.sdc``, so for the grade the path report of ``make grade-scan-en`` is the only timing of
-the pin. With ``test_mode`` at 0 the muxes pass ``clk`` and
+the 4,500 ps input delay of the table above. The sign-off of every part reads ``scan_enable.sdc`` for
+both shift and capture (the derivative's through ``shift_d8.sdc`` and ``capture_d8.sdc``), and every
+part's flow repairs shift-mode hold, slew and capacitance with it. With ``test_mode`` at 0 the muxes pass ``clk`` and
 ``rr_clk``, and each reset comes from its synchronizer. The memory test needs no constraint of its own.
 mbist uses the func constraints and is reported as a mode of its own.
 
@@ -232,7 +230,7 @@ which keeps it inside one sample of the receiving clock and lets it run across t
      - func, mbist
      - two-flop synchronizer
    * - ``clk``
-     - ring-reset record synchronizer in the ring stop (``u_ring.u_sync_seen``)
+     - ring-reset record synchronizer in the ring stop (``u_ring.seen_sync_q1``, ``seen_sync_q2``)
      - 2000
      - func, mbist
      - two-flop synchronizer, set while the stop is in reset
