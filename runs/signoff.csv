@@ -35,14 +35,14 @@ levee_rnk_1500,cell_area_um2,5676.27
 levee_rnk_1500,core_area_um2,32194
 levee_rnk_1500,die_area_um2,33794.1
 levee_rnk_1500,excepted_endpoints,5104
-levee_rnk_1500,exceptions,38
+levee_rnk_1500,exceptions,35
 levee_rnk_1500,hold_slack_ns,0.014423
 levee_rnk_1500,max_delays_ns,17.1666
 levee_rnk_1500,period_ns,0.6666
 levee_rnk_1500,power_mw,147.394
 levee_rnk_1500,setup_slack_ns,0.002471
 levee_rnk_1500,synth_cells,37436
-levee_rnk_1500,timed_endpoints,54958
+levee_rnk_1500,timed_endpoints,64822
 levee_rnk_1500,wire_length_um,440275
 levee_rnk_d8,bench_batch_cycles,15773
 levee_rnk_d8,bench_mbist_cycles,4584
