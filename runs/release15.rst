@@ -21,6 +21,12 @@ service, and implements each part again from synthesis. Runs named here:
 - signoff-17: ``signoff run`` with ``--record`` on grade-4 in the tree of commit e2db9c5, from
   21:23 to 22:27 UTC at ``-j 8``, beside the grade's own scripts and netlist tests on the same
   build, which passed.
+- signoff-20, 21, 22: ``make signoff`` on a fresh clone of commit ab30c9e (the grade's
+  configuration as locked, listing the ring-reset record's synchronizer and timing shift and
+  capture with ``scan_enable.sdc``), from 02:07 to 06:08 UTC on 25 December, at ``-j 8`` with no
+  other run: the 1.41 GHz part, the grade and the derivative, each from synthesis with every own
+  script and netlist test, then its sign-off.
+- signoff-23: ``signoff run --release`` on the grade in the same clone and build, from 06:09 UTC.
 
 Ring reset at slow core clocks
 ------------------------------
@@ -298,9 +304,15 @@ corners loaded in one session; with one corner a session, as the sign-off times,
      - 307 to 308, 108, 621 all free (1.53%)
 
 **SIGNOFF OPEN levee_rnk_1500** (signoff-17, 64 min, 29 passed, open: crossings), not signed
-off. Every check passed but crossings, which fails on the synchronizer that the locked
-configuration cannot list (``signoff/pending``): electrical 25 of 25, slack 90 of 90, frozen 7 of
-7 against the 1.41 GHz part, mutants (the survivor above), faults, drc (74 of 368 windows) and
+off: its configuration then listed the crossings of 1.2 only and timed shift and capture with
+``scan_en`` held. With the configuration as now locked, which lists the synchronizer and reads
+``scan_enable.sdc`` in shift and capture, the same layout passed crossings (19 of 19), slack (90
+of 90: setup and hold unchanged, shift and capture hold +14.4 ps at FF with ``scan_en`` free) and
+electrical (25 of 25) at once, so no layout change followed, and its rows for constrained,
+clocks, exceptions and sdc were renewed with ``--record`` (timed endpoints 54,958 to 64,822,
+exceptions 38 to 35). **SIGNOFF PASS levee_rnk_1500** (signoff-21, in ``make signoff``, 54 min,
+31 passed, record 17 of 17, lock 3 of 3): electrical 25 of 25, slack 90 of 90, frozen 7 of 7
+against the 1.41 GHz part, mutants (the survivor above), faults, drc (74 of 368 windows) and
 the rest. Setup +2.5 ps (func and mbist at SS, ``mdl_valid`` to ``u_ingest.node0[47]``), hold
 +14.4 ps (every mode at FF, ``u_extract.value_o[66]`` to ``value_o[79]`` SI), IR 2.03% VSS
 (14.2 mV) and 1.87% VDD, 147.4 mW at TT, batch 15,777 and memory test 4,078 cycles in the bench,
@@ -351,16 +363,10 @@ of the 38 endpoints under 20 ps), the 1.41 GHz part's the macro paths (15 of 19)
 Seen and left alone
 -------------------
 
-- The locked configuration of the 1.5 GHz grade lists the crossings of release 1.2 and cannot
-  take the new synchronizer, so its crossing check fails on ``u_regs.ring_seen`` into
-  ``u_ring.seen_sync_q1`` in func and mbist. ``signoff/pending`` holds the row, and the
-  grade's sign-off is SIGNOFF OPEN on it alone. The 1.41 GHz part and the derivative list the
-  crossing and pass.
 - ``ID`` and ``IDCODE`` keep the values of 1.2 and 1.4: the part marking tells 1.5 apart.
-- signoff-14 to 17 ran on the development build. ``make signoff`` did not run on a fresh clone
-  and no release digests of 1.5 were taken. CI on a fresh clone of 040f4a2 passed in 27 min 23 s
-  and built the three signed-off layouts again with equal final DEF digests, and the release runs
-  of the 1.41 GHz part and the derivative passed on that build (signoff-18 and 19).
+- signoff-14 to 17 ran on the development build, signoff-18 and 19 on CI's fresh clone of
+  040f4a2 and signoff-20 to 23 on a fresh clone of ab30c9e; the three layouts have the same final
+  DEF digests in all three builds. No release digests of 1.5 were taken.
 - signoff-14 and signoff-16 overlapped by 36 minutes on the 15 cores.
 - The ECO 2 layout stages and the 1.1, base and release-digest make files run at commit
   ff04375, which rebuilds 1.0 to 1.4 as released.

@@ -12,18 +12,19 @@ implementation plan (both in `doc/`).
 ## Parts in service
 
 Release 1.5 holds the three parts, each implemented again from synthesis on the 1.5 sources.
-The 1.41 GHz part and the derivative are signed off on the development build of commit a0e5cf9
-(signoff-14 and 16); the 1.5 GHz grade ran its sign-off on the development build of commit
-e2db9c5 (signoff-17), which is open on one item that its locked configuration cannot take (run
-record Release 1.5).
+All three are signed off in one run of `make signoff` on a fresh clone of commit ab30c9e
+(signoff-20, 21 and 22, with every own script and netlist test passing). The 1.41 GHz part and
+the derivative passed a release run (`--release`; signoff-18 and 19) on a fresh clone's build;
+the grade's (signoff-23) had not ended at this commit (run records Release 1.5 and Sign-off
+runs).
 The two 24-macro parts take the same place in the chip, with the outline, pins, pin order and
 bump-facing supply layers (M8, V8, M9) of release 1.2; the derivative has a place of its own.
 
 | Part | Top, configuration | Replaces | Sign-off | State |
 |---|---|---|---|---|
-| 24 macros, 1.41 GHz (709.2 ps) | `levee_rnk`, `signoff/levee_rnk_1410.toml` | 1.2 | signoff-14, release run signoff-18 | **SIGNOFF PASS levee_rnk_1410** |
-| 24 macros, 1.5 GHz (666.6 ps) | `levee_rnk`, `signoff/levee_rnk_1500.toml` (locked) | 1.3 | signoff-17 | **SIGNOFF OPEN levee_rnk_1500, not signed off**: 29 checks passed; crossings fails on the new synchronizer, which the locked configuration cannot list (`signoff/pending`) |
-| 8 documents, 16 macros, 1.41 GHz | `levee_rnk_d8`, `signoff/levee_rnk_d8.toml` | 1.4 | signoff-16, release run signoff-19 | **SIGNOFF PASS levee_rnk_d8** |
+| 24 macros, 1.41 GHz (709.2 ps) | `levee_rnk`, `signoff/levee_rnk_1410.toml` | 1.2 | signoff-20, release run signoff-18 | **SIGNOFF PASS levee_rnk_1410** |
+| 24 macros, 1.5 GHz (666.6 ps) | `levee_rnk`, `signoff/levee_rnk_1500.toml` (locked) | 1.3 | signoff-21 | **SIGNOFF PASS levee_rnk_1500** |
+| 8 documents, 16 macros, 1.41 GHz | `levee_rnk_d8`, `signoff/levee_rnk_d8.toml` | 1.4 | signoff-22, release run signoff-19 | **SIGNOFF PASS levee_rnk_d8** |
 
 `ID` and `IDCODE` keep the values of 1.2 and 1.3 (0x4C52_0310, 0x34C5_2001) and of 1.4
 (0x4C52_0308, 0x34C5_8001): the part marking tells 1.5 apart. Each part has its own chain list
@@ -31,10 +32,10 @@ and vector files (integration notes, Release 1.3 and Release 1.4).
 
 ![Routed Levee-RNK, release 1.5 at 1.41 GHz](runs/levee_rnk_1410_route.png)
 
-The routed 1.41 GHz part of release 1.5, drawn by `make p1410-picture` from the build that
-signoff-14 signed off, with the supply nets hidden. `runs/levee_rnk_grade_route.png` (grade-4,
-signoff-17) and `runs/levee_rnk_d8_route.png` (signoff-16) show the grade and the derivative of
-the same release.
+The routed 1.41 GHz part of release 1.5, drawn by `make p1410-picture` from the layout that
+signoff-20 signed off, with the supply nets hidden. `runs/levee_rnk_grade_route.png` (grade-4,
+signoff-21) and `runs/levee_rnk_d8_route.png` (d8-3, signoff-22) show the grade and the
+derivative of the same release.
 
 ## Release 1.5
 
@@ -50,7 +51,7 @@ Release 1.5 mends two faults seen at the ports and one gap in the constraints, i
 - A batch whose last score beat moved on the memory test's start edge set `STATUS.lost`. The
   count of batches in flight now takes the completion of that edge into account.
 - `scan_en` was timed in no mode. `constraints/scan_enable.sdc` leaves it free in test mode,
-  and the 1.41 GHz part and the derivative sign off shift and capture with it. Every part's
+  and every part signs off shift and capture with it. Every part's
   shift-mode repairs read it, and the routed one mends slew and capacitance as well as hold,
   since the functional mode holds `scan_en` constant: on the grade it buffered the scan-enable
   net that had failed the slew limit (37 pins at 0.358 ns against 0.32 ns in signoff-15).
@@ -62,19 +63,19 @@ The RTL changes are patches after those of 1.2 (`eco/r15/`), because the 1.0 sou
 documents. Each part runs its released flow from synthesis: the 1.41 GHz part takes the
 grade's rules with the released settings (`make p1410-*`, `build/p1410/`).
 
-| Target | Limit | 1.41 GHz (signoff-14) | 1.5 GHz (signoff-17) | derivative (signoff-16) | State |
+| Target | Limit | 1.41 GHz (signoff-20) | 1.5 GHz (signoff-21) | derivative (signoff-22) | State |
 |---|---|---|---|---|---|
 | Setup, all four modes, SS/TT/FF | 0 ps | +3.6 ps (lockup latch D in chain 4) | +2.5 ps (`mdl_valid` to `u_ingest.node0[47]`, func and mbist at SS) | +36.7 ps | met |
 | Hold, all four modes | 0 ps | +7.5 ps (`scan_in[6]` to its first flop, capture at FF) | +14.4 ps (every mode at FF) | +3.4 ps (`scan_in[14]` to its first flop, shift and capture at SS) | met |
 | Slew, capacitance | 0.32 ns at SS | electrical check passed | electrical check passed (25 of 25) | electrical check passed | met |
-| `scan_en` to its loads, setup SS and hold FF (own report, p1410-3, grade-4, d8-3) | 0 ps | +3,944.0 and +91.2 ps | +3,922.5 and +109.5 ps | +4,218.5 and +18.7 ps | met |
-| Crossings listed and built as listed | every crossing | pass (19 items) | 14 of 16: the new synchronizer is not in the locked list (pending row) | pass (19 items) | open for 1.5 GHz |
+| `scan_en` to its loads, setup SS and hold FF (own report in the same run; the sign-off's shift and capture modes time it too) | 0 ps | +3,944.0 and +91.2 ps | +3,922.5 and +109.5 ps | +4,218.5 and +18.7 ps | met |
+| Crossings listed and built as listed | every crossing | pass (19 items) | pass (19 items) | pass (19 items) | met |
 | Batch against a 1,000-tree model | under 17,000 cycles | 15,777 | 15,777 | 15,773 | met |
 | MBIST of every macro through the TAP (bench) | 40,000 core cycles | 4,584 | 4,078 | 4,584 | met |
 | Static IR drop at the workload's power | 2.4% | 1.90% VSS (13.3 mV), 1.75% VDD | 2.03% VSS (14.2 mV), 1.87% VDD | 2.22% VSS (15.6 mV), 1.24% VDD | met (estimate: typical-only macro views) |
 | Power on the workload, TT | | 138.6 mW | 147.4 mW | 86.7 mW | |
 | Die area | outline of 1.2, 1.4 | 33,794 um2 | 33,794 um2 | 23,033 um2 | met |
-| Drop-in against the 1.41 GHz part: ports, pins, pin order, outline, M8, V8, M9 | 0 changes | | 7 of 7 (signoff-17's frozen check, `make grade-check-frozen`) | | met |
+| Drop-in against the 1.41 GHz part: ports, pins, pin order, outline, M8, V8, M9 | 0 changes | | 7 of 7 (signoff-21's frozen check, `make grade-check-frozen`) | | met |
 | Coverage, lines and branches | 90% | 99.6%, 97.7% | 99.6%, 97.7% | 99.6%, 97.7% | met |
 | Mutants, all and control | 85%, 70% | 100%, 95% | 100%, 95% | 100%, 95% | met (one survivor, below) |
 | Router DRC, kit DRC deck, LVS trace | 0 | 0, 0, pass | 0, 0 (74 of 368 windows), pass | 0, 0 (52 of 256 windows), pass | met |
@@ -86,26 +87,16 @@ Every figure that rests on the macros' typical-only Liberty (macro paths, power,
 estimate.
 
 Closed in 1.5: the three faults, each with its test; the three new layouts with every own
-script, netlist test and hand-off view; the sign-off of the 1.41 GHz part and the derivative;
-`scan_en` timed in every part, at SS and FF, and its net within the slew limit in every part;
+script, netlist test and hand-off view; the sign-off of the three parts in one `make signoff`
+on a fresh clone; `scan_en` timed in every part's sign-off, at SS and
+FF, and its net within the slew limit in every part;
 the spare plan's cut-row fault (`--row-segments` for every part, so the 24-macro parts have 598
 and 621 spares, 1.46% and 1.53% of the plan's logic cells); the route check times one corner a
 session, as the sign-off does.
 
 Open:
 
-- The 1.5 GHz grade is not signed off: signoff-17 is SIGNOFF OPEN. Its crossing check fails on
-  the ring-reset record's synchronizer (`u_regs.ring_seen` into `u_ring.seen_sync_q1`), because
-  the grade's locked configuration lists the crossings of 1.2 and cannot take the entry
-  (`signoff/pending`). The lock needs the entry that the 1.41 GHz and derivative configurations
-  carry; every other check passed.
-- The grade's locked configuration times shift and capture with `scan_en` held, so its sign-off
-  does not time the pin; the own report (`make grade-scan-en`) stands in.
-- `make signoff` did not run on a fresh clone, and no release digests of 1.5 were taken. CI
-  (`.ci/run`) on a fresh clone of 040f4a2 passed in 27 min 23 s, and its three final DEFs have
-  the digests of the layouts that signoff-14, 16 and 17 read (run record CI run time). On that
-  clone's build the release runs (`--release`) of the 1.41 GHz part and the derivative passed
-  (signoff-18 and 19, run record Sign-off runs); the grade's open item bars it from one.
+- No release digests of 1.5 were taken (`release/digests.mk` compares those of 1.0 to 1.4).
 - The sign-off's mutant check reports one survivor in control logic in every part: the held
   value of `u_regs.ring_seen` inverted, so that the record toggles while the ring toggles
   disagree and still clears once they agree. It passes every run of both benches, the new ring
