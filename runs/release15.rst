@@ -26,7 +26,8 @@ service, and implements each part again from synthesis. Runs named here:
   capture with ``scan_enable.sdc``), from 02:07 to 06:08 UTC on 25 December, at ``-j 8`` with no
   other run: the 1.41 GHz part, the grade and the derivative, each from synthesis with every own
   script and netlist test, then its sign-off.
-- signoff-23: ``signoff run --release`` on the grade in the same clone and build, from 06:09 UTC.
+- signoff-23: ``signoff run --release`` on the grade in the same clone and build, from 06:09 to
+  06:55 UTC at ``-j 8`` with no other run.
 
 Ring reset at slow core clocks
 ------------------------------
@@ -119,8 +120,8 @@ enable is timed against ``tck`` with the 4,500 ps input delay of ``scan.tcl``. T
 configuration reads it for shift and capture and its flow repairs hold with it, and the
 derivative's ``shift_d8.sdc`` and ``capture_d8.sdc`` source it. A fifth mode was tried first, but
 the locked limits give no clock or port budget for a mode of another name, and the sign-off's
-sdc check failed on it. The grade's locked configuration reads ``shift.sdc`` and
-``capture.sdc``, so for the grade the report below is the only timing of the pin.
+sdc check failed on it. The grade's configuration, as now locked, reads it for shift and capture
+too, so every part's sign-off times the pin; the report below stands beside it.
 
 ``make p1410-scan-en``, ``grade-scan-en`` and ``d8-scan-en`` report the paths to the pin's loads
 in that mode (``PATHS_LOADS_OF`` of the path report, seen to fail on a port name that does not
@@ -313,7 +314,8 @@ clocks, exceptions and sdc were renewed with ``--record`` (timed endpoints 54,95
 exceptions 38 to 35). **SIGNOFF PASS levee_rnk_1500** (signoff-21, in ``make signoff``, 54 min,
 31 passed, record 17 of 17, lock 3 of 3): electrical 25 of 25, slack 90 of 90, frozen 7 of 7
 against the 1.41 GHz part, mutants (the survivor above), faults, drc (74 of 368 windows) and
-the rest. Setup +2.5 ps (func and mbist at SS, ``mdl_valid`` to ``u_ingest.node0[47]``), hold
+the rest. Its release run (signoff-23, 46 min) passed too: **SIGNOFF PASS levee_rnk_1500**, 31
+passed, record 17 of 17. Setup +2.5 ps (func and mbist at SS, ``mdl_valid`` to ``u_ingest.node0[47]``), hold
 +14.4 ps (every mode at FF, ``u_extract.value_o[66]`` to ``value_o[79]`` SI), IR 2.03% VSS
 (14.2 mV) and 1.87% VDD, 147.4 mW at TT, batch 15,777 and memory test 4,078 cycles in the bench,
 37,436 synthesized cells.

@@ -13,9 +13,10 @@ implementation plan (both in `doc/`).
 
 Release 1.5 holds the three parts, each implemented again from synthesis on the 1.5 sources.
 All three are signed off in one run of `make signoff` on a fresh clone of commit ab30c9e
-(signoff-20, 21 and 22, with every own script and netlist test passing). The 1.41 GHz part and
-the derivative passed a release run (`--release`; signoff-18 and 19) on a fresh clone's build;
-the grade's (signoff-23) had not ended at this commit (run records Release 1.5 and Sign-off
+(signoff-20, 21 and 22, with every own script and netlist test passing), and each passed a
+release run (`--release`) on a fresh clone's build: the 1.41 GHz part and the derivative on CI's
+clone of 040f4a2 (signoff-18 and 19), the grade on the clone of ab30c9e (signoff-23); the three
+layouts have the same final DEF digests in every build (run records Release 1.5 and Sign-off
 runs).
 The two 24-macro parts take the same place in the chip, with the outline, pins, pin order and
 bump-facing supply layers (M8, V8, M9) of release 1.2; the derivative has a place of its own.
@@ -23,7 +24,7 @@ bump-facing supply layers (M8, V8, M9) of release 1.2; the derivative has a plac
 | Part | Top, configuration | Replaces | Sign-off | State |
 |---|---|---|---|---|
 | 24 macros, 1.41 GHz (709.2 ps) | `levee_rnk`, `signoff/levee_rnk_1410.toml` | 1.2 | signoff-20, release run signoff-18 | **SIGNOFF PASS levee_rnk_1410** |
-| 24 macros, 1.5 GHz (666.6 ps) | `levee_rnk`, `signoff/levee_rnk_1500.toml` (locked) | 1.3 | signoff-21 | **SIGNOFF PASS levee_rnk_1500** |
+| 24 macros, 1.5 GHz (666.6 ps) | `levee_rnk`, `signoff/levee_rnk_1500.toml` (locked) | 1.3 | signoff-21, release run signoff-23 | **SIGNOFF PASS levee_rnk_1500** |
 | 8 documents, 16 macros, 1.41 GHz | `levee_rnk_d8`, `signoff/levee_rnk_d8.toml` | 1.4 | signoff-22, release run signoff-19 | **SIGNOFF PASS levee_rnk_d8** |
 
 `ID` and `IDCODE` keep the values of 1.2 and 1.3 (0x4C52_0310, 0x34C5_2001) and of 1.4
@@ -88,7 +89,7 @@ estimate.
 
 Closed in 1.5: the three faults, each with its test; the three new layouts with every own
 script, netlist test and hand-off view; the sign-off of the three parts in one `make signoff`
-on a fresh clone; `scan_en` timed in every part's sign-off, at SS and
+on a fresh clone, and a release run of each; `scan_en` timed in every part's sign-off, at SS and
 FF, and its net within the slew limit in every part;
 the spare plan's cut-row fault (`--row-segments` for every part, so the 24-macro parts have 598
 and 621 spares, 1.46% and 1.53% of the plan's logic cells); the route check times one corner a
