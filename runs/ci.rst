@@ -233,3 +233,8 @@ corner a session) with an empty build folder and an empty ``HOME`` ran from 22:2
 27 min 23 s, exit 0, with no other run on the machine. Its three final DEFs have the digests of
 the layouts that signoff-14 (1.41 GHz part, p1410-3), signoff-17 (grade, grade-4) and signoff-16
 (derivative, d8-3) read.
+
+``.ci/run`` on a fresh clone of 57d40c5 (the grade's configuration as now locked) with an empty
+build folder and an empty ``HOME`` ran from 06:55 to 07:21 UTC on 25 December: 25 min 44 s,
+exit 0, with no other run on the machine. Its three final DEFs have the digests of the layouts
+that signoff-20, 21 and 22 signed off.
